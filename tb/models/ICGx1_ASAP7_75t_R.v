@@ -1,0 +1,20 @@
+// Behavioural model of the kit's integrated clock gate, for the project's
+// own simulations. The enable is latched while the clock is low.
+module ICGx1_ASAP7_75t_R (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latch;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
