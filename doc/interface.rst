@@ -185,8 +185,9 @@ Only the read channels exist. Every request is a single 16-byte beat.
    * - ``m_axi_rready``
      - out
      - 1
-     - Read data ready. Low while the core is in reset, and low while the
-       bank that ``m_axi_rid`` names has no free fill buffer.
+     - Read data ready, driven from a register. Low while the core is in
+       reset, and low while the beat held in the resolver's R input stage
+       waits for a free fill buffer in its bank.
    * - ``m_axi_rdata``
      - in
      - 128
@@ -263,11 +264,12 @@ counter that its own reset clears to 0, adds one for each edge on which
 ``req_credit[i]`` is 1, and subtracts one for each request sent. It may send
 one request per cycle while the counter is above 0.
 
-After ``rst_n`` is released (at the pin), the resolver waits **64 cycles**
-and then returns eight credits on each lane, one per cycle. The sender must
-have left reset by then. This removes any dependence on the order in which
-the two blocks leave reset. Afterwards a credit is returned for every request
-that leaves the request queue, at most one per lane per cycle; credits still
+The resolver returns its first credit 64 cycles after its synchronized
+reset ends, which is 66 or 67 cycles after ``rst_n`` rises at the pin, and
+then returns eight credits on each lane, one per cycle. The sender must leave
+reset within 64 cycles of ``rst_n`` rising at the pin. This removes any
+dependence on the order in which the two blocks leave reset. Afterwards a
+credit is returned for every request that leaves the request queue, at most one per lane per cycle; credits still
 owed are returned in later cycles. No credit is returned while the core is
 in reset, so no request can be sent into the resolver while it is in reset.
 
@@ -351,8 +353,9 @@ entry and do not issue another read: at any time at most one read per slice
 per bank is outstanding, except for the refetch case below. When the data
 returns, the slice is installed and every waiting request gets its result.
 
-``m_axi_rready`` holds an R beat whose bank has no free fill buffer (one per
-bank). Responses for different entries may return in any order.
+Each bank has one fill buffer. A beat whose bank has no free fill buffer
+waits in the resolver's R input stage, and ``m_axi_rready`` stays low until
+it can move on. Responses for different entries may return in any order.
 
 * An error response installs nothing. Every request waiting on that entry
   gets status 2, and the next request for the slice misses and reads it

@@ -1,0 +1,252 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who
+had no part in writing it and had only the requirements and the plan. They
+worked concrete cases through it step by step (area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards) and reported only faults they could show
+with a failing case. A second review of the revised plan worked five more
+cases, and the changes to the architecture that followed were worked through
+in the same way.
+
+Critical faults lose or corrupt results or hang the block, major ones do so
+only in narrower cases or miss a stated target, and minor ones have a small
+effect. Each fault has a
+testbench run (``+test=NAME``), an RTL assertion or a layout run that fails on
+it. The table was written before the RTL and the testbench, so none of these
+has been run yet.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The distributor took the oldest lane head for each bank, so an older
+       request could sit behind another lane's blocked head. Cycle 1: lane 0
+       X and lane 1 A, both for bank 2. Cycle 2: lane 1 B and lane 2 C, one
+       flow, bank 3. X goes and A waits, B sits behind A, and C, the only head
+       for bank 3, reaches it before B.
+     - critical
+     - Requests leave in arrival order and dispatch stops at the first one
+       that cannot go. Completed by case 13.
+     - ``+test=order``, ``+test=random``
+   * - 2
+     - The PMT was seen full one request late. With 31 of 32 entries busy,
+       stage 2 allocates the last one while stage 1 takes another miss, which
+       finds no entry. Its slot is never done and the bank hangs.
+     - critical
+     - A request enters stage 1 only while the PMT has more free entries than
+       there are requests in stages 1 and 2.
+     - ``+test=pmt_full``, assertion that stage 2 never misses without a free
+       PMT entry
+   * - 3
+     - A hit that read the tags in cycle F-1 and the first waiter drained after
+       a fill in cycle F both wrote the result memory, which has one write
+       port, in cycle F+1. One result was lost.
+     - major
+     - No request enters from the fill cycle on, and the drain starts in cycle
+       F+2, after stage 3 has written.
+     - ``+test=merge``, ``+test=fill_burst``, assertion of one reorder result
+       write per cycle
+   * - 4
+     - A 15-cycle bound cannot hold for a hit queued behind an older miss of
+       its bank, and the workload started with a cold cache.
+     - major
+     - The bound applies to a hit whose bank holds no older unanswered
+       request. The workload warms the cache and measures a window of hits
+       only.
+     - ``+test=workload`` (longest hit latency)
+   * - 5
+     - A bad request whose slice 0 misses joined a waiter list and also wrote
+       status 1. Its slot was reused, and the later drain wrote a member into
+       the new owner's slot.
+     - minor
+     - A bad request ignores the tags and the PMT.
+     - ``+test=bad_size``, on groups whose slice 0 is not cached
+   * - 6
+     - After ``rst_n`` alone, the response to a read sent before the reset
+       arrived with an ARID that a new miss had reused, and installed the
+       wrong slice.
+     - critical
+     - The controller's read port is reset with ``rst_n``, as *Integration
+       notes* require. A response for an entry that is not waiting
+       for one is dropped.
+     - ``+test=core_reset``, with misses outstanding and the memory model
+       reset by ``rst_n``
+   * - 7
+     - ``presetn`` alone reset TABLE_BASE while traffic ran, so later misses
+       read from the wrong base, and the 13-bit value changed under the core
+       with no handshake.
+     - critical
+     - A base change is a command through the handshake. The core keeps its
+       own copy, reset only by ``rst_n``, and on a change flags issued PMT
+       entries for refetch and clears all valid bits.
+     - ``+test=apb_reset`` (misses checked against the old base),
+       ``+test=commands`` (base change in mid-traffic)
+   * - 8
+     - ``presetn`` alone during an invalidate walk. The APB side saw request
+       and acknowledge low, accepted a new invalidate and took the old
+       command's acknowledge for it, so the new group was never walked.
+     - critical
+     - The core raises busy when it copies a command and holds it until its
+       acknowledge falls. The APB side starts a command only with request,
+       acknowledge and busy all low, and answers PSLVERR otherwise. Completed
+       by case 14.
+     - ``+test=apb_reset``, with a reset during a walk and a second
+       invalidate right after it
+   * - 9
+     - The middle channel was centred on half the height, which left 7 um
+       (174 to 181 um) under the notch for the 406 signals of the two
+       south-east banks.
+     - critical
+     - Floorplan redrawn. All banks face south, the lower row stands on an
+       18 um strip, s = 192 um and the box is 576 x 384 um.
+     - First global route of the top, overflow and usage per channel
+   * - 10
+     - The channel count left out the result lanes of six banks into a merge
+       node and counted M2 tracks under the follow-pin rails. The fallback
+       strip had 2 um.
+     - major
+     - Merge node removed, at most four banks per channel, and counts redone
+       on the real M2 grid, then again with the bank ports (*Design
+       specification*, section Channels).
+     - First global route of the top. A channel above 80% is redesigned
+       before detailed routing.
+   * - 11
+     - The balanced tree's latency was charged against the 405 ps and 495 ps
+       output budgets.
+     - not a fault as stated
+     - Port budgets count from the mean clock arrival at the port registers,
+       so insertion delay is not charged. Kept from the case: bank insertion
+       near 120 ps, the clock pin at the hub's east side, and port registers
+       held near their mean.
+     - Bank insertion measured before the top's tree, the flat skew script,
+       sign-off's clock check
+   * - 12
+     - The latency table ended one edge before the transfer (12 shown, 13 by
+       its own definition).
+     - minor
+     - Transfer edge added and merge node removed. The total is 12, 3 under
+       the bound.
+     - ``+test=workload``
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 13
+     - Lane heads sent in arrival order let a request overtake an older one
+       queued behind another lane's head. Bank 0 has no credit. Lane 0
+       receives A for bank 0 and then B for bank 1, and lane 1 then receives
+       C of B's flow. When bank 0 gets a credit the heads A and C both go, and
+       C reaches bank 1 before B.
+     - critical
+     - One 24-entry request queue in arrival order replaces the lane FIFOs.
+       The distributor looks at the three oldest entries (A, B, C). A and B
+       go, and C waits because bank 1 already has a request.
+     - ``+test=order``, ``+test=random``
+   * - 14
+     - After ``presetn`` alone, the APB-side synchronizers of acknowledge and
+       busy read low while the core still walks the old command. A new
+       invalidate starts, the old command's acknowledge ends its handshake,
+       and the new one is acknowledged without being carried out.
+     - critical
+     - The APB-side synchronizer of busy resets to 1, so no command starts
+       until the core's real busy level has crossed.
+     - ``+test=apb_reset``
+   * - 15
+     - The resolver returned its initial credits as soon as its reset ended.
+       A sending pipeline that left reset after the resolver lost them and
+       could never send.
+     - critical
+     - Credits start a fixed delay after the core's reset (*Interface
+       specification*, section Credits), and the sender must be out of reset
+       by then, as *Integration notes* require.
+     - ``+test=core_reset``, with the sender released late within the delay
+   * - 16
+     - Nothing held back a second read response for a bank while it drained
+       the first, so the second had nowhere to go and its waiters never
+       finished.
+     - critical
+     - One fill buffer per bank with a fill credit. The top starts with one
+       credit per bank and holds the R channel while the response at its skid
+       head is for a bank without credit.
+     - ``+test=fill_burst``
+   * - 17
+     - An error response to a read marked for refetch had two conflicting
+       rules, error (waiters get status 2) and refetch (discard and read
+       again).
+     - major
+     - Refetch wins. Any response for a flagged entry is discarded and the
+       slice is read again with the same entry and ARID. Requests that
+       arrived after the invalidate may already have joined the entry, and
+       must not get an error from the old read.
+     - ``+test=axi_error`` with invalidates in flight, ``+test=commands``,
+       assertion of no two live PMT entries with one key
+
+Changes to the architecture
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Change and the cases worked
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 18
+     - Single request queue (case 13). A lane holds at most its eight
+       credits' worth of requests in its input register, the bucket stages
+       and the queue together, so the 24 entries never overflow. Three
+       requests for three banks still all leave in one cycle, and the queue
+       takes the place of the lane FIFOs in the 3-cycle step of the latency
+       table. An entry that cannot go holds up every lane, which arrival
+       order requires.
+     - none found
+     - None needed.
+     - ``+test=workload``, ``+test=order``, ``+test=random``
+   * - 19
+     - Fill credit (case 16). While one bank's buffer is full the R channel
+       is held for every bank, so a bank draining a long waiter list (up to
+       128 cycles) with a second response already buffered delays responses
+       to all banks for that long.
+     - none (latency only)
+     - No change. AXI lets the master hold RREADY low, and a buffered fill
+       waits only for its own bank's pipeline, drain or command, none of
+       which waits for the R channel, so there is no deadlock. No miss-rate
+       target is stated.
+     - ``+test=fill_burst``
+   * - 20
+     - Miss buffers in front of each bank feeding two read request chains. A
+       stage gives its own bank priority only in the cycle the token names
+       it. With both chains busy, chain 0 is taken every second cycle, and a
+       stage that can accept only on odd cycles never sees its token cycle
+       (always even), so its bank waits while the banks upstream keep
+       missing.
+     - minor
+     - No change, because the wait is bounded. A bank that cannot send fills
+       its PMT and stops taking requests, and the distributor then stops at
+       its next request, which stops new misses elsewhere. At 400 ns latency
+       three banks of 32 entries send at most 96 reads per 444 cycles
+       (0.22 per cycle), well under the 0.5 per cycle a chain gets, so a
+       busy chain does not last.
+     - ``+test=pmt_full``, ``+test=random``, first global route of the top

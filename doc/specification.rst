@@ -1,0 +1,773 @@
+Design specification
+====================
+
+The resolver turns ECMP lookups into member IDs. A request names a group, the
+group's size in buckets, a flow hash and a tag. The resolver picks a bucket
+from the hash, finds the slice of eight members that holds it in a group table
+in external memory, and returns the member together with the tag. Weights are
+expressed in the table by repeating a member over several buckets, so the
+resolver never sees them. Slices are cached in eight bank partitions
+(``ecmp_bank``, instances ``u_bank0`` to ``u_bank7``) inside the top level
+``ecmp_resolver``, and a miss is read over an AXI4 port from the chip's
+external-memory controller.
+
+The chip has eight resolvers, one for each 3.2 Tb/s ingress pipeline
+(25.6 Tb/s in all). At line rate with 100-byte packets, which take 120 bytes on
+the wire, a pipeline delivers 3.2 Tb/s / 960 bit = 3.33 G packets per second,
+and each packet needs one lookup. The resolver takes three requests per cycle,
+so the core clock is 3.33 G / 3 = 1.111 GHz (0.9 ns). The kit is ASAP7.
+
+Everything that can be seen at the ports and the APB registers is defined in
+*Interface specification*. This document describes how the design meets it,
+and refers to that document for every port-level number and rule.
+
+::
+
+   request lanes (west)                                   result lanes (west)
+          |                                                        ^
+   lane registers, bucket stages, request queue            merge queues, lanes
+          |                                                        ^
+     distributor ---> 3 request buses, select at each bank         |
+                                    |                              |
+              ecmp_bank x 8: input queue, cache, PMT, reorder queue
+                  | miss                                 ^ fill
+        miss buffers, two read request chains        fill bus
+                  v                                      |
+            AR register ------ AXI4 (south) ------- R register
+
+Function
+--------
+
+Bucket and slice
+~~~~~~~~~~~~~~~~
+
+Each lane has an input register followed by two bucket stages. The stages
+multiply ``hash[31:16]`` by the 11-bit size, flag a bad size, and split the
+bucket into slice and member offset, as *Interface specification*, section
+Lookup, defines them. They also compute the bank, ``(group ^ slice)[2:0]``, or
+``group[2:0]`` for a bad request, whose slice and offset are forced to 0.
+
+As an example, a request for group 0x1234 with size 100 and
+``hash[31:16]`` = 0x8000 has bucket (32768 x 100) >> 16 = 50, so slice 6 and
+offset 2. It goes to bank (0x34 ^ 0x06)[2:0] = 2. With TABLE_BASE 1 the slice is
+read from byte address 0x0891_A060.
+
+Request queue and distributor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All three lanes feed one request queue of 24 entries, kept in arrival order.
+Each cycle it is written with the requests that leave the bucket stages that
+cycle (zero to three), in lane order. A lane owns eight of the entries through
+its credits, so the queue cannot overflow. When entries of a lane leave the
+queue, the lane's owed-credit counter goes up, and the lane returns at most one
+credit per cycle from it (*Interface specification*, section Credits).
+
+Each cycle the distributor looks at the three oldest entries in order and
+sends them until it meets one that cannot go, because its bank has already
+received a request this cycle or has no credit. That entry and every younger
+one wait. Requests therefore leave in arrival order, and each bank sees its own
+requests in that order even while another bank is stalled.
+
+We used one queue rather than a FIFO per lane because lane heads alone do not
+give arrival order. Suppose bank 0 has no credit, lane 0 receives A for bank 0
+and then B for bank 1, and lane 1 then receives C of B's flow. With a FIFO per
+lane, the heads are A and C, and when bank 0 gets a credit both go, so C
+reaches bank 1 before B. With one queue the three oldest entries are A, B and
+C. A and B go, and C waits because bank 1 already has a request this cycle.
+
+The distributor keeps a credit counter for each bank's input queue. The k-th
+request sent in a cycle travels on request bus k. The three buses run through
+the top to every bank, and next to each bank a select register takes the
+request from the bus that the distributor names and drives the bank's request
+port. A request on a bus carries group, slice, offset, tag and the bad flag
+(43 bits).
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+A bank holds its requests in an 8-entry input queue. The head enters the
+pipeline only if no fill is being installed in this cycle or the next, no drain
+is running, no command is being carried out, the reorder queue has a free slot,
+and the PMT has more free entries than there are requests in stages 1 and 2.
+The last condition makes sure that stage 2 always finds an entry.
+
+1. Stage 1 takes the next reorder slot, writes the request's tag into the
+   reorder tag memory, and reads both tag memories and both slice memories at
+   the set index.
+2. Stage 2 compares both tags with the key. On a hit it selects the member from
+   the slice and marks the way most recently used. On a miss it searches the
+   PMT and, if no entry holds the key, allocates a free one in the same cycle.
+   The request then joins the entry's waiter list. A bad request ignores the
+   tags and the PMT.
+3. Stage 3 writes the result of a hit, or status 1 for a bad request, into the
+   reorder result memory and sets the slot's done bit.
+
+The key is ``{group[15:0], slice[6:0]}`` (23 bits). The set index is
+``group[7:0] ^ group[15:8] ^ {slice[6:3], 4'b0000}``. Each 32-bit tag word holds
+the whole key in bits [22:0], so a hit never depends on the fold being
+invertible. For the example above (group 0x1234, slice 6) the set is
+0x34 ^ 0x12 ^ 0x00 = 0x26. Valid bits (2 x 256) and LRU bits (256) are
+flip-flops, so a reset or an invalidate of everything clears them at once.
+
+Pending-miss table
+~~~~~~~~~~~~~~~~~~
+
+The PMT merges misses to a slice whose read is already in flight, and it
+decides how many misses a bank can overlap against the memory's roughly
+400 ns latency. An entry holds the key, a state (free, allocated, issued,
+filled), a refetch flag, an error flag, and the head and tail of its waiter
+list. The list runs through the reorder slots, with a 7-bit next pointer and a
+3-bit member offset for each slot in flip-flops. Match and allocate happen in
+one cycle in stage 2, so two back-to-back misses to one slice can never
+allocate two entries. An allocated entry is issued (``miss_valid``) when the
+bank holds a miss credit. The order in which allocated entries are issued is
+free.
+
+With 32 entries and about 444 cycles of memory latency (400 ns / 0.9 ns), a
+bank sustains one new slice read every 444 / 32 = 14 cycles on average.
+Requests that merge into an entry cost nothing extra.
+
+``PMT_ENTRIES`` is a parameter of ``ecmp_bank``, default 32, allowed 16 to 48,
+with a 6-bit entry index at every width. It is set in one place, the
+parameter's default in the bank's RTL, because one hardened netlist serves all
+eight instances. The top never overrides it. The first synthesis of the bank
+decides the value. If the bank then has more cells than the 20,000 that the
+floorplan is sized for, the count is lowered, but never below 16. Each entry
+costs about 100 cells (an estimate), so 16 fewer entries save about 1,600.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - PMT sizing
+     - Value
+   * - Bank cells at ``PMT_ENTRIES`` = 32, first synthesis
+     - to be set from the first synthesis
+   * - ``PMT_ENTRIES`` chosen
+     - 32 unless the count above exceeds 20,000
+
+Fill
+~~~~
+
+The AXI master routes each read response to its bank by the bank field of
+RID, over a fill bus (data 128, entry 6, error 1) that reaches every bank
+through pipeline registers, with one ``fill_valid`` per bank. It sends a
+response only to a bank that holds a fill credit. Each bank has a single fill
+buffer and returns its credit when the buffer is free again.
+
+The bank installs a buffered fill in one cycle, when its pipeline allows. The
+install writes slice and tag into one way, sets it valid and moves the entry
+to filled. It writes the way that was not used most recently if both ways are
+valid, and otherwise the invalid way (way 0 first), and marks it most recently
+used. The entry stays searchable during the install cycle, and the bank takes
+no request from the install cycle until its drain ends. The drain starts two
+cycles after the install and writes one waiter's result per cycle into the
+reorder result memory, using the member at the waiter's offset from a drain
+slice register. The entry is freed when its list is empty.
+
+As an example, let slice K be installed in cycle F. The last request to enter
+stage 1 did so in cycle F-1, so it read the old tags. If it is for K it misses
+in cycle F, finds K's entry (still searchable) and joins its list. If it hits
+another slice it writes its result in cycle F+1. The drain writes its first
+waiter in cycle F+2, so the single write port of the result memory is never
+claimed twice.
+
+Special responses are handled as follows.
+
+* An error response (``rresp`` not 0) installs nothing, and the drain gives
+  every waiter status 2.
+* A response for an entry with the refetch flag is discarded, error or not.
+  The entry goes back to allocated and is issued again with the same entry
+  and ARID, and the flag is cleared when it is issued. The refetch flag wins
+  over an error because requests that arrived after an invalidate may already
+  have joined the entry.
+* A response for an entry that is not issued is dropped.
+
+Reorder queue
+~~~~~~~~~~~~~
+
+Each bank has 128 reorder slots. The tag memory (one 128x64 1R1W) is written
+when a slot is allocated in stage 1, and the result memory (the other 128x64
+1R1W) when the result is known, in stage 3 or by the drain. The done bits are
+flip-flops. The head slot leaves when it is done and the bank holds a result
+credit. A read of a register-file address on the edge that writes it returns
+the old word, so a result written into the head slot is forwarded around both
+memories.
+
+Merge
+~~~~~
+
+The top keeps an 8-entry result queue for each bank and returns a credit to
+the bank as entries leave. Each result lane has an output register and a skid
+entry, so ``res_ready`` only reaches registers. Each cycle the merge places the
+heads of up to three banks on lanes with room, one result per bank, with a
+rotating priority among the banks.
+
+A bank's results must reach the receiver in order even though the lanes stall
+independently. So while a bank has a result waiting in a lane's output
+register or skid entry, its next result may only be placed on that same lane.
+For example, if bank 5's result R1 waits on lane 1 because ``res_ready[1]`` is
+low, its next result R2 is not placed on lane 0 even if lane 0 is free. It
+waits for room on lane 1 and follows R1 there. Two results of one bank are
+therefore never transferred on the same edge.
+
+AXI read master
+~~~~~~~~~~~~~~~
+
+Each bank's miss port feeds a 2-entry miss buffer in the top, placed next to
+the bank, which returns a credit to the bank as entries leave. Two pipelined
+read request chains collect the buffers, chain 0 for banks 0 to 3 (the upper
+row) and chain 1 for banks 4 to 7 (the lower row), one for each floorplan
+channel. A chain stage is a
+registered valid/ready stage with a skid entry that takes either the request
+from upstream or its own bank's buffer head. A free-running 3-bit count, equal
+in every stage, works as a token. The local bank has priority in the cycle
+when the token names it, and upstream has priority otherwise. The two chain
+ends are arbitrated round robin into the AR output register, which also has a
+skid entry. A chain carries key, bank and entry (32 bits), and the base is
+added at the AR register, so a read still in a chain when the base changes
+simply goes out with the new base. Its entry is flagged for refetch either way.
+
+A bank can lose its token cycle when its stage accepts only every other cycle
+(both chains busy), but the wait is bounded. A bank that cannot send fills its
+PMT and stops taking requests, and the distributor then stops at its next
+request, which stops new misses in the other banks.
+
+A read response enters an input register with a skid entry, and
+``m_axi_rready`` comes from a register. When the response at the head of the
+skid is for a bank with no fill credit, the R channel is held until the bank
+returns its credit. AR and R are both registered at the boundary, because
+495 ps each way leaves no room for logic between pin and register. In
+general every top output and every bank output comes straight from a
+flip-flop, and ``res_ready``, ``m_axi_arready`` and ``m_axi_rready`` reach
+only registers.
+
+APB and commands
+~~~~~~~~~~~~~~~~
+
+A write to TABLE_BASE or INVALIDATE starts a command (registers in *Interface
+specification*, section Commands and APB registers). The APB side holds the
+command's type and data in registers while its request is high. The request
+crosses to the core through a two-flop synchronizer, and the acknowledge and a
+busy level come back the same way. The data is captured by the core only after
+the synchronized request has risen, so it is stable by then and crosses
+without synchronizers under a max-delay constraint.
+
+The core copies the command when its synchronized request rises, and again if
+the request is still high after a core reset. It raises busy, sends
+``inv_valid`` with ``inv_all`` and ``inv_group`` to all banks for one cycle,
+waits for all eight ``inv_done`` pulses, and raises its acknowledge. It drops
+acknowledge and busy once it sees the request low. A base change goes to the
+banks as an invalidate of everything, and the core takes the new base when it
+copies the command. The APB side starts a command only when its request, the
+synchronized acknowledge and the synchronized busy are all low, and answers
+PSLVERR otherwise. It counts an acknowledge only while its own request is
+high, so the short acknowledge of a command copied before a ``presetn`` never
+sets DONE.
+
+A bank carries a command out in this order.
+
+1. It stops taking requests and lets stages 1 to 3 and any drain finish. A
+   buffered fill is held.
+2. It sets the refetch flag on every issued PMT entry of the group, or on every
+   issued entry for an invalidate of everything.
+3. For an invalidate of everything it clears all valid bits at once. For one
+   group it reads all 256 sets of both tag memories and clears the valid bits
+   whose key belongs to the group.
+4. It pulses ``inv_done`` and resumes.
+
+A one-group walk takes 256 cycles plus a few for the pipeline, about 240 ns,
+during which the lanes back up against their credits.
+
+Resets
+~~~~~~
+
+Each domain has its own reset, ``rst_n`` for the core and ``presetn`` for APB,
+synchronized by ``ecmp_reset_sync``. Every register resets synchronously,
+because no ASAP7 scan flop has an asynchronous reset. The banks receive the
+top's synchronized core reset and register it once more. What each reset does
+on its own is defined in *Interface specification*, section Resets. Inside, it
+comes down to three points.
+
+* The initial credits are started by a counter that runs from the end of the
+  synchronized core reset, so a sender that leaves reset after the resolver,
+  within the delay that *Interface specification*, section Credits, gives,
+  still receives all of them.
+* The APB-side synchronizer of the core's busy level resets to 1, so after
+  ``presetn`` alone no command can start until the core's real busy level has
+  crossed. Without this, both synchronizers read low after the reset while the
+  core still walks the old command, and a new invalidate would be acknowledged
+  without being carried out.
+* No port accepts a transfer while the logic behind it is in reset. The core
+  side holds its credits, ``res_valid``, ``m_axi_arvalid`` and
+  ``m_axi_rready`` low, and the APB side holds ``apb_pready`` low.
+
+Storage
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Structure
+     - Level
+     - Size
+     - Built from
+   * - Request queue
+     - top
+     - 24 entries, 8 owned by each lane
+     - flip-flops
+   * - Miss buffer, read chain stage
+     - top, at each bank
+     - 2 entries, 1 plus skid
+     - flip-flops
+   * - Merge queue
+     - top
+     - 8 entries per bank
+     - flip-flops
+   * - Result lane, AR, R boundary
+     - top
+     - register plus skid each
+     - flip-flops
+   * - Input queue
+     - bank
+     - 8 entries
+     - flip-flops
+   * - Tag memories
+     - bank
+     - 2 x 256 x 32, one per way
+     - ``fakeram7_256x32``
+   * - Slice memories
+     - bank
+     - 2 x 256 x 128, one per way
+     - ``fakeram_256x128``
+   * - Valid and LRU bits
+     - bank
+     - 2 x 256 and 256
+     - flip-flops
+   * - PMT
+     - bank
+     - ``PMT_ENTRIES`` entries
+     - flip-flops
+   * - Waiter links, done bits
+     - bank
+     - 128 x 10, 128
+     - flip-flops
+   * - Reorder tag and result memories
+     - bank
+     - 2 x 128 x 64, 1R1W
+     - ``fakeregfile_128x64``
+   * - Fill buffer, drain slice register
+     - bank
+     - 1 response, 128 bits
+     - flip-flops
+
+Every memory sits behind a wrapper in ``rtl/common``. The storage arrays that
+load under an enable (request, merge and input queue entries, PMT keys, fill
+buffer, drain slice register) are clocked through ``ecmp_clock_gate``, one
+gate per entry or group of registers.
+
+Throughput and latency
+----------------------
+
+When every cycle's three requests go to three different banks and hit, every
+stage passes three requests per cycle and the resolver returns three results
+per cycle, which is 3.33 G lookups per second. The specification's goals for
+the workload run are at least 2,970 results per 1,000 cycles
+(``bench_results_per_kcycle``, 99% of three per cycle) and a longest hit latency
+of at most 15 cycles (``bench_hit_latency_cycles``), with latency as
+*Interface specification*, section Throughput and latency, defines it.
+
+The plan for a hit in the farthest bank is 12 cycles. That leaves 3 cycles in
+hand, for example for an extra register stage on the long wires to the far
+banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - Cycles
+   * - Lane input register and two bucket stages, into the request queue
+     - 3
+   * - Distributor and select register, into the bank's input queue
+     - 2
+   * - Tag and slice read, compare and select, result write
+     - 3
+   * - Reorder head (bypass) and bank output register
+     - 1
+   * - Merge queue and result output register
+     - 2
+   * - Transfer of the result
+     - 1
+   * - Total, farthest bank
+     - 12
+
+Stage 2 is the tightest stage in the bank, because it starts from the memory
+outputs. The budget below is an estimate, because the memories have a typical
+view only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Stage 2, slow corner (estimate)
+     - ps
+   * - Clock period
+     - 900
+   * - Setup uncertainty
+     - 27
+   * - Memory clock to output, 218 ps typical, with sign-off's 10% derate for
+       typical-only models
+     - 240
+   * - Left for tag compare, member select and PMT allocate, before the
+       capturing flop's setup
+     - 633
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L. Its bounding box is 3:2, and the notch at the north-east
+corner, which the chip's statistics-counter block holds, is one third of the
+width by half the height. The L is therefore five square tiles of side s. We
+name the tiles south-west (SW), south-middle (SM), south-east (SE), north-west
+(NW) and north-middle (NM).
+
+Horizontal top-level wiring can only run in channels, because a bank owns M1 to
+M6 and the top's M7 is vertical. Every bank is placed unflipped with its pins
+on its south edge. The lower row of banks stands on an 18 um strip along the
+south edge of the long leg, which carries their wiring. The upper row faces a
+12 um channel between the rows. From the bottom up this gives
+18 + 174 = 192 um to the top of the lower row, which is where the notch's
+south edge lies, so s = 192 um. The upper row then ends at
+192 + 12 + 174 = 378 um, 6 um below the north edge at 2s = 384 um. The
+bounding box is 3s x 2s = 576 x 384 um, and the L covers
+5 x 192 x 192 = 184,320 um2, about 184,000 um2.
+
+Bank
+~~~~
+
+The six memories of a bank, from the kit's abstracts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Memory
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84
+     - 2 x 1,404.48
+   * - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42
+     - 2 x 351.12
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - 2 x 280.90
+   * - Total
+     - 6
+     -
+     - 4,073
+
+The two slice memories stand in one column, 2 x 84 = 168 um high, and the tag
+and reorder memories in a second column, 2 x 42 + 2 x 33.6 = 151.2 um high. The
+slice column sets the bank's height at 168 um plus a 6 um band along the south
+pin edge for the interface registers, so 174 um. Every memory of the kit has
+its pins on its west edge (M4) in its normal orientation, so the west column is
+mirrored (MY) and the east column is not (R0). Both columns then face the logic
+between them. The memories' typical-only models ask 50 ps of setup and hold at every
+input, so the logic next to their pins needs room for hold buffers.
+
+Utilization is counted as the placer reports it, the area of every instance,
+memories included, over the core area. The 20,000 planned cells are estimated
+at 0.163 um2 each on average, which is about 4,400 scan flops at 0.36 um2
+(before the padding of one site on each side) and 15,600 other cells at about
+0.106 um2. So the bank needs
+
+   (20,000 x 0.163 + 4,073) / 0.54 = (3,256 + 4,073) / 0.54 = 13,572 um2,
+
+and at 174 um high it is 13,572 / 174 = 78 um wide. This leaves
+13,572 - 4,073 = 9,499 um2 outside the memories, of which the cells fill 34%
+before padding, buffering and the clock tree. The cell figures are estimates
+until the first synthesis.
+
+Tiles and rows
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Tile
+     - Holds
+     - Wired through
+   * - SW
+     - hub (top logic)
+     - touches the west edge (lane pins) and the south edge (AXI, APB)
+   * - NW
+     - ``u_bank0``, ``u_bank1``, upper row
+     - directly from the hub, across the channel
+   * - NM
+     - ``u_bank2``, ``u_bank3``, upper row
+     - middle channel, 12 um
+   * - SM, SE
+     - ``u_bank4`` to ``u_bank7``, lower row
+     - south strip, 18 um
+
+Banks are numbered west to east within a row. Neighbours stand 12 um apart,
+and the gaps carry no signals. Four banks and three gaps take
+4 x 78 + 3 x 12 = 348 um of the 384 um that two tiles give. Each row starts
+12 um inside its first tile, so every bank lies inside its tile and each row
+ends 24 um short of the notch or the east edge. The lower-left corners below
+are measured from the south-west corner of the outline. Each is rounded up to
+the 0.144 um grid that the M3 and M5 tracks share, so that the pins of every
+copy land on the top's tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Banks
+     - Lower-left corners (um)
+   * - ``u_bank0`` to ``u_bank3``
+     - (12, 204), (102, 204), (192, 204), (282, 204)
+   * - ``u_bank4`` to ``u_bank7``
+     - (204, 18), (294, 18), (384, 18), (474, 18)
+
+The hub needs far less than a tile (about 18,000 cells at 0.163 um2, so
+2,900 um2 or 8% of the tile), but eight identical banks leave one of the five
+tiles free in any packing of this outline, and SW is the only tile that
+touches both pin edges. The hub keeps the lane logic beside the west edge, the AXI and APB logic
+beside the south edge, and the distributor and merge in its east half. The
+select registers, miss buffers and chain stages of each bank are placed in the
+channel in front of that bank.
+
+The strip is bounded by the lower row and the outline, so the 12 um limit for
+channels between partitions does not apply to it.
+
+Channels
+~~~~~~~~
+
+The horizontal layers in a channel are M2, M4 and M6. M2 has six usable tracks
+per 0.27 um row (the seventh lies under the follow-pin rail), M4 a 48 nm pitch
+and M6 a 64 nm pitch, which gives 6 / 0.27 + 1 / 0.048 + 1 / 0.064 = 58.7
+tracks per um of channel width, or 44.0 after the global router's 0.25
+derating. The top's grid keeps its M6 straps out of the channels. A pair of
+them (two 0.288 um straps and their spacing) blocks about 12 M6 tracks, or 9
+after derating, and two pairs across the middle channel would take it from
+78% to 81%. With the straps out, the tracks are free for signals apart from
+the clock trunk, which takes a few M6 tracks.
+
+A channel carries a common part and a part for each bank it serves, counted
+from the bank ports of *Interface specification*, section Bank partition
+ports. The count is taken at the hub end, where it is largest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Signals
+     - Common
+     - Per bank
+   * - Three request buses, 43 bits each
+     - 129
+     -
+   * - Fill bus (data 128, entry 6, error 1)
+     - 135
+     -
+   * - Read request chain (32 bits, valid, ready)
+     - 34
+     -
+   * - Command broadcast (``inv_valid``, ``inv_all``, ``inv_group``)
+     - 18
+     -
+   * - ``rst_n``, ``scan_en``, ``test_mode``
+     - 3
+     -
+   * - Select (valid and a 2-bit bus number)
+     -
+     - 3
+   * - ``req_credit``, ``res_credit``, ``fill_valid``, ``fill_credit``,
+       ``inv_done``
+     -
+     - 5
+   * - ``res_valid``, ``res_data``
+     -
+     - 35
+   * - ``scan_in``, ``scan_out``
+     -
+     - 4
+   * - Total
+     - 319
+     - 47
+
+The ``miss_`` ports need no channel tracks, because each bank's miss buffer
+and chain stage stand in front of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - Channel
+     - Width (um)
+     - Banks
+     - Signals
+     - Derated tracks
+     - Usage
+   * - South strip
+     - 18
+     - 4
+     - 319 + 4 x 47 = 507
+     - 18 x 44.0 = 792
+     - 64%
+   * - Middle channel
+     - 12
+     - 2
+     - 319 + 2 x 47 = 413
+     - 12 x 44.0 = 528
+     - 78%
+
+Against the earlier count (480 and 400 signals, 61% and 76%), the bank ports
+changed four things. The request buses lost their valid bit (130 to 129),
+because the select carries it. The fill bus lost the ARID's bank bits and the
+response code (141 to 135), because each bank has its own ``fill_valid`` and
+only the error flag travels. The read chain gained a valid and a registered
+ready (32 to 34). The part per bank grew from 39 to 47 with the fill credit,
+one ``inv_done`` per bank in place of a done chain, and the bank's four scan
+signals. At 80% the strip would need 507 / (0.8 x 44.0) = 14.4 um and the
+middle channel 11.7 um, so the middle channel has little room left. The
+counts are checked against the first global route of the top, and a channel
+above 80% is redesigned before detailed routing. For the middle channel the
+first step would be to give ``u_bank2`` and ``u_bank3`` their own request
+registers in the hub in place of the three buses there (2 x 44 instead of
+129 + 2 x 3), which brings it to 366 signals, 69%. That change would be
+reviewed like any other change to the architecture.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The request and result lanes (339 pins) are on the west edge of the SW tile,
+facing the pipeline, on M4. AXI, APB, clocks, resets and scan (333 pins) are on
+the south edge of the SW tile, on M5. At four tracks per pin either group
+takes about 65 um of its 192 um edge. The two edges of the notch carry no pins.
+A bank's 276 pins (clock included, supplies not) are on its south edge on M5,
+which at four tracks per pin take 53 um of its 78 um.
+
+The banks route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only. A quarter of the M7 tracks over the whole outline stay free for the
+chip's own routing. They are groups of 4 adjacent tracks in every 16,
+starting with the first track at the west edge of the outline (a group every
+1.024 um). Over the 576 um width that is 563 groups, or 2,252 of the 9,000 M7
+tracks (25.0%). Over the SE tile the groups stop at the notch. No top-level
+signal, clock or supply shape and no via to M7 may lie in a group.
+
+Cells with five or more signal pins, scan flops and clock gates included, get
+one site of padding on each side, at both levels. This rule, the clock layers
+(see Clocks) and the reserved M7 groups are the chip's three manufacturability
+rules, and a report from the routed top and banks must show no violation of
+any of them.
+
+Clocks
+------
+
+The ``clk`` pin is on the south edge at the hub's east side, where the strip
+begins. The trunk splits there, east along the strip to the lower row and
+north through the hub to the middle channel, from which the upper row is
+reached. The top's tree runs in the channels on M5 to M7 and balances the
+banks' clock pins, counting each bank's own insertion delay, against the top's
+registers.
+
+Each bank's insertion delay is held near 120 ps and measured before the top's
+tree is built. Core skew must stay within 100 ps across both levels. We budget
+40 ps for the spread of arrivals inside a bank and 60 ps for the top's spread
+at the bank pins (after the bank's insertion is counted) and at its own
+registers, which add up to the 100 ps in the worst case. The flat skew script
+checks the sum through the hierarchy.
+
+Port budgets count from the mean clock arrival at the port registers
+(*Integration notes*, section Port timing). Sign-off holds every register on a
+port path within 5% of the period (45 ps) or 30 ps of that mean, and we design
+to the tighter 30 ps, so the lane registers and the AXI registers each get a
+balanced branch of their own.
+
+Clock nets that drive clock cells route on M5 to M7 at the top and on M5 and
+M6 in a bank, apart from pin access (the memories' clock pins are on M4).
+Clock gates are ``ICGx1`` cells behind ``ecmp_clock_gate``, whose test enable
+is ``scan_en | test_mode``. There is no other clock logic. Every register
+belongs to one clock, and ``clk`` and ``pclk`` meet only at the command
+handshake and the reset synchronizers.
+
+Power
+-----
+
+Power comes in on M8 and M9 from the bumps, and the top's supply pins are on
+M9. Each bank has its own grid, with follow-pin rails on M1 and M2 and straps
+on M5 and M6, and its supply pins on M6. The memories' supply stripes (M4) are
+reached from the bank's M5 straps. The top has M7 straps, each placed in the
+twelve free tracks between two reserved groups, with vias down to the banks'
+M6 pins and to its own grid. In the hub that grid has M5 and M6 straps, and in the
+channels M5 straps only, which keeps M6 free for signals.
+
+The drops of the two levels add, so the static IR-drop limit of 2% per rail is
+split into 1% for the bank's grid and 1% for the top's (the specification's
+limits). For the analysis each 256x128 memory draws 3 mW and each 256x32 or
+128x64 memory 1.5 mW, which is 2 x 3 + 4 x 1.5 = 12 mW per bank and 96 mW for
+all eight. The logic's power comes from the workload run's activity.
+
+Test
+----
+
+Every flip-flop is a scan flop. The flops are swapped for scan flops and the
+chains stitched in the layout flow, and the RTL drives ``scan_out`` low. Each
+bank has two chains and the top four (*Interface specification*, section
+Clocks, resets and test, gives the numbering). No chain mixes clocks, and no
+chain ends on the first stage of a synchronizer. ASAP7's scan flop has only an
+inverting output, so a chain may invert between its input and output. With
+about 4,400 flops per bank (an estimate), a bank chain is about 2,200 flops
+long.
+
+The shift mode runs both clocks at 100 MHz (10 ns) and holds ``scan_en`` and
+``test_mode`` high, which opens every clock gate. A short simulation of the
+shift mode checks every chain end to end.
+
+Cells
+-----
+
+SLVT cells may make up at most 25% of the cells at each level. The
+specification's other targets (corners, uncertainties, port budgets, IR drop,
+workload goals) are held in its limits files and checked by sign-off.
+
+Verification
+------------
+
+The reference model and this specification come before the RTL. The
+self-checking top-level testbench is written from *Interface specification* by
+an author other than the RTL's, models the AXI memory with about 400 ns of
+latency and responses out of order, and checks every result against the
+model. Each fault found in the design review has a run, an assertion or a
+layout run that fails on it, listed in *Design review*. The tool that runs
+each step is listed in the README of the ``tools`` directory.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The invalidate, fill and refetch protocol and the bank pipeline, cycle by
+cycle, are checked by two small models. *Protocol models* describes them,
+their sizes, what they leave out, and what they found.
+
+Status of the figures
+---------------------
+
+Nothing in this document has been measured yet. The cell counts, the stage 2
+budget, the chain lengths and the per-entry cost of the PMT are estimates, and
+every timing figure that rests on the memories' typical-only models stays an
+estimate after sign-off too. The first synthesis and the first global route of
+the top will replace the cell and channel figures.
