@@ -1,0 +1,190 @@
+// Merge of the eight banks' results onto the three result lanes, through an
+// eight-entry result queue per bank and an output register with a skid entry
+// per lane. Each cycle, every lane with a free skid entry takes one queue
+// head. A bank whose result still waits in a lane may only use that lane,
+// which keeps its results in order across lanes. The other heads fill the
+// remaining lanes in a rotating order of banks that starts one bank later
+// every cycle, and the first of them takes a lane from its pinned bank when
+// no other lane is free, so that pinned banks cannot hold it back for ever.
+module ecmp_merge (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_enable,
+
+    input  wire [7:0]   bank_res_valid,
+    input  wire [271:0] bank_res_data,
+    output wire [7:0]   bank_res_credit,
+
+    output wire [2:0]   res_valid,
+    output wire [101:0] res_data,
+    input  wire [2:0]   res_ready
+);
+
+    reg  [7:0]   priority_mask;
+
+    wire [7:0]   head_valid;
+    wire [271:0] head_data;
+    wire [7:0]   pop;
+
+    wire [2:0]   lane_free;
+    wire [2:0]   lane_in_valid;
+    wire [125:0] lane_in_word;
+    wire [125:0] lane_out_word;
+    wire [2:0]   lane_skid_valid;
+    wire [125:0] lane_skid_word;
+    wire [23:0]  lane_held;
+    wire [7:0]   held_any;
+    wire [23:0]  pin_grant;
+    wire [2:0]   available;
+    wire [2:0]   steal;
+
+    wire [7:0]   open_request;
+    wire [15:0]  ordered;
+    wire [15:0]  before1;
+    wire [15:0]  before2;
+    wire [15:0]  before3;
+    wire [7:0]   rank0;
+    wire [7:0]   rank1;
+    wire [7:0]   rank2;
+    wire [2:0]   lane_rank0;
+    wire [2:0]   lane_rank1;
+    wire [2:0]   lane_rank2;
+    wire [23:0]  grant;
+
+    genvar x;
+    genvar l;
+    genvar j;
+
+    // Result queues
+    generate
+        for (x = 0; x < 8; x = x + 1) begin : g_queue
+            ecmp_result_queue u_queue (
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .test_enable (test_enable),
+                .in_valid    (bank_res_valid[x]),
+                .in_data     (bank_res_data[34*x +: 34]),
+                .pop         (pop[x]),
+                .head_valid  (head_valid[x]),
+                .head_data   (head_data[34*x +: 34]),
+                .credit      (bank_res_credit[x])
+            );
+        end
+    endgenerate
+
+    // Result lanes. A lane word is {bank one-hot, result}.
+    generate
+        for (l = 0; l < 3; l = l + 1) begin : g_lane
+            ecmp_skid_buffer #(
+                .WIDTH (42)
+            ) u_lane (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .in_valid   (lane_in_valid[l]),
+                .in_ready   (lane_free[l]),
+                .in_data    (lane_in_word[42*l +: 42]),
+                .out_valid  (res_valid[l]),
+                .out_ready  (res_ready[l]),
+                .out_data   (lane_out_word[42*l +: 42]),
+                .skid_valid (lane_skid_valid[l]),
+                .skid_data  (lane_skid_word[42*l +: 42])
+            );
+
+            assign res_data[34*l +: 34] = lane_out_word[42*l +: 34];
+
+            // Banks waiting in this lane, and the one that may claim it
+            assign lane_held[8*l +: 8] = ({8{res_valid[l]}} & lane_out_word[42*l+34 +: 8]) |
+                                         ({8{lane_skid_valid[l]}} & lane_skid_word[42*l+34 +: 8]);
+            assign pin_grant[8*l +: 8] = {8{lane_free[l] & res_valid[l]}} & lane_out_word[42*l+34 +: 8] & head_valid;
+            assign available[l] = lane_free[l] & !(|pin_grant[8*l +: 8]);
+
+            assert property (@(posedge clk) disable iff (!rst_n)
+                res_valid[l] && !res_ready[l] |=> res_valid[l] && $stable(res_data[34*l +: 34]));
+            assert property (@(posedge clk) disable iff (!rst_n) !(lane_in_valid[l] && !lane_free[l]));
+        end
+    endgenerate
+
+    assign held_any = lane_held[7:0] | lane_held[15:8] | lane_held[23:16];
+
+    // Rank of each free-to-place head in the rotating order: banks at or
+    // above the mask's lowest bit first, then the ones below it
+    assign open_request = head_valid & ~held_any;
+    assign ordered = {open_request & ~priority_mask, open_request & priority_mask};
+
+    generate
+        for (j = 0; j < 16; j = j + 1) begin : g_order
+            localparam [15:0] BELOW = (16'd1 << j) - 16'd1;
+
+            assign before1[j] = |(ordered & BELOW);
+            assign before2[j] = |(ordered & before1 & BELOW);
+            assign before3[j] = |(ordered & before2 & BELOW);
+        end
+    endgenerate
+
+    assign rank0 = (ordered[7:0] & ~before1[7:0]) | (ordered[15:8] & ~before1[15:8]);
+    assign rank1 = (ordered[7:0] & before1[7:0] & ~before2[7:0]) |
+                   (ordered[15:8] & before1[15:8] & ~before2[15:8]);
+    assign rank2 = (ordered[7:0] & before2[7:0] & ~before3[7:0]) |
+                   (ordered[15:8] & before2[15:8] & ~before3[15:8]);
+
+    // First, second and third available lane. With every free lane claimed,
+    // the first waiting head takes the highest free lane instead.
+    assign steal = (available == 3'b000 && open_request != 8'd0) ?
+                   (lane_free[2] ? 3'b100 : lane_free[1] ? 3'b010 : {2'b00, lane_free[0]}) :
+                   3'b000;
+    assign lane_rank0 = available[0] ? 3'b001 :
+                        available[1] ? 3'b010 :
+                        available[2] ? 3'b100 :
+                        steal;
+    assign lane_rank1 = (available[0] & available[1]) ? 3'b010 :
+                        ((available[0] ^ available[1]) & available[2]) ? 3'b100 :
+                        3'b000;
+    assign lane_rank2 = (&available) ? 3'b100 : 3'b000;
+
+    // Grants, pops and lane inputs
+    generate
+        for (l = 0; l < 3; l = l + 1) begin : g_grant
+            reg [33:0] lane_result;
+
+            integer b;
+
+            assign grant[8*l +: 8] = ({8{!steal[l]}} & pin_grant[8*l +: 8]) |
+                                     ({8{lane_rank0[l]}} & rank0) |
+                                     ({8{lane_rank1[l]}} & rank1) |
+                                     ({8{lane_rank2[l]}} & rank2);
+            assign lane_in_valid[l] = |grant[8*l +: 8];
+
+            always @(*) begin
+                lane_result = 34'd0;
+                for (b = 0; b < 8; b = b + 1) begin
+                    lane_result = lane_result | ({34{grant[8*l+b]}} & head_data[34*b +: 34]);
+                end
+            end
+
+            assign lane_in_word[42*l +: 42] = {grant[8*l +: 8], lane_result};
+
+            assert property (@(posedge clk) disable iff (!rst_n)
+                (grant[8*l +: 8] & (grant[8*l +: 8] - 8'd1)) == 8'd0);
+        end
+    endgenerate
+
+    assign pop = grant[7:0] | grant[15:8] | grant[23:16];
+
+    // Rotating start bank
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            priority_mask <= 8'hff;
+        end else if (priority_mask == 8'h80) begin
+            priority_mask <= 8'hff;
+        end else begin
+            priority_mask <= {priority_mask[6:0], 1'b0};
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        ((grant[7:0] & grant[15:8]) | (grant[7:0] & grant[23:16]) | (grant[15:8] & grant[23:16])) == 8'd0);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        ((lane_held[7:0] & lane_held[15:8]) | (lane_held[7:0] & lane_held[23:16]) |
+         (lane_held[15:8] & lane_held[23:16])) == 8'd0);
+
+endmodule

@@ -1,0 +1,56 @@
+// Valid/ready register stage with a skid entry, so that in_ready comes from
+// a register and out_ready reaches only registers. in_ready is low in reset.
+// The empty skid entry follows in_data on every cycle, which keeps out_ready
+// off its load enable.
+module ecmp_skid_buffer #(
+    parameter WIDTH = 32
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+
+    input  wire             in_valid,
+    output reg              in_ready,
+    input  wire [WIDTH-1:0] in_data,
+
+    output reg              out_valid,
+    input  wire             out_ready,
+    output reg  [WIDTH-1:0] out_data,
+
+    output reg              skid_valid,
+    output reg  [WIDTH-1:0] skid_data
+);
+
+    wire take;
+    wire out_open;
+    wire skid_valid_next;
+
+    assign take = in_valid & in_ready;
+    assign out_open = !out_valid | out_ready;
+    assign skid_valid_next = !out_open & (skid_valid | take);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            skid_valid <= 1'b0;
+            in_ready <= 1'b0;
+        end else begin
+            if (out_open) begin
+                out_valid <= skid_valid | take;
+            end
+            skid_valid <= skid_valid_next;
+            in_ready <= !skid_valid_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (out_open) begin
+            out_data <= skid_valid ? skid_data : in_data;
+        end
+        if (!skid_valid) begin
+            skid_data <= in_data;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(take && skid_valid));
+
+endmodule
