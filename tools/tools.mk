@@ -1,0 +1,23 @@
+# Team tools and their common options
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# Runs repeat exactly only at a fixed thread count.
+THREADS ?= 4
+
+# synthesis: tools/synth.tcl reads the SYNTH_* variables from the environment
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# place and route: plain OpenROAD Tcl, sourced by the router
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation
+SIM_RUN = $(SIM) sim
+
+# equivalence: reference from the RTL, job file and proof (tools/equiv.sh)
+EQUIV_RUN = bash tools/equiv.sh
+
+export SYNTH_THREADS := $(THREADS)
