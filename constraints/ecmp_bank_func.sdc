@@ -1,0 +1,9 @@
+# Bank partition, functional mode
+
+set clock_period 900
+source [file join [file dirname [info script]] ecmp_bank_clock.sdc]
+
+# Scan and test are off in functional operation.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+source [file join [file dirname [info script]] ecmp_bank_ports.sdc]

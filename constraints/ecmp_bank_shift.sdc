@@ -1,0 +1,9 @@
+# Bank partition, scan shift mode
+
+set clock_period 10000
+source [file join [file dirname [info script]] ecmp_bank_clock.sdc]
+
+# Shift holds the scan enable and opens every clock gate.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+source [file join [file dirname [info script]] ecmp_bank_ports.sdc]

@@ -1,0 +1,13 @@
+# Top, flow constraints
+# scan_en and test_mode stay free here, so that repair sees shift paths as well.
+
+set clk_period 900
+set pclk_period 5000
+source [file join [file dirname [info script]] ecmp_resolver_clock.sdc]
+
+set lane_budget 405
+set axi_budget 495
+set apb_budget 2000
+set test_budget 450
+set apb_test_budget 2500
+source [file join [file dirname [info script]] ecmp_resolver_ports.sdc]

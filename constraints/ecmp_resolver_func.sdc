@@ -1,0 +1,15 @@
+# Top, functional mode
+
+set clk_period 900
+set pclk_period 5000
+source [file join [file dirname [info script]] ecmp_resolver_clock.sdc]
+
+# Scan and test are off in functional operation.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set lane_budget 405
+set axi_budget 495
+set apb_budget 2000
+set test_budget 450
+set apb_test_budget 2500
+source [file join [file dirname [info script]] ecmp_resolver_ports.sdc]

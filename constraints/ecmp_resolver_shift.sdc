@@ -1,0 +1,16 @@
+# Top, scan shift mode
+
+set clk_period 10000
+set pclk_period 10000
+source [file join [file dirname [info script]] ecmp_resolver_clock.sdc]
+
+# Shift holds the scan enable and opens every clock gate.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# Every port gets 4 ns of the 10 ns shift period.
+set lane_budget 4000
+set axi_budget 4000
+set apb_budget 4000
+set test_budget 4000
+set apb_test_budget 4000
+source [file join [file dirname [info script]] ecmp_resolver_ports.sdc]

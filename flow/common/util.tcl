@@ -1,0 +1,49 @@
+# Set-up common to every stage
+
+set level $::env(FLOW_LEVEL)
+set level_dir $::env(FLOW_LEVEL_DIR)
+set build $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+
+proc read_libraries {} {
+    foreach lef $::env(FLOW_LEFS) {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(FLOW_LIBS) $::env(FLOW_MACRO_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+# wire values, constraints and cells barred, none of which the database keeps
+proc read_timing_setup {} {
+    source $::platform/setRC.tcl
+    read_sdc $::env(FLOW_SDC)
+    set_dont_use $::env(FLOW_DONT_USE)
+}
+
+proc open_stage {stage} {
+    read_libraries
+    read_db $::build/$stage.odb
+    read_timing_setup
+    source $::level_dir/layers.tcl
+}
+
+proc save_stage {stage} {
+    write_db $::build/$stage.odb.tmp
+    write_def $::build/$stage.def
+    file rename -force $::build/$stage.odb.tmp $::build/$stage.odb
+}
+
+proc report_stage {stage} {
+    set reports $::build/reports
+    file mkdir $reports
+    set summary $reports/$stage.summary.rpt
+    set paths $reports/$stage.timing.rpt
+    tee -file $summary {report_worst_slack -max -digits 1}
+    tee -file $summary -append {report_tns -max -digits 1}
+    tee -file $summary -append {report_worst_slack -min -digits 1}
+    tee -file $summary -append {report_tns -min -digits 1}
+    tee -file $summary -append {report_design_area}
+    tee -file $paths -quiet {report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1}
+    tee -file $paths -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
+}

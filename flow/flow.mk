@@ -1,0 +1,175 @@
+# Physical flow: synthesis, floorplan, power grid, placement and checks of
+# both levels. Every stage writes a database and a DEF under build/LEVEL/.
+
+ifndef SYNTH_RUN
+include tools/tools.mk
+endif
+
+# kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+SS_LIBS := \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+MACROS := fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# The stock bars of the kit, scan flops and clock gates (placed by the flow or
+# the RTL only), and the flops that have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+export FLOW_LIBS := $(SS_LIBS)
+export FLOW_DONT_USE := $(DONT_USE)
+
+# bank parameters
+# Empty keeps the RTL's default, which the top's instances use too.
+PMT_ENTRIES ?=
+
+# sources
+ecmp_bank_SOURCES = $(wildcard rtl/common/*.v) $(wildcard rtl/bank/*.v)
+ecmp_bank_PARAMETERS = $(if $(PMT_ENTRIES),PMT_ENTRIES=$(PMT_ENTRIES))
+ecmp_bank_BLACKBOXES =
+ecmp_bank_MACRO_LIBS = $(MACRO_LIBS)
+ecmp_bank_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# The top sees the bank as a black box through its Liberty view.
+ecmp_resolver_SOURCES = $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v)
+ecmp_resolver_PARAMETERS =
+ecmp_resolver_BLACKBOXES =
+ecmp_resolver_MACRO_LIBS = build/ecmp_bank/ecmp_bank.lib
+ecmp_resolver_LEFS = $(TECH_LEF) $(CELL_LEF) build/ecmp_bank/ecmp_bank.lef
+
+# Content stamps: a stage reruns only when the hash of its inputs or settings
+# changes, whatever the files' dates say.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+FLOW_COMMON := flow/common/util.tcl
+
+# One set of stage rules for a level: $(1) target prefix, $(2) level, $(3) its flow folder.
+define level_rules
+$(1)_ENV = FLOW_LEVEL=$(2) FLOW_LEVEL_DIR=$(3) FLOW_BUILD=build/$(2) FLOW_SDC=constraints/$(2).sdc \
+	FLOW_LEFS="$$($(2)_LEFS)" FLOW_MACRO_LIBS="$$($(2)_MACRO_LIBS)"
+$(1)_SDC = constraints/$(2).sdc constraints/$(2)_clock.sdc constraints/$(2)_ports.sdc /opt/signoff/sdc.tcl
+
+build/$(2)/sources.f: FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $$($(2)_SOURCES) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+build/$(2)/1_synth.sum: build/$(2)/sources.f $$($(2)_SOURCES) tools/synth.tcl $$($(1)_SDC) $$($(2)_MACRO_LIBS) FORCE
+	$$(call content_stamp,$$($(2)_PARAMETERS) $$($(2)_BLACKBOXES) $$(DONT_USE) $$(THREADS))
+
+build/$(2)/1_synth.v: build/$(2)/1_synth.sum
+	@mkdir -p build/$(2)/logs
+	SYNTH_TOP=$(2) SYNTH_OUT=build/$(2) SYNTH_SOURCES=build/$(2)/sources.f \
+	SYNTH_SDC=constraints/$(2).sdc SYNTH_LIBS="$$(SS_LIBS)" SYNTH_MACRO_LIBS="$$($(2)_MACRO_LIBS)" \
+	SYNTH_LEFS="$$(TECH_LEF) $$(CELL_LEF)" SYNTH_DONT_USE="$$(DONT_USE)" \
+	SYNTH_BLACKBOXES="$$($(2)_BLACKBOXES)" SYNTH_PARAMETERS="$$($(2)_PARAMETERS)" \
+	$$(SYNTH_RUN) > build/$(2)/logs/1_synth.log 2>&1 || { tail -30 build/$(2)/logs/1_synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' build/$(2)/logs/1_synth.log || true
+
+build/$(2)/2_floorplan.sum: build/$(2)/1_synth.v $$(FLOW_COMMON) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
+		$(3)/floorplan.tcl $(3)/pins.tcl $(3)/layers.tcl $$($(1)_SDC) $$($(2)_MACRO_LIBS) FORCE
+	$$(call content_stamp,$$(THREADS))
+
+build/$(2)/2_floorplan.odb: build/$(2)/2_floorplan.sum
+	@mkdir -p build/$(2)/logs
+	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/2_floorplan.log flow/common/floorplan.tcl
+
+build/$(2)/3_pdn.sum: build/$(2)/2_floorplan.odb $$(FLOW_COMMON) flow/common/pdn.tcl $(3)/pdn.tcl FORCE
+	$$(call content_stamp,$$(THREADS))
+
+build/$(2)/3_pdn.odb: build/$(2)/3_pdn.sum
+	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/3_pdn.log flow/common/pdn.tcl
+
+build/$(2)/4_place.sum: build/$(2)/3_pdn.odb $$(FLOW_COMMON) flow/common/place.tcl flow/common/padding.tcl \
+		flow/common/scan_stitch.tcl $(3)/place.tcl $(3)/pins.tcl $(3)/layers.tcl $$($(1)_SDC) FORCE
+	$$(call content_stamp,$$(THREADS))
+
+build/$(2)/4_place.odb: build/$(2)/4_place.sum
+	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/4_place.log flow/common/place.tcl
+
+$(1)-synth: build/$(2)/1_synth.v
+$(1)-floorplan: build/$(2)/2_floorplan.odb
+$(1)-pdn: build/$(2)/3_pdn.odb
+$(1)-place: build/$(2)/4_place.odb
+
+# placed-design checks: constraints, macros and supplies
+$(1)-check: build/$(2)/4_place.odb
+	$$($(1)_ENV) FLOW_STAGE=4_place $$(PNR_RUN) -log build/$(2)/logs/4_check.log flow/common/check.tcl
+
+# floorplan and scan targets
+$(1)-check-floorplan: build/$(2)/4_place.odb
+	$$($(1)_ENV) FLOW_CHECK_DB=build/$(2)/4_place.odb FLOW_CHECK_SETTINGS=$(3)/layers.tcl \
+	$$(PNR_RUN) -log build/$(2)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# early abstract and timing model for the level above
+build/$(2)/abstract.sum: build/$(2)/4_place.odb $$(FLOW_COMMON) flow/common/abstract.tcl $$($(1)_SDC) FORCE
+	$$(call content_stamp,$$(THREADS))
+
+build/$(2)/$(2).lib: build/$(2)/abstract.sum
+	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/abstract.log flow/common/abstract.tcl
+
+$(1)-abstract: build/$(2)/$(2).lib
+
+# layout picture, drawn by OpenROAD from the DEF
+$(1)-picture: build/$(2)/4_place.odb
+	$$($(1)_ENV) FLOW_PICTURE_DEF=build/$(2)/4_place.def FLOW_PICTURE=build/$(2)/4_place.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/common/picture.tcl \
+	> build/$(2)/logs/picture.log 2>&1 || (tail -20 build/$(2)/logs/picture.log; exit 1)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-check $(1)-check-floorplan $(1)-picture
+endef
+
+$(eval $(call level_rules,bank,ecmp_bank,flow/bank))
+$(eval $(call level_rules,top,ecmp_resolver,flow/top))
+
+# generic stage names for LEVEL=ecmp_bank or LEVEL=ecmp_resolver
+LEVEL ?= ecmp_bank
+LEVEL_PREFIX = $(if $(filter ecmp_resolver,$(LEVEL)),top,bank)
+flow-%: $(LEVEL_PREFIX)-%
+	@true
+
+# Both checks must refuse a placed bank with a fault for each of their rules.
+# The broken copy is made from the good one by a script in tests/cases.
+BAD_CASE := build/ecmp_bank/bad
+bank-check-bad: build/ecmp_bank/4_place.odb
+	@mkdir -p $(BAD_CASE)/logs
+	$(bank_ENV) FLOW_CASE_IN=build/ecmp_bank/4_place.odb FLOW_CASE_OUT=$(BAD_CASE)/4_place.odb \
+	$(PNR_RUN) -log $(BAD_CASE)/logs/make_case.log tests/cases/bank_bad_layout.tcl
+	@if $(bank_ENV) FLOW_BUILD=$(BAD_CASE) FLOW_SDC=tests/cases/bank_bad.sdc FLOW_STAGE=4_place \
+		$(PNR_RUN) -log $(BAD_CASE)/logs/check.log flow/common/check.tcl; then \
+		echo "the placement check passed a broken layout"; exit 1; fi
+	@if $(bank_ENV) FLOW_CHECK_DB=$(BAD_CASE)/4_place.odb FLOW_CHECK_SETTINGS=tests/cases/bank_bad_layers.tcl \
+		$(PNR_RUN) -log $(BAD_CASE)/logs/check_floorplan.log scripts/check_floorplan.tcl; then \
+		echo "the floorplan check passed a broken layout"; exit 1; fi
+	@for rule in sdc_match constrained macro_overlap supply_pin; do \
+		grep -q "^FAIL $$rule:" $(BAD_CASE)/logs/check.log || { echo "placement check: no failure of $$rule"; exit 1; }; done
+	@for rule in utilization macro_orientation macro_keepout pin_edge signal_layers clock_layers padding scan_flops scan_chains; do \
+		grep -q "^FAIL $$rule:" $(BAD_CASE)/logs/check_floorplan.log || { echo "floorplan check: no failure of $$rule"; exit 1; }; done
+	@echo "both checks refused the broken layout, rule by rule"
+
+# equivalence of the placed bank with its RTL, in functional mode: scan_en
+# held at 0, the scan outputs taken off both sides, and a reset to start from
+bank-equiv: build/ecmp_bank/4_place.odb build/ecmp_bank/sources.f
+	$(bank_ENV) $(PNR_RUN) -log build/ecmp_bank/logs/equiv_netlist.log flow/common/equiv_netlist.tcl
+	EQUIV_PARAMETERS="$(ecmp_bank_PARAMETERS)" EQUIV_CONSTANTS="scan_en: 0" EQUIV_RESET="rst_n: 0" \
+	EQUIV_REMOVED_PORTS="scan_out" $(EQUIV_RUN) build/ecmp_bank/equiv ecmp_bank build/ecmp_bank/sources.f \
+		build/ecmp_bank/4_place.equiv.v build/ecmp_bank/stages -- $(SS_LIBS) $(MACRO_LIBS)
+
+.PHONY: bank-check-bad bank-equiv
