@@ -1,17 +1,18 @@
 # Bank outline, memories and keep-outs
 
 # outline
-# The height follows from the slice column: 23 rows (6.21 um) of interface logic
-# along the pin edge under two 256x128 SRAMs of 84 um, so 646 rows or 174.42 um.
+# The height follows from the slice column: 19 rows (5.13 um) of interface logic
+# along the pin edge under two 256x128 SRAMs of 84 um, so 642 rows or 173.34 um.
 # One row height of margin above and below keeps the edge rails inside the die,
-# which is 174.96 um high. The width gives 54% utilization to about 3,030 um2 of
+# which is 173.88 um high, so that the lower row of banks keeps its 18 um strip
+# under a 192 um tile. The width gives 54% utilization to about 3,030 um2 of
 # cells after the scan swap, 4% of repair buffers and 4,073 um2 of memories:
 # 1,444 sites or 77.98 um.
 set site_width 0.054
 set row_height 0.27
 set core_width [expr {1444 * $site_width}]
 set core_bottom $row_height
-set core_top [expr {$core_bottom + 646 * $row_height}]
+set core_top [expr {$core_bottom + 642 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $core_width [expr {$core_top + $row_height}]] \
     -core_area [list 0 $core_bottom $core_width $core_top]
@@ -31,7 +32,7 @@ proc macros_of {master} {
     return [lsort $found]
 }
 
-set column_bottom [expr {$core_bottom + 23 * $row_height}]
+set column_bottom [expr {$core_bottom + 19 * $row_height}]
 set column_top [expr {$column_bottom + 2 * 84.0}]
 
 set y $column_top
