@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] ecmp_resolver_clock.sdc]
 set lane_budget 405
 set axi_budget 495
 set apb_budget 2000
-set test_budget 450
+# Test ports have no budget of the specification's outside shift mode. They
+# get 100 ps here, because scan_en and the chains cross the whole L and only
+# have to work at the 10 ns shift period.
+set test_budget 100
 set apb_test_budget 2500
 source [file join [file dirname [info script]] ecmp_resolver_ports.sdc]

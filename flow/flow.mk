@@ -39,13 +39,25 @@ ecmp_bank_PARAMETERS = $(if $(PMT_ENTRIES),PMT_ENTRIES=$(PMT_ENTRIES))
 ecmp_bank_BLACKBOXES =
 ecmp_bank_MACRO_LIBS = $(MACRO_LIBS)
 ecmp_bank_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+ecmp_bank_PICTURE_LAYERS = M4 M5
+ecmp_bank_PICTURE_WIDTH = 500
 
-# The top sees the bank as a black box through its Liberty view.
+# The top sees the bank as a black box through its Liberty view, and places
+# it by its abstract, both from the placed bank.
 ecmp_resolver_SOURCES = $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v)
 ecmp_resolver_PARAMETERS =
 ecmp_resolver_BLACKBOXES =
 ecmp_resolver_MACRO_LIBS = build/ecmp_bank/ecmp_bank.lib
 ecmp_resolver_LEFS = $(TECH_LEF) $(CELL_LEF) build/ecmp_bank/ecmp_bank.lef
+# Cells are drawn only at about 0.25 um a pixel or finer.
+ecmp_resolver_PICTURE_LAYERS =
+ecmp_resolver_PICTURE_WIDTH = 2400
+
+# level files that the common stage scripts source beyond floorplan.tcl,
+# pins.tcl, layers.tcl, pdn.tcl and place.tcl
+ecmp_resolver_FLOORPLAN_INPUTS = flow/top/outline.tcl flow/top/macro_placement.tcl
+ecmp_resolver_PDN_INPUTS = flow/top/outline.tcl flow/top/reserved_tracks.tcl flow/top/supply_rc.tcl
+ecmp_resolver_PLACE_INPUTS = flow/top/outline.tcl
 
 # Content stamps: a stage reruns only when the hash of its inputs or settings
 # changes, whatever the files' dates say.
@@ -84,21 +96,23 @@ build/$(2)/1_synth.v: build/$(2)/1_synth.sum
 	@grep -E 'FLOW-04[0-2]' build/$(2)/logs/1_synth.log || true
 
 build/$(2)/2_floorplan.sum: build/$(2)/1_synth.v $$(FLOW_COMMON) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
-		$(3)/floorplan.tcl $(3)/pins.tcl $(3)/layers.tcl $$($(1)_SDC) $$($(2)_MACRO_LIBS) FORCE
+		$(3)/floorplan.tcl $(3)/pins.tcl $(3)/layers.tcl $$($(2)_FLOORPLAN_INPUTS) $$($(1)_SDC) \
+		$$($(2)_MACRO_LIBS) $$($(2)_LEFS) FORCE
 	$$(call content_stamp,$$(THREADS))
 
 build/$(2)/2_floorplan.odb: build/$(2)/2_floorplan.sum
 	@mkdir -p build/$(2)/logs
 	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/2_floorplan.log flow/common/floorplan.tcl
 
-build/$(2)/3_pdn.sum: build/$(2)/2_floorplan.odb $$(FLOW_COMMON) flow/common/pdn.tcl $(3)/pdn.tcl FORCE
+build/$(2)/3_pdn.sum: build/$(2)/2_floorplan.odb $$(FLOW_COMMON) flow/common/pdn.tcl $(3)/pdn.tcl $$($(2)_PDN_INPUTS) FORCE
 	$$(call content_stamp,$$(THREADS))
 
 build/$(2)/3_pdn.odb: build/$(2)/3_pdn.sum
 	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/3_pdn.log flow/common/pdn.tcl
 
 build/$(2)/4_place.sum: build/$(2)/3_pdn.odb $$(FLOW_COMMON) flow/common/place.tcl flow/common/padding.tcl \
-		flow/common/scan_stitch.tcl $(3)/place.tcl $(3)/pins.tcl $(3)/layers.tcl $$($(1)_SDC) FORCE
+		flow/common/scan_stitch.tcl $(3)/place.tcl $(3)/pins.tcl $(3)/layers.tcl $$($(2)_PLACE_INPUTS) \
+		$$($(1)_SDC) $$($(2)_MACRO_LIBS) FORCE
 	$$(call content_stamp,$$(THREADS))
 
 build/$(2)/4_place.odb: build/$(2)/4_place.sum
@@ -118,11 +132,11 @@ $(1)-check-floorplan: build/$(2)/4_place.odb
 	$$($(1)_ENV) FLOW_CHECK_DB=build/$(2)/4_place.odb FLOW_CHECK_SETTINGS=$(3)/layers.tcl \
 	$$(PNR_RUN) -log build/$(2)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-# early abstract and timing model for the level above
+# early abstract and timing model for the level above, written together
 build/$(2)/abstract.sum: build/$(2)/4_place.odb $$(FLOW_COMMON) flow/common/abstract.tcl $$($(1)_SDC) FORCE
 	$$(call content_stamp,$$(THREADS))
 
-build/$(2)/$(2).lib: build/$(2)/abstract.sum
+build/$(2)/$(2).lib build/$(2)/$(2).lef &: build/$(2)/abstract.sum
 	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/abstract.log flow/common/abstract.tcl
 
 $(1)-abstract: build/$(2)/$(2).lib
@@ -130,14 +144,28 @@ $(1)-abstract: build/$(2)/$(2).lib
 # layout picture, drawn by OpenROAD from the DEF
 $(1)-picture: build/$(2)/4_place.odb
 	$$($(1)_ENV) FLOW_PICTURE_DEF=build/$(2)/4_place.def FLOW_PICTURE=build/$(2)/4_place.png \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/common/picture.tcl \
+	FLOW_PICTURE_LAYERS="$$($(2)_PICTURE_LAYERS)" FLOW_PICTURE_WIDTH=$$($(2)_PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl \
 	> build/$(2)/logs/picture.log 2>&1 || (tail -20 build/$(2)/logs/picture.log; exit 1)
+	@echo "picture: build/$(2)/4_place.png"
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-check $(1)-check-floorplan $(1)-picture
 endef
 
 $(eval $(call level_rules,bank,ecmp_bank,flow/bank))
 $(eval $(call level_rules,top,ecmp_resolver,flow/top))
+
+# trial global route of the placed top: overflow, channel usage and timing
+build/ecmp_resolver/4_global_route.sum: build/ecmp_resolver/4_place.odb $(FLOW_COMMON) flow/top/global_route.tcl \
+		flow/top/channel_usage.tcl flow/top/layers.tcl $(top_SDC) $(ecmp_resolver_MACRO_LIBS) FORCE
+	$(call content_stamp,$(THREADS))
+
+build/ecmp_resolver/4_global_route.odb: build/ecmp_resolver/4_global_route.sum
+	$(top_ENV) $(PNR_RUN) -log build/ecmp_resolver/logs/4_global_route.log flow/top/global_route.tcl
+
+top-global-route: build/ecmp_resolver/4_global_route.odb
+
+.PHONY: top-global-route
 
 # generic stage names for LEVEL=ecmp_bank or LEVEL=ecmp_resolver
 LEVEL ?= ecmp_bank
@@ -164,6 +192,28 @@ bank-check-bad: build/ecmp_bank/4_place.odb
 		grep -q "^FAIL $$rule:" $(BAD_CASE)/logs/check_floorplan.log || { echo "floorplan check: no failure of $$rule"; exit 1; }; done
 	@echo "both checks refused the broken layout, rule by rule"
 
+# The same for the placed top, with the faults that its own targets add: a
+# bank in the notch, a pin on a notch edge, a bank turned north, reserved
+# tracks given up and scan chains that mix clocks, end on a synchronizer or
+# skip a bank.
+TOP_BAD_CASE := build/ecmp_resolver/bad
+top-check-bad: build/ecmp_resolver/4_place.odb
+	@mkdir -p $(TOP_BAD_CASE)/logs
+	$(top_ENV) FLOW_CASE_IN=build/ecmp_resolver/4_place.odb FLOW_CASE_OUT=$(TOP_BAD_CASE)/4_place.odb \
+	$(PNR_RUN) -log $(TOP_BAD_CASE)/logs/make_case.log tests/cases/top_bad_layout.tcl
+	@if $(top_ENV) FLOW_BUILD=$(TOP_BAD_CASE) FLOW_SDC=tests/cases/top_bad.sdc FLOW_STAGE=4_place \
+		$(PNR_RUN) -log $(TOP_BAD_CASE)/logs/check.log flow/common/check.tcl; then \
+		echo "the placement check passed a broken layout"; exit 1; fi
+	@if $(top_ENV) FLOW_CHECK_DB=$(TOP_BAD_CASE)/4_place.odb FLOW_CHECK_SETTINGS=tests/cases/top_bad_layers.tcl \
+		$(PNR_RUN) -log $(TOP_BAD_CASE)/logs/check_floorplan.log scripts/check_floorplan.tcl; then \
+		echo "the floorplan check passed a broken layout"; exit 1; fi
+	@for rule in sdc_match constrained macro_inside macro_overlap supply_pin; do \
+		grep -q "^FAIL $$rule:" $(TOP_BAD_CASE)/logs/check.log || { echo "placement check: no failure of $$rule"; exit 1; }; done
+	@for rule in macro_orientation macro_keepout pin_edge reserved_tracks signal_layers clock_layers padding \
+		scan_flops scan_chains scan_clocks scan_chain_end macro_chains; do \
+		grep -q "^FAIL $$rule:" $(TOP_BAD_CASE)/logs/check_floorplan.log || { echo "floorplan check: no failure of $$rule"; exit 1; }; done
+	@echo "both checks refused the broken top, rule by rule"
+
 # equivalence of the placed bank with its RTL, in functional mode: scan_en
 # held at 0, the scan outputs taken off both sides, and a reset to start from
 bank-equiv: build/ecmp_bank/4_place.odb build/ecmp_bank/sources.f
@@ -172,4 +222,4 @@ bank-equiv: build/ecmp_bank/4_place.odb build/ecmp_bank/sources.f
 	EQUIV_REMOVED_PORTS="scan_out" $(EQUIV_RUN) build/ecmp_bank/equiv ecmp_bank build/ecmp_bank/sources.f \
 		build/ecmp_bank/4_place.equiv.v build/ecmp_bank/stages -- $(SS_LIBS) $(MACRO_LIBS)
 
-.PHONY: bank-check-bad bank-equiv
+.PHONY: bank-check-bad top-check-bad bank-equiv

@@ -6,16 +6,25 @@ set database $::env(FLOW_CHECK_DB)
 set settings $::env(FLOW_CHECK_SETTINGS)
 
 # targets
+# scan_chains lists each clock port with the chains of its flops, and
+# macro_chains the chains that run through the macros alone.
 set targets {
     ecmp_bank {
         utilization 54.0 utilization_tolerance 1.0
         keepout_x 1.08 keepout_y 0.54
         pin_edges {south}
         signal_top M6 clock_layers {M5 M6}
-        scan_chains 2
+        scan_chains {clk {0 1}}
     }
     ecmp_resolver {
+        keepout_x 1.08 keepout_y 1.08
+        pin_edges {west south}
+        macro_orientation {R0 south}
         signal_top M7 clock_layers {M5 M7}
+        reserved_layer M7 reserved_share 25.0 reserved_tolerance 0.5
+        scan_chains {clk {16 17 18} pclk {19}}
+        macro_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+        async_inputs {rst_n presetn}
     }
 }
 set target [dict get $targets $level]
@@ -91,6 +100,25 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
+# die edges, from the outline: {x1 y1 x2 y2} for each, in order
+set outline [[$block getDieAreaPolygon] getPoints]
+set die_edges {}
+foreach first $outline second [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+    lappend die_edges [concat $first $second]
+}
+
+# the die's top at x, for an outline with a notch
+proc die_top {x} {
+    set top {}
+    foreach edge $::die_edges {
+        lassign $edge x1 y1 x2 y2
+        if {$y1 == $y2 && min($x1, $x2) <= $x && $x <= max($x1, $x2)} {
+            lappend top $y1
+        }
+    }
+    return [tcl::mathfunc::max {*}$top]
+}
+
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -119,24 +147,41 @@ if {[dict exists $target utilization]} {
     }
 }
 
-# macro orientation: the signal pins face the middle of the core
+# macro orientation
+# With a target, every macro has the target orientation, and its signal pins
+# lie nearest the target edge. Without one, the pins face the middle of the
+# core in x, as the memories of a bank do.
 set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set turned 0
 foreach inst $macros {
     set box [$inst getBBox]
     set pin_x {}
+    set pin_y {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set pin [$iterm getBBox]
         lappend pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+        lappend pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
     }
     if {![llength $pin_x]} continue
-    set mean [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
-    set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set facing [expr {($mean - $center) * ($middle - $center) > 0}]
-    if {!$facing} {
-        fail macro_orientation "[$inst getName] ([$inst getOrient]) turns its pins away from the logic"
-        incr turned
+    set mean_x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+    set mean_y [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y]}]
+    if {[dict exists $target macro_orientation]} {
+        lassign [dict get $target macro_orientation] orient side
+        set distances [list \
+            west [expr {$mean_x - [$box xMin]}] east [expr {[$box xMax] - $mean_x}] \
+            south [expr {$mean_y - [$box yMin]}] north [expr {[$box yMax] - $mean_y}]]
+        set nearest [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+        if {[$inst getOrient] ne $orient || $nearest ne $side} {
+            fail macro_orientation "[$inst getName] is [$inst getOrient] with its pins $nearest, the target is $orient with the pins $side"
+            incr turned
+        }
+    } else {
+        set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        if {($mean_x - $center) * ($middle - $center) <= 0} {
+            fail macro_orientation "[$inst getName] ([$inst getOrient]) turns its pins away from the logic"
+            incr turned
+        }
     }
 }
 if {[llength $macros] && !$turned} {
@@ -171,21 +216,34 @@ if {[dict exists $target keepout_x]} {
     }
 }
 
-# pins: on the target edges, on vertical layers
+# pins: on the target edges, on layers that run across the edge
+# An edge of the outline that is not on its bounding box is a notch edge.
 if {[dict exists $target pin_edges]} {
+    set across {south VERTICAL north VERTICAL west HORIZONTAL east HORIZONTAL}
     set wrong 0
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 set edges {}
-                if {[$box yMin] <= [$die yMin]} { lappend edges south }
-                if {[$box yMax] >= [$die yMax]} { lappend edges north }
-                if {[$box xMin] <= [$die xMin]} { lappend edges west }
-                if {[$box xMax] >= [$die xMax]} { lappend edges east }
+                foreach edge $die_edges {
+                    lassign $edge x1 y1 x2 y2
+                    if {$x1 == $x2} {
+                        if {[$box xMin] > $x1 || [$box xMax] < $x1} continue
+                        if {[$box yMax] <= min($y1, $y2) || [$box yMin] >= max($y1, $y2)} continue
+                        lappend edges [expr {$x1 == [$die xMin] ? "west" : $x1 == [$die xMax] ? "east" : "notch"}]
+                    } else {
+                        if {[$box yMin] > $y1 || [$box yMax] < $y1} continue
+                        if {[$box xMax] <= min($x1, $x2) || [$box xMin] >= max($x1, $x2)} continue
+                        lappend edges [expr {$y1 == [$die yMin] ? "south" : $y1 == [$die yMax] ? "north" : "notch"}]
+                    }
+                }
                 set layer [$box getTechLayer]
-                set on_edge [expr {[llength $edges] && [lindex $edges 0] in [dict get $target pin_edges]}]
-                if {!$on_edge || [$layer getDirection] ne "VERTICAL"} {
+                set right [expr {[llength $edges] == 1 && [lindex $edges 0] in [dict get $target pin_edges]}]
+                if {$right} {
+                    set right [expr {[$layer getDirection] eq [dict get $across [lindex $edges 0]]}]
+                }
+                if {!$right} {
                     incr wrong
                     if {$wrong <= 10} {
                         fail pin_edge "[$bterm getName] on [expr {[llength $edges] ? $edges : {no edge}}], [$layer getName]"
@@ -194,10 +252,81 @@ if {[dict exists $target pin_edges]} {
             }
         }
     }
+    set edge_names [join [dict get $target pin_edges] " and "]
+    set edge_names "$edge_names edge[expr {[llength [dict get $target pin_edges]] > 1 ? "s" : ""}]"
     if {$wrong > 10} {
-        fail pin_edge "$wrong pin shapes in all are off the [dict get $target pin_edges] edge or on a horizontal layer"
+        fail pin_edge "$wrong pin shapes in all are off the $edge_names or on a layer along the edge"
     } elseif {!$wrong} {
-        pass pin_edge "all signal pins on the [dict get $target pin_edges] edge, vertical layers"
+        pass pin_edge "all signal pins on the $edge_names, on layers across them"
+    }
+}
+
+# reserved tracks: narrow obstructions on the layer cover the target share of
+# its tracks over the die's full height, and no supply wire on the layer
+# comes within one spacing of them
+if {[dict exists $target reserved_layer]} {
+    set layer [[ord::get_db_tech] findLayer [dict get $target reserved_layer]]
+    set tracks [[$block findTrackGrid $layer] getGridX]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set half_width [expr {[$layer getWidth] / 2}]
+    set groups {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $layer || [$box dx] > 16 * $pitch} continue
+        lappend groups [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set first [lindex $tracks 0]
+    set spans_of {}
+    foreach group $groups {
+        lassign $group x1 y1 x2 y2
+        set low [expr {max(0, ($x1 + $half_width - $first + $pitch - 1) / $pitch)}]
+        set high [expr {min([llength $tracks] - 1, ($x2 - $half_width - $first) / $pitch)}]
+        for {set index $low} {$index <= $high} {incr index} {
+            dict lappend spans_of $index [list $y1 $y2]
+        }
+    }
+    set covered [dict size $spans_of]
+    set short 0
+    dict for {index spans} $spans_of {
+        set x [lindex $tracks $index]
+        set reach [$die yMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            if {[lindex $span 0] > $reach} break
+            set reach [expr {max($reach, [lindex $span 1])}]
+        }
+        if {$reach < [die_top $x]} {
+            incr short
+        }
+    }
+    set share [expr {100.0 * $covered / [llength $tracks]}]
+    set text [format "%d obstructions hold %d of %d %s tracks (%.2f%%), the target is %.1f%%" [llength $groups] $covered \
+        [llength $tracks] [$layer getName] $share [dict get $target reserved_share]]
+    if {abs($share - [dict get $target reserved_share]) > [dict get $target reserved_tolerance]} {
+        fail reserved_tracks $text
+    } elseif {$short} {
+        fail reserved_tracks "$short reserved tracks stop short of the die's top edge"
+    } else {
+        set clearance [$layer getSpacing]
+        set close 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} continue
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                    foreach group $groups {
+                        lassign $group x1 y1 x2 y2
+                        if {[$box xMin] < $x2 + $clearance && $x1 - $clearance < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+                            incr close
+                        }
+                    }
+                }
+            }
+        }
+        if {$close} {
+            fail reserved_tracks "$close supply wires come within one spacing of a reserved group"
+        } else {
+            pass reserved_tracks $text
+        }
     }
 }
 
@@ -278,13 +407,14 @@ if {$plain_flops > 10} {
 }
 
 # Repair may have put buffers or inverter pairs on a chain's nets, so each
-# step of the trace goes through them to the next SI pin or port.
+# step of the trace goes through them to the next SI pin, macro pin or port.
 set passing {}
 foreach cell [get_lib_cells -filter "is_buffer == 1 || is_inverter == 1" */*] {
     dict set passing [get_name $cell] 1
 }
 proc reach {net} {
     set flops {}
+    set macro_pins {}
     set ports [lmap bterm [$net getBTerms] {$bterm getName}]
     set queue [list $net]
     while {[llength $queue]} {
@@ -293,7 +423,9 @@ proc reach {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+            if {[[$inst getMaster] isBlock]} {
+                lappend macro_pins $iterm
+            } elseif {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend flops $inst
             } elseif {[dict exists $::passing [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
@@ -305,45 +437,202 @@ proc reach {net} {
             }
         }
     }
-    return [list $flops $ports]
+    return [list $flops $ports $macro_pins]
 }
 
-if {[dict exists $target scan_chains]} {
-    set chains [dict get $target scan_chains]
-    set on_chain 0
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set input [$block findBTerm "scan_in\[$chain\]"]
-        set output "scan_out\[$chain\]"
-        if {$input eq "NULL" || [$input getNet] eq "NULL" || [$block findBTerm $output] eq "NULL"} {
-            fail scan_chains "chain $chain has no scan_in or scan_out port"
-            continue
+proc driven_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
         }
-        set net [$input getNet]
-        set length 0
-        set seen {}
-        set reached 0
-        while 1 {
-            lassign [reach $net] flops ports
-            if {$output in $ports} {
-                set reached 1
+    }
+    return $nets
+}
+
+# clock of every register and macro, traced from the clock ports through
+# buffers, inverters and the clock pins of clock gates
+set gates {}
+foreach cell [get_lib_cells -filter "is_clock_gate == 1" */*] {
+    dict set gates [get_name $cell] 1
+}
+proc clocked_from {port} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return {}
+    }
+    set found {}
+    set visited {}
+    set queue [list [$bterm getNet]]
+    for {set i 0} {$i < [llength $queue]} {incr i} {
+        set net [lindex $queue $i]
+        if {[dict exists $visited $net]} continue
+        dict set visited $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $::passing $master]
+                || ([dict exists $::gates $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                lappend queue {*}[driven_nets $inst]
+            } else {
+                lappend found $inst
             }
-            if {[llength $flops] != 1} break
-            set flop [lindex $flops 0]
-            if {[dict exists $seen [$flop getName]]} break
-            dict set seen [$flop getName] 1
-            incr length
-            set net [[$flop findITerm QN] getNet]
-            if {$net eq "NULL"} break
         }
-        if {!$reached} {
-            fail scan_chains "chain $chain stops after $length flops without reaching $output"
-        } else {
-            pass scan_chains "chain $chain: $length flops"
+    }
+    return $found
+}
+
+# Registers whose D pin sees, through logic only, a register or macro of
+# another clock or an asynchronous input: the first stages of synchronizers
+# and the other crossings. A chain ending on one makes the scan output a
+# second load of the crossing.
+set sequential {}
+foreach cell [get_lib_cells -filter "is_sequential == 1" */*] {
+    dict set sequential [get_name $cell] 1
+}
+proc crossing_registers {clock_of async_inputs} {
+    set starts {}
+    dict for {inst clock} $clock_of {
+        dict lappend starts $clock {*}[driven_nets $inst]
+    }
+    foreach port $async_inputs {
+        set bterm [$::block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            dict lappend starts "input $port" [$bterm getNet]
         }
-        incr on_chain $length
+    }
+    set found {}
+    dict for {start nets} $starts {
+        set visited {}
+        for {set i 0} {$i < [llength $nets]} {incr i} {
+            set net [lindex $nets $i]
+            if {[dict exists $visited $net]} continue
+            dict set visited $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[dict exists $clock_of $inst]} {
+                    if {[[$iterm getMTerm] getName] eq "D" && [dict get $clock_of $inst] ne $start} {
+                        dict set found $inst 1
+                    }
+                } elseif {![$master isBlock] && ![dict exists $::sequential [$master getName]]} {
+                    lappend nets {*}[driven_nets $inst]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# scan chains of the level's own flops: each reaches its scan_out, holds
+# flops of its own clock only, and does not end on a crossing register
+if {[dict exists $target scan_chains]} {
+    set clock_of {}
+    foreach {clock chains} [dict get $target scan_chains] {
+        foreach inst [clocked_from $clock] {
+            dict set clock_of $inst $clock
+        }
+    }
+    set async_inputs [expr {[dict exists $target async_inputs] ? [dict get $target async_inputs] : {}}]
+    set crossings [crossing_registers $clock_of $async_inputs]
+    set on_chain 0
+    set mixed 0
+    set bad_ends 0
+    foreach {clock chains} [dict get $target scan_chains] {
+        foreach chain $chains {
+            set input [$block findBTerm "scan_in\[$chain\]"]
+            set output "scan_out\[$chain\]"
+            if {$input eq "NULL" || [$input getNet] eq "NULL" || [$block findBTerm $output] eq "NULL"} {
+                fail scan_chains "chain $chain has no scan_in or scan_out port"
+                continue
+            }
+            set net [$input getNet]
+            set members {}
+            set seen {}
+            set reached 0
+            while 1 {
+                lassign [reach $net] flops ports
+                if {$output in $ports} {
+                    set reached 1
+                }
+                if {[llength $flops] != 1} break
+                set flop [lindex $flops 0]
+                if {[dict exists $seen $flop]} break
+                dict set seen $flop 1
+                lappend members $flop
+                set net [[$flop findITerm QN] getNet]
+                if {$net eq "NULL"} break
+            }
+            set length [llength $members]
+            if {!$reached} {
+                fail scan_chains "chain $chain stops after $length flops without reaching $output"
+            } else {
+                pass scan_chains "chain $chain: $length flops on $clock"
+            }
+            incr on_chain $length
+
+            set strangers {}
+            foreach flop $members {
+                if {![dict exists $clock_of $flop] || [dict get $clock_of $flop] ne $clock} {
+                    lappend strangers [$flop getName]
+                }
+            }
+            if {[llength $strangers]} {
+                fail scan_clocks "chain $chain holds [llength $strangers] flops not clocked by $clock, such as [lindex $strangers 0]"
+                incr mixed
+            }
+            if {$reached && $length && [dict exists $crossings [lindex $members end]]} {
+                fail scan_chain_end "chain $chain ends on [[lindex $members end] getName], which takes data across clocks"
+                incr bad_ends
+            }
+        }
     }
     if {$on_chain != $scan_flops} {
         fail scan_chains "$on_chain of $scan_flops scan flops are on the chains"
+    }
+    if {!$mixed} {
+        pass scan_clocks "no chain mixes clocks"
+    }
+    if {!$bad_ends} {
+        pass scan_chain_end "no chain ends on one of [dict size $crossings] crossing registers"
+    }
+}
+
+# chains through the macros: from scan_in to one scan_in pin of a macro, and
+# from the same macro's scan_out pin to scan_out, with no flop of the level
+if {[dict exists $target macro_chains]} {
+    set broken 0
+    foreach chain [dict get $target macro_chains] {
+        set input [$block findBTerm "scan_in\[$chain\]"]
+        set output "scan_out\[$chain\]"
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            fail macro_chains "chain $chain has no scan_in port"
+            incr broken
+            continue
+        }
+        lassign [reach [$input getNet]] flops ports macro_pins
+        set pin_name [expr {[llength $macro_pins] == 1 ? [[[lindex $macro_pins 0] getMTerm] getName] : ""}]
+        if {[llength $flops] || ![regexp {^scan_in\[(\d+)\]$} $pin_name -> index]} {
+            fail macro_chains "scan_in\[$chain\] reaches [llength $macro_pins] macro pins and [llength $flops] flops, not one macro scan input"
+            incr broken
+            continue
+        }
+        set macro [[lindex $macro_pins 0] getInst]
+        set macro_output [$macro findITerm "scan_out\[$index\]"]
+        set reached 0
+        if {$macro_output ne "NULL" && [$macro_output getNet] ne "NULL"} {
+            lassign [reach [$macro_output getNet]] flops ports
+            set reached [expr {$output in $ports && ![llength $flops]}]
+        }
+        if {!$reached} {
+            fail macro_chains "[$macro getName]/scan_out\[$index\] does not reach $output alone"
+            incr broken
+        }
+    }
+    if {!$broken} {
+        pass macro_chains "[llength [dict get $target macro_chains]] chains run through the macros"
     }
 }
 

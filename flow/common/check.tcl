@@ -38,16 +38,60 @@ foreach query $empty_queries {
 }
 
 # unconstrained endpoints and unclocked registers
+# check_setup also lists an endpoint whose only paths are timed by a path
+# delay bound, such as a reset synchronizer's input under set_max_delay.
+# Such an endpoint counts as constrained when a timed path reaches it.
 tee -variable setup_report -quiet {check_setup -verbose -unconstrained_endpoints -no_clock}
+set section ""
+set unconstrained {}
+set bounded 0
 foreach line [split $setup_report "\n"] {
     if {[regexp {[Ww]arning} $line]} {
-        fail constrained [string trim $line]
+        if {[string match "*unconstrained endpoint*" $line]} {
+            set section endpoints
+        } else {
+            set section other
+            fail constrained [string trim $line]
+        }
+    } elseif {$section eq "endpoints" && [string trim $line] ne ""} {
+        set name [string map {\[ \\[ \] \\]} [string trim $line]]
+        set endpoint [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+        if {[llength $endpoint] && [llength [find_timing_paths -to $endpoint]]} {
+            incr bounded
+        } else {
+            lappend unconstrained [string trim $line]
+        }
     }
+}
+if {[llength $unconstrained]} {
+    fail constrained "[llength $unconstrained] unconstrained endpoints, such as [join [lrange $unconstrained 0 4] {, }]"
+}
+if {$bounded} {
+    puts "constrained: $bounded endpoints are timed by path delay bounds only"
 }
 
 # macros
 set block [ord::get_db_block]
+
+# A macro must lie inside the core's box and inside the die's outline,
+# which may have a notch that the core's box covers. A point on the outline
+# counts as inside, and the corners of a box suffice for an L.
+proc inside_outline {x y points} {
+    set crossings 0
+    foreach first $points second [concat [lrange $points 1 end] [lrange $points 0 0]] {
+        lassign $first x1 y1
+        lassign $second x2 y2
+        if {min($x1, $x2) <= $x && $x <= max($x1, $x2) && min($y1, $y2) <= $y && $y <= max($y1, $y2)} {
+            return 1
+        }
+        if {$x1 == $x2 && $x1 > $x && min($y1, $y2) <= $y && $y < max($y1, $y2)} {
+            incr crossings
+        }
+    }
+    return [expr {$crossings % 2}]
+}
 set core [$block getCoreArea]
+set die_outline [[$block getDieAreaPolygon] getPoints]
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set macros {}
 foreach inst [$block getInsts] {
@@ -59,7 +103,10 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    set corners [list [$box xMin] [$box yMin] [$box xMin] [$box yMax] [$box xMax] [$box yMin] [$box xMax] [$box yMax]]
+    set outside [lmap {x y} $corners {expr {[inside_outline $x $y $die_outline] ? [continue] : 1}}]
+    if {[llength $outside] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         fail macro_inside "$name lies outside the core"
     }
     if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
@@ -86,7 +133,7 @@ foreach first $macros {
         }
     }
 }
-if {![llength $macros] && $level eq "ecmp_bank"} {
+if {![llength $macros]} {
     fail macro_placed "no macro found"
 }
 
@@ -107,6 +154,7 @@ foreach inst [$block getInsts] {
 if {$open_pins > 20} {
     fail supply_pin "$open_pins supply pins in all are on no supply net"
 }
+source_supply_rc
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
         fail supply_grid "$net: $message"

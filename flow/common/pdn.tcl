@@ -6,6 +6,7 @@ open_stage 2_floorplan
 source $level_dir/pdn.tcl
 pdngen
 
+source_supply_rc
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }

@@ -28,6 +28,14 @@ proc open_stage {stage} {
     source $::level_dir/layers.tcl
 }
 
+# Supply layer resistances of a level whose grid needs more than the
+# platform's, for every step that analyses the grid
+proc source_supply_rc {} {
+    if {[file exists $::level_dir/supply_rc.tcl]} {
+        uplevel #0 [list source $::level_dir/supply_rc.tcl]
+    }
+}
+
 proc save_stage {stage} {
     write_db $::build/$stage.odb.tmp
     write_def $::build/$stage.def

@@ -1,0 +1,54 @@
+# Top power grid
+
+# The reserved M7 groups come first: pdngen leaves out any strap that would
+# cross one.
+source $level_dir/reserved_tracks.tcl
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+# rails and hub straps
+# M6 straps stand at twice the platform's pitch, to leave the channels more
+# of their M6 tracks.
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.504
+
+# M7 straps
+# A 0.544 um strap covers nine M7 tracks and needs one free track on either
+# side, so it fits in the twelve tracks between two reserved groups. The
+# straps are centred on the sixth track after a group (x = 1.024 k + 0.592),
+# VSS every ten groups (10.24 um) and VDD five groups after it. The offset
+# counts from the core's edge to the centre of the first strap.
+set m7_width 0.544
+set m7_pitch 10.24
+set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
+set block [ord::get_db_block]
+set core_left [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+set m7_first [expr {ceil(($core_left - 0.592 + $m7_width / 2) / 1.024) * 1.024 + 0.592}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+    -offset [expr {$m7_first - $core_left}]
+
+# M8 and M9 straps, power from the bumps
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
+
+# Vias from M6 up stand 78 nm apart on V6 and 114 nm on V8, where the
+# generated arrays would break the cut spacing.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# banks
+# The top's M7 straps land on the banks' M6 supply pins.
+define_pdn_grid -name bank -macro -cells ecmp_bank -voltage_domains CORE
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+
