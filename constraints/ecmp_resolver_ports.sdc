@@ -84,3 +84,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The bank's timing view is written at the slow corner only so far, and its
+# memories have only a typical view, so the banks get the 10% derate of a
+# typical-only view.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */ecmp_bank]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */ecmp_bank]

@@ -5,12 +5,12 @@
 # along the pin edge under two 256x128 SRAMs of 84 um, so 642 rows or 173.34 um.
 # One row height of margin above and below keeps the edge rails inside the die,
 # which is 173.88 um high, so that the lower row of banks keeps its 18 um strip
-# under a 192 um tile. The width gives 54% utilization to about 3,030 um2 of
-# cells after the scan swap, 4% of repair buffers and 4,073 um2 of memories:
-# 1,444 sites or 77.98 um.
+# under a 192 um tile. The width gives 54% utilization to about 3,480 um2 of
+# cells at PMT_ENTRIES = 40 after the scan swap and repair, and 4,073 um2 of
+# memories: 1,495 sites or 80.73 um.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {1444 * $site_width}]
+set core_width [expr {1495 * $site_width}]
 set core_bottom $row_height
 set core_top [expr {$core_bottom + 642 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \

@@ -4,7 +4,7 @@
 // fill installs the slice and answers the waiters, and the reorder queue
 // sends every result in arrival order.
 module ecmp_bank #(
-    parameter PMT_ENTRIES = 32
+    parameter PMT_ENTRIES = 40
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,0 +1,78 @@
+# Top level: sign-off configuration
+include = "signoff/ecmp_resolver.limits.toml"
+design = "designs/ecmp_resolver.json"
+patience = 4
+
+[files]
+synth = "build/ecmp_resolver/1_synth.v"
+def = "build/ecmp_resolver/final/ecmp_resolver.def"
+gds = "build/ecmp_resolver/final/ecmp_resolver.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecmp_resolver_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecmp_resolver_shift.sdc"]
+
+# Test and reset pins have no budget of the specification's in functional
+# mode. scan_en and test_mode are held by case analysis, the resets are bounded
+# as asynchronous inputs, and the chains only shift at 10 ns, so the scan data
+# ports get a nominal 100 ps each way.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "ecmp_bank"
+lef = "build/ecmp_bank/ecmp_bank.lef"
+lib = { slow = "build/ecmp_bank/ecmp_bank.lib", typical = "build/ecmp_bank/ecmp_bank.lib", fast = "build/ecmp_bank/ecmp_bank.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and each meets a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.command_request", "u_command_core.acknowledge", "u_command_core.busy"]
+reason = "the command handshake: request toward the core, acknowledge and busy back to the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command_type", "u_apb_regs.command_data"]
+reason = "command words are held while the request is high and copied once the synchronized request is seen"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every read is one 16-byte INCR beat, so these fields are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["req_hash", "m_axi_rlast"]
+reason = "the bucket uses only hash bits 31 to 16, and every response is a single beat"
