@@ -480,6 +480,10 @@ that guard them are.
   deliver it.
 * A command whose request is high (the APB side is still waiting) is copied
   again once the core leaves reset and carried out from the start.
+* The core's busy level reads 1 while the core is in reset and for four
+  cycles after, until its request synchronizer shows the true request level.
+  A command written in that time gets ``apb_pslverr``, and ``STATUS.BUSY``
+  reads 1.
 * Software must write TABLE_BASE again before it sends traffic after a core
   reset.
 * While the core is in reset, ``req_credit``, ``res_valid`` and

@@ -2,7 +2,8 @@
 // the request (again after a core reset if the request is still high), sends
 // it to every bank, waits for all eight inv_done pulses and raises the
 // acknowledge. Acknowledge and busy fall once the request is seen low. A base
-// change reaches the banks as an invalidate of every group.
+// change reaches the banks as an invalidate of every group. Busy reads high
+// during a core reset and for four cycles after it.
 module ecmp_command_core (
     input  wire        clk,
     input  wire        rst_n,
@@ -24,11 +25,15 @@ module ecmp_command_core (
     localparam [1:0] TYPE_GROUP = 2'd0;
     localparam [1:0] TYPE_BASE = 2'd2;
 
+    reg        active;
     reg        waiting;
     reg  [7:0] done_mask;
+    reg  [3:0] settle;
 
     wire       request_seen;
     wire       copy;
+    wire       finish;
+    wire       active_next;
 
     ecmp_sync2 #(
         .RESET_VALUE (1'b0)
@@ -41,11 +46,26 @@ module ecmp_command_core (
 
     // The command fields are held by the APB side while its request is high,
     // so they are copied directly once the request is seen.
-    assign copy = request_seen & !command_busy;
+    assign copy = request_seen & !active;
+    assign finish = !copy & !waiting & command_ack & !request_seen;
+    assign active_next = copy | (active & !finish);
+
+    // Busy stays high through a core reset and until the request synchronizer
+    // has passed the true request level, because an APB side that saw busy low
+    // then could start a command and take a stale acknowledge for it.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            settle <= 4'b1111;
+            command_busy <= 1'b1;
+        end else begin
+            settle <= {settle[2:0], 1'b0};
+            command_busy <= active_next | settle[3];
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            command_busy <= 1'b0;
+            active <= 1'b0;
             command_ack <= 1'b0;
             waiting <= 1'b0;
             done_mask <= 8'd0;
@@ -53,8 +73,8 @@ module ecmp_command_core (
             table_base <= 13'd0;
         end else begin
             inv_valid <= copy;
+            active <= active_next;
             if (copy) begin
-                command_busy <= 1'b1;
                 waiting <= 1'b1;
                 done_mask <= 8'd0;
                 if (command_type == TYPE_BASE) begin
@@ -66,9 +86,8 @@ module ecmp_command_core (
                     waiting <= 1'b0;
                     command_ack <= 1'b1;
                 end
-            end else if (command_ack & !request_seen) begin
+            end else if (finish) begin
                 command_ack <= 1'b0;
-                command_busy <= 1'b0;
             end
         end
     end

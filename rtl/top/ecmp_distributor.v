@@ -1,26 +1,30 @@
 // Dispatch of the three oldest queued requests to the banks. The slots are
 // taken in age order until one meets a bank that already takes an older slot
 // this cycle or holds no credit, and that slot and every younger one wait.
-// Slot k leaves on request bus k, and each bank gets a one-hot bus select,
-// so the per-bank mux beside the bank needs no decoding.
+// The queue columns leave on request buses, one copy for each row of banks,
+// with the column of each bank's oldest slot, which needs only the early bank
+// bits, and one valid per bank from the late dispatch decision, so the
+// decision drives no mux and no wire with many loads.
 module ecmp_distributor (
     input  wire         clk,
     input  wire         rst_n,
 
     input  wire [2:0]   slot_valid,
-    input  wire [128:0] slot_payload,
+    input  wire [128:0] column_payload,
+    input  wire [8:0]   slot_column,
     input  wire [5:0]   slot_lane,
     input  wire [23:0]  slot_bank,
     output wire [2:0]   advance,
 
     input  wire [7:0]   bank_credit,
-    output reg  [128:0] bus_payload,
-    output reg  [23:0]  bus_select,
+    output reg  [128:0] upper_payload,
+    output reg  [128:0] lower_payload,
+    output reg  [23:0]  request_column,
+    output reg  [7:0]   request_valid,
     output reg  [5:0]   released
 );
 
     reg  [31:0] credit;
-    reg  [7:0]  credit_return;
 
     wire [7:0]  bank0;
     wire [7:0]  bank1;
@@ -48,15 +52,22 @@ module ecmp_distributor (
     // Bank credits
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_bank
-            // Both outcomes are formed ahead of the late dispatch decision
+            // The returned credit comes straight from the bank's port register
+            // over a long wire, and the dispatch decision is late too, so every
+            // outcome is formed ahead of both.
+            wire [3:0] credit_up;
+            wire [3:0] credit_down;
             wire [3:0] credit_kept;
             wire [3:0] credit_used;
+            wire [2:0] column;
 
             assign has_credit[b] = credit[4*b +: 4] != 4'd0;
             assign select_next[3*b +: 3] = {go2 & bank2[b], go1 & bank1[b], go0 & bank0[b]};
             assign sent[b] = |select_next[3*b +: 3];
-            assign credit_kept = credit[4*b +: 4] + {3'b000, credit_return[b]};
-            assign credit_used = credit_kept - 4'd1;
+            assign credit_up = credit[4*b +: 4] + 4'd1;
+            assign credit_down = credit[4*b +: 4] - 4'd1;
+            assign credit_kept = bank_credit[b] ? credit_up : credit[4*b +: 4];
+            assign credit_used = bank_credit[b] ? credit[4*b +: 4] : credit_down;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -66,29 +77,34 @@ module ecmp_distributor (
                 end
             end
 
+            // Column of the oldest slot for this bank, whether it is sent or
+            // not, because only that slot can be sent to the bank this cycle
+            assign column = bank0[b] ? slot_column[2:0] :
+                            bank1[b] ? slot_column[5:3] :
+                            slot_column[8:6];
+
+            always @(posedge clk) begin
+                request_column[3*b +: 3] <= column;
+            end
+
             assert property (@(posedge clk) disable iff (!rst_n) credit[4*b +: 4] <= 4'd8);
+            assert property (@(posedge clk) disable iff (!rst_n)
+                !(select_next[3*b+1] && bank0[b]) && !(select_next[3*b+2] && (bank0[b] || bank1[b])));
             assert property (@(posedge clk) disable iff (!rst_n) !(sent[b] && credit[4*b +: 4] == 4'd0));
         end
     endgenerate
 
+    // Request buses and valids
     always @(posedge clk) begin
-        if (!rst_n) begin
-            credit_return <= 8'd0;
-        end else begin
-            credit_return <= bank_credit;
-        end
-    end
-
-    // Request buses and selects
-    always @(posedge clk) begin
-        bus_payload <= slot_payload;
+        upper_payload <= column_payload;
+        lower_payload <= column_payload;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            bus_select <= 24'd0;
+            request_valid <= 8'd0;
         end else begin
-            bus_select <= select_next;
+            request_valid <= sent;
         end
     end
 

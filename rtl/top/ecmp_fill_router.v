@@ -1,8 +1,9 @@
 // AXI read data channel and fill routing. Each beat enters an input register
 // with a skid entry, so m_axi_rready comes from a register. The beat at the
-// head moves to the fill bus register only while its bank holds the fill
-// credit (one per bank, for the bank's single fill buffer). When it waits,
-// the next beat fills the skid entry and m_axi_rready falls.
+// head moves to the fill bus register, which carries its bank number for the
+// bank ports to decode, only while its bank holds the fill credit (one per
+// bank, for the bank's single fill buffer). When it waits, the next beat
+// fills the skid entry and m_axi_rready falls.
 module ecmp_fill_router (
     input  wire         clk,
     input  wire         rst_n,
@@ -14,14 +15,14 @@ module ecmp_fill_router (
     input  wire [1:0]   m_axi_rresp,
 
     input  wire [7:0]   bank_fill_credit,
-    output reg  [7:0]   fill_valid,
+    output reg          fill_valid,
+    output reg  [2:0]   fill_bank,
     output reg  [5:0]   fill_entry,
     output reg          fill_error,
     output reg  [127:0] fill_data
 );
 
     reg  [7:0]   credit;
-    reg  [7:0]   credit_return;
 
     wire         head_valid;
     wire [137:0] head_word;
@@ -52,29 +53,29 @@ module ecmp_fill_router (
     // Fill bus
     always @(posedge clk) begin
         if (!rst_n) begin
-            fill_valid <= 8'd0;
+            fill_valid <= 1'b0;
         end else begin
-            fill_valid <= sent;
+            fill_valid <= |sent;
         end
     end
 
     always @(posedge clk) begin
+        fill_bank <= head_word[136:134];
         fill_entry <= head_word[133:128];
         fill_error <= head_word[137];
         fill_data <= head_word[127:0];
     end
 
-    // Fill credits
+    // Fill credits. A returned credit arrives from a port register and is
+    // counted at once.
     always @(posedge clk) begin
         if (!rst_n) begin
             credit <= 8'hff;
-            credit_return <= 8'd0;
         end else begin
-            credit <= (credit & ~sent) | credit_return;
-            credit_return <= bank_fill_credit;
+            credit <= (credit & ~sent) | bank_fill_credit;
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) (credit & credit_return) == 8'd0);
+    assert property (@(posedge clk) disable iff (!rst_n) (credit & bank_fill_credit) == 8'd0);
 
 endmodule

@@ -6,7 +6,11 @@
 // remaining lanes in a rotating order of banks that starts one bank later
 // every cycle, and the first of them takes a lane from its pinned bank when
 // no other lane is free, so that pinned banks cannot hold it back for ever.
-module ecmp_merge (
+// The queues of the banks in HOLD_BANKS keep each result back for two cycles
+// (see ecmp_result_queue).
+module ecmp_merge #(
+    parameter [7:0] HOLD_BANKS = 8'h00
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         test_enable,
@@ -21,6 +25,7 @@ module ecmp_merge (
 );
 
     reg  [7:0]   priority_mask;
+    reg  [7:0]   held;
 
     wire [7:0]   head_valid;
     wire [271:0] head_data;
@@ -33,16 +38,13 @@ module ecmp_merge (
     wire [2:0]   lane_skid_valid;
     wire [125:0] lane_skid_word;
     wire [23:0]  lane_held;
+    wire [23:0]  lane_kept;
     wire [7:0]   held_any;
     wire [23:0]  pin_grant;
     wire [2:0]   available;
     wire [2:0]   steal;
 
     wire [7:0]   open_request;
-    wire [15:0]  ordered;
-    wire [15:0]  before1;
-    wire [15:0]  before2;
-    wire [15:0]  before3;
     wire [7:0]   rank0;
     wire [7:0]   rank1;
     wire [7:0]   rank2;
@@ -53,12 +55,14 @@ module ecmp_merge (
 
     genvar x;
     genvar l;
-    genvar j;
+    genvar i;
 
     // Result queues
     generate
         for (x = 0; x < 8; x = x + 1) begin : g_queue
-            ecmp_result_queue u_queue (
+            ecmp_result_queue #(
+                .HOLD (HOLD_BANKS[x] ? 2 : 0)
+            ) u_queue (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_enable (test_enable),
@@ -95,6 +99,8 @@ module ecmp_merge (
             // Banks waiting in this lane, and the one that may claim it
             assign lane_held[8*l +: 8] = ({8{res_valid[l]}} & lane_out_word[42*l+34 +: 8]) |
                                          ({8{lane_skid_valid[l]}} & lane_skid_word[42*l+34 +: 8]);
+            assign lane_kept[8*l +: 8] = ({8{res_valid[l] & !res_ready[l]}} & lane_out_word[42*l+34 +: 8]) |
+                                         ({8{lane_skid_valid[l]}} & lane_skid_word[42*l+34 +: 8]);
             assign pin_grant[8*l +: 8] = {8{lane_free[l] & res_valid[l]}} & lane_out_word[42*l+34 +: 8] & head_valid;
             assign available[l] = lane_free[l] & !(|pin_grant[8*l +: 8]);
 
@@ -106,26 +112,70 @@ module ecmp_merge (
 
     assign held_any = lane_held[7:0] | lane_held[15:8] | lane_held[23:16];
 
+    // Banks held in a lane, kept in a register so that the ranking starts
+    // from a flop: after an edge a lane holds what it kept (its skid entry,
+    // and its output word unless transferred) and what it took
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            held <= 8'd0;
+        end else begin
+            held <= lane_kept[7:0] | lane_kept[15:8] | lane_kept[23:16] | pop;
+        end
+    end
+
     // Rank of each free-to-place head in the rotating order: banks at or
-    // above the mask's lowest bit first, then the ones below it
-    assign open_request = head_valid & ~held_any;
-    assign ordered = {open_request & ~priority_mask, open_request & priority_mask};
+    // above the mask's lowest bit first, then the ones below it. The banks
+    // that come before a bank depend on the mask register alone, so the
+    // rank is a count of those that request, formed in parallel for every
+    // bank rather than along the order.
+    assign open_request = head_valid & ~held;
 
     generate
-        for (j = 0; j < 16; j = j + 1) begin : g_order
-            localparam [15:0] BELOW = (16'd1 << j) - 16'd1;
+        for (x = 0; x < 8; x = x + 1) begin : g_rank
+            wire [7:0] ahead;
+            wire [7:0] earlier;
+            wire [1:0] one;
+            wire [1:0] two;
+            wire [1:0] three;
+            wire       one_before;
+            wire       two_before;
+            wire       three_before;
 
-            assign before1[j] = |(ordered & BELOW);
-            assign before2[j] = |(ordered & before1 & BELOW);
-            assign before3[j] = |(ordered & before2 & BELOW);
+            for (i = 0; i < 8; i = i + 1) begin : g_ahead
+                if (i < x) begin : g_lower
+                    assign ahead[i] = priority_mask[i] | !priority_mask[x];
+                end else if (i > x) begin : g_higher
+                    assign ahead[i] = priority_mask[i] & !priority_mask[x];
+                end else begin : g_self
+                    assign ahead[i] = 1'b0;
+                end
+            end
+
+            // How many requesting banks come first: at least one, two or
+            // three, counted in each half and then combined, which is
+            // shallower than an adder
+            assign earlier = open_request & ahead;
+
+            for (i = 0; i < 2; i = i + 1) begin : g_half
+                wire [3:0] e;
+
+                assign e = earlier[4*i +: 4];
+                assign one[i] = |e;
+                assign two[i] = (e[0] & e[1]) | (e[0] & e[2]) | (e[0] & e[3]) |
+                                (e[1] & e[2]) | (e[1] & e[3]) | (e[2] & e[3]);
+                assign three[i] = (e[0] & e[1] & e[2]) | (e[0] & e[1] & e[3]) |
+                                  (e[0] & e[2] & e[3]) | (e[1] & e[2] & e[3]);
+            end
+
+            assign one_before = one[0] | one[1];
+            assign two_before = two[0] | two[1] | (one[0] & one[1]);
+            assign three_before = three[0] | three[1] | (two[0] & one[1]) | (one[0] & two[1]);
+
+            assign rank0[x] = open_request[x] & !one_before;
+            assign rank1[x] = open_request[x] & one_before & !two_before;
+            assign rank2[x] = open_request[x] & two_before & !three_before;
         end
     endgenerate
-
-    assign rank0 = (ordered[7:0] & ~before1[7:0]) | (ordered[15:8] & ~before1[15:8]);
-    assign rank1 = (ordered[7:0] & before1[7:0] & ~before2[7:0]) |
-                   (ordered[15:8] & before1[15:8] & ~before2[15:8]);
-    assign rank2 = (ordered[7:0] & before2[7:0] & ~before3[7:0]) |
-                   (ordered[15:8] & before2[15:8] & ~before3[15:8]);
 
     // First, second and third available lane. With every free lane claimed,
     // the first waiting head takes the highest free lane instead.
@@ -168,7 +218,12 @@ module ecmp_merge (
         end
     endgenerate
 
-    assign pop = grant[7:0] | grant[15:8] | grant[23:16];
+    // The pops, formed from the ranks directly rather than through the lane
+    // grants, which saves a level on the way to the queues
+    assign pop = ({8{!steal[0]}} & pin_grant[7:0]) | ({8{!steal[1]}} & pin_grant[15:8]) |
+                 ({8{!steal[2]}} & pin_grant[23:16]) |
+                 ({8{lane_rank0 != 3'b000}} & rank0) | ({8{lane_rank1 != 3'b000}} & rank1) |
+                 ({8{lane_rank2 != 3'b000}} & rank2);
 
     // Rotating start bank
     always @(posedge clk) begin
@@ -181,6 +236,8 @@ module ecmp_merge (
         end
     end
 
+    assert property (@(posedge clk) disable iff (!rst_n) held == held_any);
+    assert property (@(posedge clk) disable iff (!rst_n) pop == (grant[7:0] | grant[15:8] | grant[23:16]));
     assert property (@(posedge clk) disable iff (!rst_n)
         ((grant[7:0] & grant[15:8]) | (grant[7:0] & grant[23:16]) | (grant[15:8] & grant[23:16])) == 8'd0);
     assert property (@(posedge clk) disable iff (!rst_n)

@@ -3,7 +3,8 @@
 // entries form eight rows of three columns, so any three consecutive entries
 // lie in different columns and each column needs only a 3:1 write mux and an
 // 8:1 read mux. The bank and lane bits are read through their own row
-// pointer, which keeps the wide payload mux off the dispatch loop.
+// pointer, and the payload leaves by column with the column of each slot,
+// which keeps the wide payload mux off the dispatch loop.
 module ecmp_request_queue (
     input  wire         clk,
     input  wire         rst_n,
@@ -15,7 +16,8 @@ module ecmp_request_queue (
 
     input  wire [2:0]   advance,
     output wire [2:0]   slot_valid,
-    output wire [128:0] slot_payload,
+    output reg  [128:0] column_payload,
+    output wire [8:0]   slot_column,
     output wire [5:0]   slot_lane,
     output wire [23:0]  slot_bank
 );
@@ -41,12 +43,9 @@ module ecmp_request_queue (
     wire [DEPTH-1:0]       write_enable;
     wire [DEPTH*WIDTH-1:0] entry_word;
     wire [3*ROWS-1:0]      row_select;
-    reg  [3*PAYLOAD-1:0]   column_payload;
     wire [ROWS-1:0]        next_row;
     wire [3*ROWS-1:0]      control_select;
     reg  [29:0]            column_control;
-    wire [8:0]             slot_column;
-    reg  [3*PAYLOAD-1:0]   slot_payload_word;
     reg  [29:0]            slot_control;
     wire                   row_carry;
     wire [DEPTH-1:0]       write_pointer_next;
@@ -168,19 +167,14 @@ module ecmp_request_queue (
     assign slot_column[8:6] = {read_column[0], read_column[2:1]};
 
     always @(*) begin
-        slot_payload_word = {3*PAYLOAD{1'b0}};
         slot_control = 30'd0;
         for (k = 0; k < 3; k = k + 1) begin
             for (c = 0; c < 3; c = c + 1) begin
-                slot_payload_word[k*PAYLOAD +: PAYLOAD] = slot_payload_word[k*PAYLOAD +: PAYLOAD] |
-                    ({PAYLOAD{slot_column[3*k+c]}} & column_payload[c*PAYLOAD +: PAYLOAD]);
                 slot_control[k*10 +: 10] = slot_control[k*10 +: 10] |
                     ({10{slot_column[3*k+c]}} & column_control[c*10 +: 10]);
             end
         end
     end
-
-    assign slot_payload = slot_payload_word;
 
     generate
         for (l = 0; l < 3; l = l + 1) begin : g_slot

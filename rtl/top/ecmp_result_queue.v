@@ -1,7 +1,10 @@
-// Eight-entry result queue of one bank, written straight from the bank's
-// result register. Each entry has its own clock gate. Every pop returns a
-// credit to the bank, which starts with eight.
-module ecmp_result_queue (
+// Eight-entry result queue of one bank, written straight from the result
+// register in the bank's port. Each entry has its own clock gate. Every pop
+// returns a credit to the bank, which starts with eight. With HOLD set, a
+// result is kept from the head for two cycles after it is written.
+module ecmp_result_queue #(
+    parameter HOLD = 0
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        test_enable,
@@ -17,9 +20,13 @@ module ecmp_result_queue (
 
     reg  [7:0]   write_pointer;
     reg  [7:0]   read_pointer;
-    reg  [3:0]   count;
+    reg  [3:0]   filled;
 
-    wire [3:0]   count_next;
+    wire         arrived;
+    wire [3:0]   pending;
+    wire [3:0]   count;
+    wire [3:0]   filled_up;
+    wire [3:0]   filled_down;
     wire [271:0] entry_word;
 
     integer i;
@@ -53,14 +60,49 @@ module ecmp_result_queue (
         end
     end
 
-    // Pointers, occupancy and credit
-    assign count_next = count + {3'b000, in_valid} - {3'b000, pop};
+    // Results on hold. A near bank's port has neither the relay nor the
+    // spine stage, two registers fewer on the way from the distributor and
+    // back, so its results are kept back for two cycles. Otherwise results of
+    // different request cycles would meet at the lanes, and under three hits
+    // per cycle they would queue behind each other and add to the latency.
+    generate
+        if (HOLD != 0) begin : g_hold
+            reg hold_first;
+            reg hold_second;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    hold_first <= 1'b0;
+                    hold_second <= 1'b0;
+                end else begin
+                    hold_first <= in_valid;
+                    hold_second <= hold_first;
+                end
+            end
+
+            assign arrived = hold_second;
+            assign pending = {3'b000, in_valid} + {3'b000, hold_first} + {3'b000, hold_second};
+        end else begin : g_direct
+            assign arrived = in_valid;
+            assign pending = {3'b000, in_valid};
+        end
+    endgenerate
+
+    // Pointers, occupancy and credit. The pop comes at the end of the merge
+    // decision, so only the head and the credit take it at once. The
+    // occupancy takes it a cycle later from the credit register: filled still
+    // counts the entry popped in the last cycle, and count is the true
+    // occupancy. This also keeps the credit register, whose output runs far,
+    // tied to the queue.
+    assign count = credit ? filled - 4'd1 : filled;
+    assign filled_up = filled + 4'd1;
+    assign filled_down = filled - 4'd1;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 8'd1;
             read_pointer <= 8'd1;
-            count <= 4'd0;
+            filled <= 4'd0;
             head_valid <= 1'b0;
             credit <= 1'b0;
         end else begin
@@ -70,13 +112,18 @@ module ecmp_result_queue (
             if (pop) begin
                 read_pointer <= {read_pointer[6:0], read_pointer[7]};
             end
-            count <= count_next;
-            head_valid <= count_next != 4'd0;
+            if (arrived & !credit) begin
+                filled <= filled_up;
+            end else if (!arrived & credit) begin
+                filled <= filled_down;
+            end
+            head_valid <= arrived | (count[3:1] != 3'd0) | (count[0] & !pop);
             credit <= pop;
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && count == 4'd8));
+    assert property (@(posedge clk) disable iff (!rst_n) count + pending <= 4'd8);
     assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+    assert property (@(posedge clk) disable iff (!rst_n) !(credit && filled == 4'd0));
 
 endmodule
