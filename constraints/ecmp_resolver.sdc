@@ -14,3 +14,9 @@ set apb_budget 2000
 set test_budget 100
 set apb_test_budget 2500
 source [file join [file dirname [info script]] ecmp_resolver_ports.sdc]
+
+# scan_en and test_mode are constants in functional mode and change only while
+# the chains shift at 10 ns, where the shift constraints time them. Here they
+# stay free for hold repair of the shift paths, and their setup at 900 ps
+# across the whole L is not a real requirement.
+set_false_path -setup -from [get_ports {scan_en test_mode}]

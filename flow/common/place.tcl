@@ -32,6 +32,11 @@ foreach blockage [$block getBlockages] {
     }
 }
 detailed_placement
+
+# setup repair on placement parasitics, then legalize what it added
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
