@@ -12,10 +12,14 @@ in the same way.
 
 Critical faults lose or corrupt results or hang the block, major ones do so
 only in narrower cases or miss a stated target, and minor ones have a small
-effect. Each fault has a
-testbench run (``+test=NAME``), an RTL assertion or a layout run that fails on
-it. The table was written before the RTL and the testbench, so none of these
-has been run yet.
+effect. Each fault has a testbench run (``+test=NAME``), an RTL assertion
+(named by its module) or a layout run that fails on it. The table was first
+written before the RTL. Since then the protocol models (*Protocol models*),
+the testbench runs, the first synthesis and placement of both levels and the
+top's first global route have been run, and the last section below lists
+the faults they found. The testbench results are kept in the testbench's own
+records and are not repeated here. Layout results are in the run records
+named in the last column.
 
 First review of the plan
 ------------------------
@@ -44,19 +48,21 @@ First review of the plan
        stage 2 allocates the last one while stage 1 takes another miss, which
        finds no entry. Its slot is never done and the bank hangs.
      - critical
-     - A request enters stage 1 only while the PMT has more free entries than
-       there are requests in stages 1 and 2.
-     - ``+test=pmt_full``, assertion that stage 2 never misses without a free
-       PMT entry
+     - A request enters stage 1 only while the PMT keeps a free entry for it
+       after the miss in stage 2, if there is one, has allocated.
+     - ``+test=pmt_full``, assertion in ``ecmp_bank_pmt`` that stage 2 never
+       allocates without a free entry
    * - 3
      - A hit that read the tags in cycle F-1 and the first waiter drained after
        a fill in cycle F both wrote the result memory, which has one write
        port, in cycle F+1. One result was lost.
      - major
-     - No request enters from the fill cycle on, and the drain starts in cycle
-       F+2, after stage 3 has written.
-     - ``+test=merge``, ``+test=fill_burst``, assertion of one reorder result
-       write per cycle
+     - No request enters stage 1 from the cycle before the install (the tag
+       read that chooses the way) until the drain ends. The last stage 3
+       write falls in the install cycle and the first drain write two cycles
+       later.
+     - ``+test=merge``, ``+test=fill_burst``, assertion in ``ecmp_bank`` of
+       one reorder result write per cycle
    * - 4
      - A 15-cycle bound cannot hold for a hit queued behind an older miss of
        its bank, and the workload started with a cold cache.
@@ -110,7 +116,8 @@ First review of the plan
      - critical
      - Floorplan redrawn. All banks face south, the lower row stands on an
        18 um strip, s = 192 um and the box is 576 x 384 um.
-     - First global route of the top, overflow and usage per channel
+     - *Top: first placements and global route*, overflow and usage per
+       channel
    * - 10
      - The channel count left out the result lanes of six banks into a merge
        node and counted M2 tracks under the follow-pin rails. The fallback
@@ -118,9 +125,10 @@ First review of the plan
      - major
      - Merge node removed, at most four banks per channel, and counts redone
        on the real M2 grid, then again with the bank ports (*Design
-       specification*, section Channels).
-     - First global route of the top. A channel above 80% is redesigned
-       before detailed routing.
+       specification*, section Channels), and again with the port registers
+       and relays.
+     - *Top: first placements and global route*. A channel above 80% is
+       redesigned before detailed routing.
    * - 11
      - The balanced tree's latency was charged against the 405 ps and 495 ps
        output budgets.
@@ -129,14 +137,14 @@ First review of the plan
        so insertion delay is not charged. Kept from the case: bank insertion
        near 120 ps, the clock pin at the hub's east side, and port registers
        held near their mean.
-     - Bank insertion measured before the top's tree, the flat skew script,
-       sign-off's clock check
+     - Clock tree runs of both levels (not run yet): bank insertion measured
+       before the top's tree, the flat skew script, sign-off's clock check
    * - 12
      - The latency table ended one edge before the transfer (12 shown, 13 by
        its own definition).
      - minor
-     - Transfer edge added and merge node removed. The total is 12, 3 under
-       the bound.
+     - Transfer edge added and merge node removed. The total was 12. The
+       port registers of case 22 bring every bank to 15, the bound itself.
      - ``+test=workload``
 
 Second review of the plan
@@ -199,7 +207,7 @@ Second review of the plan
        arrived after the invalidate may already have joined the entry, and
        must not get an error from the old read.
      - ``+test=axi_error`` with invalidates in flight, ``+test=commands``,
-       assertion of no two live PMT entries with one key
+       assertion in ``ecmp_bank_pmt`` of no two live entries with one key
 
 Changes to the architecture
 ---------------------------
@@ -231,7 +239,7 @@ Changes to the architecture
        to all banks for that long.
      - none (latency only)
      - No change. AXI lets the master hold RREADY low, and a buffered fill
-       waits only for its own bank's pipeline, drain or command, none of
+       waits only for its own bank's fill sequence or command, neither of
        which waits for the R channel, so there is no deadlock. No miss-rate
        target is stated.
      - ``+test=fill_burst``
@@ -246,7 +254,51 @@ Changes to the architecture
      - No change, because the wait is bounded. A bank that cannot send fills
        its PMT and stops taking requests, and the distributor then stops at
        its next request, which stops new misses elsewhere. At 400 ns latency
-       three banks of 32 entries send at most 96 reads per 444 cycles
-       (0.22 per cycle), well under the 0.5 per cycle a chain gets, so a
+       three banks of 40 entries send at most 120 reads per 444 cycles
+       (0.27 per cycle), well under the 0.5 per cycle a chain gets, so a
        busy chain does not last.
-     - ``+test=pmt_full``, ``+test=random``, first global route of the top
+     - ``+test=pmt_full``, ``+test=random``, *Top: first placements and
+       global route*
+
+Found after the RTL
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - Found by the protocol model. ``rst_n`` alone while the acknowledge of
+       an invalidate crosses to the APB side. The APB side saw the core's
+       busy level at 0 during the reset and then the old acknowledge, so it
+       accepted a TABLE_BASE write and took the acknowledge of the re-copied
+       invalidate for it. DONE read 1 while the core's base was still 0, and
+       misses read from base 0.
+     - critical
+     - Fixed. The core's busy level resets to 1 and stays high through a core
+       reset until the core has looked at its request (*Design
+       specification*, section APB and commands). The APB side sets DONE
+       only on an acknowledge seen while its request is high.
+     - Mutant ``CORE_BUSY_IN_RESET = 0`` of the protocol model (*Protocol
+       models*, section Mutants), ``+test=core_reset``, test case
+       ``rst_n_during_command_acknowledge``
+   * - 22
+     - Found by the first top placement with the placed bank's timing view.
+       Paths between the hub and the far banks missed the clock: a far
+       bank's result valid into the merge, the command group to bank 3, and
+       the request buses to the select register beside bank 7 (*Top: first
+       placements and global route*, section Far-bank paths).
+     - major
+     - Fixed. Every signal between the hub and a bank is registered in the
+       bank's port beside it. Far banks get a spine stage on results and
+       credits and take the request buses and the broadcast word from the
+       relays in ports 1 and 4. The merge holds the near banks' results two
+       cycles, so an idle hit takes 15 cycles in every bank.
+     - *Top: first placements and global route* (setup slack at placement
+       and global route), ``+test=workload`` (longest hit latency),
+       ``+test=merge``

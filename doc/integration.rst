@@ -22,10 +22,9 @@ asserted alone, with the effects given in *Interface specification*, section
 Resets. Outside the block they are wired as follows.
 
 * The request sender (the ingress pipeline's lane logic) is reset with
-  ``rst_n``, and it must be out of reset no later than 64 cycles after
-  ``rst_n`` is released at the resolver's pin, because that is when the first
-  credits arrive (*Interface specification*, section Credits). A sender still
-  in reset would lose them.
+  ``rst_n``, and it must leave reset in time for the resolver's first
+  credits, as *Interface specification*, section Credits, requires. A sender
+  still in reset would lose them.
 * The external-memory controller's read port is reset with ``rst_n`` as well.
   AXI has one reset for both ends of a channel, and a response to a read sent
   before the reset could otherwise be taken for a new read that reuses its
@@ -110,8 +109,8 @@ Only the read channels exist. The resolver uses this subset.
        always aligned to 16 bytes.
    * - ARID
      - 9 bits, ``{bank, PMT entry}``. At most one read per ARID is
-       outstanding, so up to 8 x 32 = 256 reads can be outstanding with the
-       default PMT size. The controller may accept fewer by holding
+       outstanding, so up to 8 x 40 = 320 reads can be outstanding with the
+       40 PMT entries of a bank. The controller may accept fewer by holding
        ``m_axi_arready`` low.
    * - Response order
      - Any. Responses to different ARIDs may return in any order.
@@ -156,7 +155,9 @@ and the block holds requests for a few hundred cycles while it carries the
 command out.
 
 A write that returns PSLVERR has changed nothing. It happens when a command is
-still in progress, so software polls STATUS until BUSY is 0 and writes again.
+still in progress, or for a few cycles after a core reset while the core
+looks at its request again, so software polls STATUS until BUSY is 0 and
+writes again.
 After ``presetn`` alone, STATUS can read BUSY for a short time, and TABLE_BASE
 reads 0 even though the core still uses the base it had. Software that needs
 the read-back value writes TABLE_BASE again, which costs one flush of the

@@ -5,8 +5,8 @@ This page defines what can be seen at the ports of ``ecmp_resolver`` and of
 its bank partition ``ecmp_bank``, and the APB registers. It is written so that
 a testbench and a reference model can be built from it alone. Where two
 requests can meet on one address or resource, the outcome is given, or the
-order is stated to be free. The architecture behind it is described in the
-design specification (``doc/specification.rst``).
+order is stated to be free. The architecture behind it is described in
+*Design specification*.
 
 Conventions
 -----------
@@ -269,9 +269,10 @@ reset ends, which is 66 or 67 cycles after ``rst_n`` rises at the pin, and
 then returns eight credits on each lane, one per cycle. The sender must leave
 reset within 64 cycles of ``rst_n`` rising at the pin. This removes any
 dependence on the order in which the two blocks leave reset. Afterwards a
-credit is returned for every request that leaves the request queue, at most one per lane per cycle; credits still
-owed are returned in later cycles. No credit is returned while the core is
-in reset, so no request can be sent into the resolver while it is in reset.
+credit is returned for every request that leaves the request queue, at most
+one per lane per cycle, and credits still owed are returned in later cycles.
+No credit is returned while the core is in reset, so no request can be sent
+into the resolver while it is in reset.
 
 The credit loop, from a request's transfer to the edge on which its credit
 can be counted at the sender, is 7 cycles when the request leaves the queue
@@ -419,9 +420,11 @@ Registers
    * - 0x00C
      - ``STATUS``
      - RO
-     - Bit 0 ``BUSY``: a command is in progress or its handshake has not yet
-       ended. Bit 1 ``DONE``: the last command started since ``presetn`` has
-       been acknowledged; cleared when a command starts. Other bits 0.
+     - Bit 0 ``BUSY``: a command is in progress, its handshake has not yet
+       ended, or the core is in reset or has just left it (see Resets).
+       Bit 1 ``DONE``: the last command started since ``presetn`` has been
+       acknowledged. It is set by an acknowledge seen while the request is
+       high and cleared when a command starts. Other bits 0.
 
 An access to any other address, a write to ``ID`` or ``STATUS``, a read of
 ``INVALIDATE`` and a write to ``TABLE_BASE`` or ``INVALIDATE`` while
@@ -437,7 +440,9 @@ sees the request and raises a *busy* level. The core carries the command
 out, raises its acknowledge, and drops acknowledge and busy once it sees the
 request low. The APB side drops the request when it sees the acknowledge,
 and ``STATUS.BUSY`` falls when request, acknowledge and busy are all low as
-seen on the APB side. ``STATUS.DONE`` rises when the acknowledge is seen.
+seen on the APB side. ``STATUS.DONE`` rises when the acknowledge is seen while
+the request is still high, so an acknowledge that belongs to no waiting
+request never sets it.
 
 What a command does
 ~~~~~~~~~~~~~~~~~~~
@@ -524,8 +529,9 @@ are in the ``clk`` domain. Every output comes straight from a register.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low, from the top's reset synchronizer. The
-       bank registers it once more before use.
+     - Synchronous reset, active low, from a reset register in the top. The
+       bank registers it once more before use. A bank can leave reset up to
+       three cycles after the rest of the core.
    * - ``req_valid``
      - in
      - 1
@@ -560,12 +566,13 @@ are in the ``clk`` domain. Every output comes straight from a register.
    * - ``fill_valid``, ``fill_entry``, ``fill_error``, ``fill_data``
      - in
      - 1, 6, 1, 128
-     - A read response for PMT entry ``fill_entry``. The top sends only with
-       a fill credit.
+     - A read response for PMT entry ``fill_entry``, for one cycle. The top
+       sends only with a fill credit.
    * - ``fill_credit``
      - out
      - 1
-     - Returned when the bank's single fill buffer is free again. The top
+     - Returned when the bank's single fill buffer is free again, in the
+       cycle after the response is installed, discarded or dropped. The top
        starts with 1.
    * - ``inv_valid``, ``inv_all``, ``inv_group``
      - in
@@ -575,7 +582,8 @@ are in the ``clk`` domain. Every output comes straight from a register.
    * - ``inv_done``
      - out
      - 1
-     - One cycle when the bank has carried the command out.
+     - One cycle when the bank has carried the command out. The bank takes
+       requests again from this cycle.
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1

@@ -27,7 +27,9 @@ and refers to that document for every port-level number and rule.
           |                                                        ^
    lane registers, bucket stages, request queue            merge queues, lanes
           |                                                        ^
-     distributor ---> 3 request buses, select at each bank         |
+     distributor ---> 3 request buses                              |
+                                    |                              |
+              bank ports: registers, relays, spine stages          |
                                     |                              |
               ecmp_bank x 8: input queue, cache, PMT, reorder queue
                   | miss                                 ^ fill
@@ -75,30 +77,66 @@ lane, the heads are A and C, and when bank 0 gets a credit both go, so C
 reaches bank 1 before B. With one queue the three oldest entries are A, B and
 C. A and B go, and C waits because bank 1 already has a request this cycle.
 
-The distributor keeps a credit counter for each bank's input queue. The k-th
-request sent in a cycle travels on request bus k. The three buses run through
-the top to every bank, and next to each bank a select register takes the
-request from the bus that the distributor names and drives the bank's request
-port. A request on a bus carries group, slice, offset, tag and the bad flag
-(43 bits).
+The distributor keeps a credit counter for each bank's input queue. The queue
+is built as eight rows of three columns, so the three oldest entries always
+lie in different columns, and each column drives one of three request buses.
+Each bank gets a 3-bit one-hot column select and a valid of its own. A request
+on a bus carries group, slice, offset, tag and the bad flag (43 bits). The
+select needs only the bank bits of the entries, which are known early, and the
+late dispatch decision drives only the valids, so it reaches no wide
+multiplexer. The distributor registers buses, selects and valids, with one
+copy of the buses for each row of banks.
+
+Bank ports
+~~~~~~~~~~
+
+Each bank has a port in the top (``ecmp_bank_port``, instances ``u_port0`` to
+``u_port7``), placed beside the bank. The port registers every functional
+signal between the hub and the bank: the request after its column select,
+result valid and data, ``req_credit``, ``res_credit``, ``fill_credit``,
+``inv_done``, the fill bus with its valid, and the command. It also holds the
+bank's miss buffer and chain stage (see AXI read master).
+
+Banks 0, 1 and 4 are near the hub and take their buses straight from it.
+The far banks (2, 3, 5, 6 and 7) are too far for one register hop, as the
+first top placement showed (*Top: first placements and global route*). Ports 1
+and 4 register a second copy of the request buses, with the selects and
+valids of the far banks of their row, and of the broadcast word, which is the
+fill bus and the command (157 bits). The far ports of the row take them from
+there, so each channel carries one copy of each bus. Results and credits of
+a far bank pass one more register on the way, a spine stage halfway between
+hub and bank.
+
+The fill bus carries one valid and a 3-bit bank number, and each port decodes
+them into its bank's ``fill_valid``. A near bank's requests and results pass
+two registers fewer in all than a far bank's, so the merge holds each result
+of banks 0, 1 and 4 for two cycles and every bank answers an idle hit in the
+same time. Otherwise results of different request cycles would meet at the
+lanes and, at three hits per cycle, queue behind each other.
+
+Each port takes the core reset through a register of its own, behind the
+spine's register for a far bank, and passes it on to its bank. A bank
+therefore leaves reset up to three cycles after the hub, which is still before
+a command or a request can reach it.
 
 Bank pipeline
 ~~~~~~~~~~~~~
 
-A bank holds its requests in an 8-entry input queue. The head enters the
-pipeline only if no fill is being installed in this cycle or the next, no drain
-is running, no command is being carried out, the reorder queue has a free slot,
-and the PMT has more free entries than there are requests in stages 1 and 2.
-The last condition makes sure that stage 2 always finds an entry.
+A bank holds its requests in an 8-entry input queue. The head enters stage 1
+only if no fill sequence is running (from the tag read before an install to
+the last drain write, see Fill), no command is being carried out, the reorder
+queue has a free slot, and the PMT keeps a free entry after the miss in stage
+2, if there is one, has allocated. The last condition makes sure that stage 2
+always finds an entry.
 
 1. Stage 1 takes the next reorder slot, writes the request's tag into the
    reorder tag memory, and reads both tag memories and both slice memories at
    the set index.
 2. Stage 2 compares both tags with the key. On a hit it selects the member from
-   the slice and marks the way most recently used. On a miss it searches the
-   PMT and, if no entry holds the key, allocates a free one in the same cycle.
-   The request then joins the entry's waiter list. A bad request ignores the
-   tags and the PMT.
+   the slice and marks the way most recently used. On a miss it joins the PMT
+   entry that holds the key or, if there is none, allocates the lowest free
+   entry in the same cycle. The request then joins the entry's waiter list. A
+   bad request ignores the tags and the PMT.
 3. Stage 3 writes the result of a hit, or status 1 for a bad request, into the
    reorder result memory and sets the slot's done bit.
 
@@ -115,73 +153,100 @@ Pending-miss table
 The PMT merges misses to a slice whose read is already in flight, and it
 decides how many misses a bank can overlap against the memory's roughly
 400 ns latency. An entry holds the key, a state (free, allocated, issued,
-filled), a refetch flag, an error flag, and the head and tail of its waiter
-list. The list runs through the reorder slots, with a 7-bit next pointer and a
-3-bit member offset for each slot in flip-flops. Match and allocate happen in
-one cycle in stage 2, so two back-to-back misses to one slice can never
-allocate two entries. An allocated entry is issued (``miss_valid``) when the
-bank holds a miss credit. The order in which allocated entries are issued is
-free.
+filled), a refetch flag, and the head and tail of its waiter list. The list
+runs through the reorder slots, with a 7-bit next pointer and a 3-bit member
+offset for each slot in flip-flops. An error travels with the fill, not in the
+entry.
 
-With 32 entries and about 444 cycles of memory latency (400 ns / 0.9 ns), a
-bank sustains one new slice read every 444 / 32 = 14 cycles on average.
+The key is compared with every live entry while the request is in stage 1,
+and stage 2 joins the registered match or allocates. An entry taken by the
+request just ahead comes too late for that compare, so a request with the same
+key as the one ahead follows that request's entry. Two back-to-back misses to
+one slice therefore never allocate two entries. Allocated entries are issued
+(``miss_valid``), lowest first, while the bank holds a miss credit.
+
+With 40 entries and about 444 cycles of memory latency (400 ns / 0.9 ns), a
+bank sustains one new slice read every 444 / 40 = 11 cycles on average.
 Requests that merge into an entry cost nothing extra.
 
-``PMT_ENTRIES`` is a parameter of ``ecmp_bank``, default 32, allowed 16 to 48,
-with a 6-bit entry index at every width. It is set in one place, the
-parameter's default in the bank's RTL, because one hardened netlist serves all
-eight instances. The top never overrides it. The first synthesis of the bank
-decides the value. If the bank then has more cells than the 20,000 that the
-floorplan is sized for, the count is lowered, but never below 16. Each entry
-costs about 100 cells (an estimate), so 16 fewer entries save about 1,600.
+``PMT_ENTRIES`` is a parameter of ``ecmp_bank``, allowed 16 to 48, with a
+6-bit entry index at every width. It is set in one place, the parameter's
+default in the bank's RTL, because one hardened netlist serves all eight
+instances, and the top never overrides it. The value was left to the first
+synthesis, to bring the bank near the 20,000 cells that the floorplan was
+sized for. The first synthesis of the final bank RTL (slow corner, RVT)
+counted:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
-   * - PMT sizing
-     - Value
-   * - Bank cells at ``PMT_ENTRIES`` = 32, first synthesis
-     - to be set from the first synthesis
-   * - ``PMT_ENTRIES`` chosen
-     - 32 unless the count above exceeds 20,000
+   * - ``PMT_ENTRIES``
+     - Cells
+     - Registers
+   * - 32
+     - 18,370
+     - 4,525
+   * - 40
+     - 19,825
+     - 4,869
+   * - 48
+     - 21,163
+     - 5,213
+
+We chose 40, which comes nearest 20,000. An entry costs about 175 cells, 43
+of them registers. The counts of an earlier bank RTL, in *Bank: first
+synthesis and placement*, point to the same value.
 
 Fill
 ~~~~
 
 The AXI master routes each read response to its bank by the bank field of
-RID, over a fill bus (data 128, entry 6, error 1) that reaches every bank
-through pipeline registers, with one ``fill_valid`` per bank. It sends a
-response only to a bank that holds a fill credit. Each bank has a single fill
-buffer and returns its credit when the buffer is free again.
+RID. The fill bus (data 128, entry 6, error 1, a valid and a 3-bit bank
+number) reaches every bank through the port registers, and a response is sent
+only to a bank that holds a fill credit. Each bank has a single fill buffer,
+and the top starts with one credit per bank.
 
-The bank installs a buffered fill in one cycle, when its pipeline allows. The
-install writes slice and tag into one way, sets it valid and moves the entry
-to filled. It writes the way that was not used most recently if both ways are
-valid, and otherwise the invalid way (way 0 first), and marks it most recently
-used. The entry stays searchable during the install cycle, and the bank takes
-no request from the install cycle until its drain ends. The drain starts two
-cycles after the install and writes one waiter's result per cycle into the
-reorder result memory, using the member at the waiter's offset from a drain
-slice register. The entry is freed when its list is empty.
+A response waits in the buffer while a fill sequence, its drain included, is
+running in the bank or a command is being carried out. It never waits for
+stage 1. In the first cycle in which neither holds, the bank looks at the
+response's PMT entry.
 
-As an example, let slice K be installed in cycle F. The last request to enter
-stage 1 did so in cycle F-1, so it read the old tags. If it is for K it misses
-in cycle F, finds K's entry (still searchable) and joins its list. If it hits
-another slice it writes its result in cycle F+1. The drain writes its first
-waiter in cycle F+2, so the single write port of the result memory is never
-claimed twice.
-
-Special responses are handled as follows.
-
-* An error response (``rresp`` not 0) installs nothing, and the drain gives
-  every waiter status 2.
+* A response for an entry that is not issued is dropped.
 * A response for an entry with the refetch flag is discarded, error or not.
   The entry goes back to allocated and is issued again with the same entry
   and ARID, and the flag is cleared when it is issued. The refetch flag wins
   over an error because requests that arrived after an invalidate may already
   have joined the entry.
-* A response for an entry that is not issued is dropped.
+* Any other response starts a fill sequence.
+
+A drop or a discard uses no fill cycle and returns the fill credit in the next
+cycle. The fill sequence takes these steps.
+
+1. Preread (one cycle). The tags of the entry's set are read and a way is
+   chosen, the invalid way if there is one (way 0 first) and otherwise the
+   way not used most recently. A stage 2 hit on the same set in this cycle
+   counts as the most recent use.
+2. Install (one cycle). Slice and tag are written into the chosen way, which
+   is set valid and most recently used, the entry moves to filled, and the
+   buffer is copied into the drain slice register. The fill credit is returned
+   in the next cycle. An error response writes nothing into the cache.
+3. Drain. The waiter list is walked one slot per cycle, and from two cycles
+   after the install each waiter's result is written into the reorder result
+   memory, one per cycle. It is the member at the waiter's offset, or status
+   2 after an error. The entry is freed with its last waiter.
+
+Stage 1 takes no request from the preread cycle until the cycle after the last
+drain write, so a hit and an install never write the LRU bits in one cycle.
+The filled way always ends up most recently used.
+
+As an example, let the preread of slice K be in cycle P and the install in
+cycle P+1. The last request to enter stage 1 did so in cycle P-1 at the
+latest, so it read the old tags. If it is for K it misses in cycle P and joins
+K's entry, which is still issued, and the install takes the longer list. If
+it hits another slice it writes its result in cycle P+1. The drain writes its
+first waiter in cycle P+3, so the single write port of the result memory is
+never claimed twice.
 
 Reorder queue
 ~~~~~~~~~~~~~
@@ -191,17 +256,18 @@ when a slot is allocated in stage 1, and the result memory (the other 128x64
 1R1W) when the result is known, in stage 3 or by the drain. The done bits are
 flip-flops. The head slot leaves when it is done and the bank holds a result
 credit. A read of a register-file address on the edge that writes it returns
-the old word, so a result written into the head slot is forwarded around both
-memories.
+the old word, so a result written into the head slot is forwarded around the
+result memory. The tag was written in stage 1 and is read normally.
 
 Merge
 ~~~~~
 
 The top keeps an 8-entry result queue for each bank and returns a credit to
-the bank as entries leave. Each result lane has an output register and a skid
-entry, so ``res_ready`` only reaches registers. Each cycle the merge places the
-heads of up to three banks on lanes with room, one result per bank, with a
-rotating priority among the banks.
+the bank as entries leave. The queues of banks 0, 1 and 4 hold each result for
+two cycles (see Bank ports). Each result lane has an output register and a
+skid entry, so ``res_ready`` only reaches registers. Each cycle the merge
+places the heads of up to three banks on lanes with room, one result per bank,
+with a priority among the banks that rotates by one bank every cycle.
 
 A bank's results must reach the receiver in order even though the lanes stall
 independently. So while a bank has a result waiting in a lane's output
@@ -209,24 +275,27 @@ register or skid entry, its next result may only be placed on that same lane.
 For example, if bank 5's result R1 waits on lane 1 because ``res_ready[1]`` is
 low, its next result R2 is not placed on lane 0 even if lane 0 is free. It
 waits for room on lane 1 and follows R1 there. Two results of one bank are
-therefore never transferred on the same edge.
+therefore never transferred on the same edge. So that banks tied to their
+lanes cannot hold the others back for good, the first waiting head in the
+rotating order takes a free lane from the bank tied to it when no other lane
+is free.
 
 AXI read master
 ~~~~~~~~~~~~~~~
 
-Each bank's miss port feeds a 2-entry miss buffer in the top, placed next to
-the bank, which returns a credit to the bank as entries leave. Two pipelined
-read request chains collect the buffers, chain 0 for banks 0 to 3 (the upper
-row) and chain 1 for banks 4 to 7 (the lower row), one for each floorplan
-channel. A chain stage is a
-registered valid/ready stage with a skid entry that takes either the request
-from upstream or its own bank's buffer head. A free-running 3-bit count, equal
-in every stage, works as a token. The local bank has priority in the cycle
-when the token names it, and upstream has priority otherwise. The two chain
-ends are arbitrated round robin into the AR output register, which also has a
-skid entry. A chain carries key, bank and entry (32 bits), and the base is
-added at the AR register, so a read still in a chain when the base changes
-simply goes out with the new base. Its entry is flagged for refetch either way.
+Each bank's miss port feeds a 2-entry miss buffer in the bank's port, which
+returns a credit to the bank as entries leave. Two pipelined read request
+chains collect the buffers, chain 0 for banks 0 to 3 (the upper row) and chain
+1 for banks 4 to 7 (the lower row), one for each floorplan channel. A chain
+stage is a registered valid/ready stage with a skid entry that takes either
+the request from upstream or its own bank's buffer head. A free-running 3-bit
+count, equal in every stage, works as a token. The local bank has priority in
+the cycle when the token names it, and upstream has priority otherwise. The
+two chain ends are arbitrated round robin into the AR output register, which
+also has a skid entry. A chain carries key, bank and entry (32 bits), and the
+base is added at the AR register, so a read still in a chain when the base
+changes simply goes out with the new base. Its entry is flagged for refetch
+either way.
 
 A bank can lose its token cycle when its stage accepts only every other cycle
 (both chains busy), but the wait is bounded. A bank that cannot send fills its
@@ -261,20 +330,38 @@ acknowledge and busy once it sees the request low. A base change goes to the
 banks as an invalidate of everything, and the core takes the new base when it
 copies the command. The APB side starts a command only when its request, the
 synchronized acknowledge and the synchronized busy are all low, and answers
-PSLVERR otherwise. It counts an acknowledge only while its own request is
-high, so the short acknowledge of a command copied before a ``presetn`` never
-sets DONE.
+PSLVERR otherwise. It sets DONE only on an acknowledge seen while its own
+request is high, so the short acknowledge of a command copied before a
+``presetn`` never sets it.
+
+The core's busy level resets to 1. It stays high during a core reset and
+after it until the request synchronizer shows the true request level, and then
+the core either copies the waiting command or drops busy (*Interface
+specification*, section Resets, gives the time and what software sees).
+Without this, an ``rst_n`` alone while the acknowledge crosses lets the APB
+side see busy low during the reset and the old acknowledge after it. The APB
+side then accepts a TABLE_BASE write and takes the acknowledge of the
+re-copied command for it, so DONE reads 1 while the core's base is still 0
+(*Protocol models*, section Core reset during a command's acknowledge).
+
+The handshake relies on the core reacting to a change of its request within
+one ``pclk`` period, which the two clocks give with room to spare.
 
 A bank carries a command out in this order.
 
-1. It stops taking requests and lets stages 1 to 3 and any drain finish. A
-   buffered fill is held.
+1. It stops taking requests and lets stages 1 to 3 and a fill sequence that
+   has started finish, its drain included. A buffered fill that has not
+   started is held until the command ends.
 2. It sets the refetch flag on every issued PMT entry of the group, or on every
    issued entry for an invalidate of everything.
 3. For an invalidate of everything it clears all valid bits at once. For one
    group it reads all 256 sets of both tag memories and clears the valid bits
    whose key belongs to the group.
-4. It pulses ``inv_done`` and resumes.
+4. It pulses ``inv_done`` and takes requests again from that cycle.
+
+A request that enters stage 1 in the ``inv_done`` cycle already sees the
+invalidated cache. It was sent before the acknowledge, so the ordering promise
+does not cover it either way.
 
 A one-group walk takes 256 cycles plus a few for the pipeline, about 240 ns,
 during which the lanes back up against their credits.
@@ -284,10 +371,10 @@ Resets
 
 Each domain has its own reset, ``rst_n`` for the core and ``presetn`` for APB,
 synchronized by ``ecmp_reset_sync``. Every register resets synchronously,
-because no ASAP7 scan flop has an asynchronous reset. The banks receive the
-top's synchronized core reset and register it once more. What each reset does
-on its own is defined in *Interface specification*, section Resets. Inside, it
-comes down to three points.
+because no ASAP7 scan flop has an asynchronous reset. Each bank receives its
+reset from a register in its port (see Bank ports) and registers it once more.
+What each reset does on its own is defined in *Interface specification*,
+section Resets. Inside, it comes down to four points.
 
 * The initial credits are started by a counter that runs from the end of the
   synchronized core reset, so a sender that leaves reset after the resolver,
@@ -298,6 +385,9 @@ comes down to three points.
   crossed. Without this, both synchronizers read low after the reset while the
   core still walks the old command, and a new invalidate would be acknowledged
   without being carried out.
+* The core's own busy level resets to 1 as well (see APB and commands), so
+  after ``rst_n`` alone no command can start until the core has looked at its
+  request.
 * No port accepts a transfer while the logic behind it is in reset. The core
   side holds its credits, ``res_valid``, ``m_axi_arvalid`` and
   ``m_axi_rready`` low, and the APB side holds ``apb_pready`` low.
@@ -317,8 +407,12 @@ Storage
      - top
      - 24 entries, 8 owned by each lane
      - flip-flops
+   * - Port registers, relay, spine stage
+     - top, in each bank port
+     - one stage each way, two for a far bank
+     - flip-flops
    * - Miss buffer, read chain stage
-     - top, at each bank
+     - top, in each bank port
      - 2 entries, 1 plus skid
      - flip-flops
    * - Merge queue
@@ -378,34 +472,89 @@ the workload run are at least 2,970 results per 1,000 cycles
 of at most 15 cycles (``bench_hit_latency_cycles``), with latency as
 *Interface specification*, section Throughput and latency, defines it.
 
-The plan for a hit in the farthest bank is 12 cycles. That leaves 3 cycles in
-hand, for example for an extra register stage on the long wires to the far
-banks.
+An idle hit takes exactly 15 cycles in every bank, the specification's limit
+with no cycle in hand. The table counts the edges after the one that transfers
+the request into the lane input register. The far banks spend their two extra
+cycles in the relay and the spine stage, and the near banks in the merge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 75 25
+   :widths: 60 20 20
 
    * - Step
-     - Cycles
-   * - Lane input register and two bucket stages, into the request queue
-     - 3
-   * - Distributor and select register, into the bank's input queue
+     - Far bank
+     - Near bank
+   * - Two bucket stages
      - 2
-   * - Tag and slice read, compare and select, result write
-     - 3
-   * - Reorder head (bypass) and bank output register
+     - 2
+   * - Request queue entry
      - 1
-   * - Merge queue and result output register
+     - 1
+   * - Request bus, select and valid registers
+     - 1
+     - 1
+   * - Relay register in port 1 or 4
+     - 1
+     -
+   * - Request register in the bank's port
+     - 1
+     - 1
+   * - Bank: input queue head, stages 2 and 3, output register
+     - 4
+     - 4
+   * - Result register in the bank's port
+     - 1
+     - 1
+   * - Spine stage
+     - 1
+     -
+   * - Hold in the merge queue
+     -
      - 2
+   * - Merge queue head
+     - 1
+     - 1
+   * - Lane output register
+     - 1
+     - 1
    * - Transfer of the result
      - 1
-   * - Total, farthest bank
-     - 12
+     - 1
+   * - Total
+     - 15
+     - 15
 
-Stage 2 is the tightest stage in the bank, because it starts from the memory
-outputs. The budget below is an estimate, because the memories have a typical
-view only.
+Each credit loop below runs from the edge on which a credit is spent to the
+first edge on which it can be spent again. With eight credits a bank can take
+a request and send a result in every cycle. The fill loop, counted for a
+response that is installed, lets a bank take one response every 8 or 10
+cycles. The lane credit loop is given in *Interface specification*, section
+Credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Credit loop
+     - Near bank
+     - Far bank
+     - Credits
+   * - Request, distributor to bank input queue
+     - 6
+     - 8
+     - 8
+   * - Result, bank to merge queue
+     - 8
+     - 8
+     - 8
+   * - Fill, fill router to fill buffer
+     - 8
+     - 10
+     - 1
+
+Stage 2 starts from the memory outputs, which made it the tightest stage of
+the plan. The budget below is an estimate, because the memories have a
+typical view only.
 
 .. list-table::
    :header-rows: 1
@@ -440,12 +589,12 @@ Horizontal top-level wiring can only run in channels, because a bank owns M1 to
 M6 and the top's M7 is vertical. Every bank is placed unflipped with its pins
 on its south edge. The lower row of banks stands on an 18 um strip along the
 south edge of the long leg, which carries their wiring. The upper row faces a
-12 um channel between the rows. From the bottom up this gives
-18 + 174 = 192 um to the top of the lower row, which is where the notch's
-south edge lies, so s = 192 um. The upper row then ends at
-192 + 12 + 174 = 378 um, 6 um below the north edge at 2s = 384 um. The
-bounding box is 3s x 2s = 576 x 384 um, and the L covers
-5 x 192 x 192 = 184,320 um2, about 184,000 um2.
+12 um channel between the rows. From the bottom up a bank of at most 174 um
+brings the top of the lower row to 18 + 174 = 192 um, which is where the
+notch's south edge lies, so s = 192 um. The bank is 173.88 um high (see
+Bank), so the upper row ends at 192 + 12 + 173.88 = 377.88 um, 6.12 um below
+the north edge at 2s = 384 um. The bounding box is 3s x 2s = 576 x 384 um,
+and the L covers 5 x 192 x 192 = 184,320 um2, about 184,000 um2.
 
 Bank
 ~~~~
@@ -478,26 +627,26 @@ The six memories of a bank, from the kit's abstracts:
      - 4,073
 
 The two slice memories stand in one column, 2 x 84 = 168 um high, and the tag
-and reorder memories in a second column, 2 x 42 + 2 x 33.6 = 151.2 um high. The
-slice column sets the bank's height at 168 um plus a 6 um band along the south
-pin edge for the interface registers, so 174 um. Every memory of the kit has
-its pins on its west edge (M4) in its normal orientation, so the west column is
-mirrored (MY) and the east column is not (R0). Both columns then face the logic
-between them. The memories' typical-only models ask 50 ps of setup and hold at every
-input, so the logic next to their pins needs room for hold buffers.
+and reorder memories in a second column, 2 x 42 + 2 x 33.6 = 151.2 um high.
+Below the slice column, 19 rows of 0.27 um (5.13 um) along the south pin edge
+hold the interface logic, which makes 642 rows, and one margin row at each end
+keeps the edge rails inside the die. The bank is therefore 644 rows or
+173.88 um high, within the 174 um that the outline leaves above the strip.
+Every memory of the kit has its pins on its west edge (M4)
+in its normal orientation, so the west column is mirrored (MY) and the east
+column is not (R0). Both columns then face the logic between them. The
+memories' typical-only models ask 50 ps of setup and hold at every input, so
+the logic next to their pins needs room for hold buffers.
 
 Utilization is counted as the placer reports it, the area of every instance,
-memories included, over the core area. The 20,000 planned cells are estimated
-at 0.163 um2 each on average, which is about 4,400 scan flops at 0.36 um2
-(before the padding of one site on each side) and 15,600 other cells at about
-0.106 um2. So the bank needs
+memories included, over the core area. At 40 PMT entries the cells take about
+3,480 um2 after the scan swap and repair, so at 54% the bank needs
 
-   (20,000 x 0.163 + 4,073) / 0.54 = (3,256 + 4,073) / 0.54 = 13,572 um2,
+   (3,480 + 4,073) / 0.54 = 13,987 um2,
 
-and at 174 um high it is 13,572 / 174 = 78 um wide. This leaves
-13,572 - 4,073 = 9,499 um2 outside the memories, of which the cells fill 34%
-before padding, buffering and the clock tree. The cell figures are estimates
-until the first synthesis.
+which over the 173.34 um of rows is 80.7 um. Rounded up to whole sites of
+0.054 um this is 1,495 sites, and the bank is 80.73 x 173.88 um. The placed
+bank reports 54.1% (*Bank: first synthesis and placement*).
 
 Tiles and rows
 ~~~~~~~~~~~~~~
@@ -522,14 +671,15 @@ Tiles and rows
      - ``u_bank4`` to ``u_bank7``, lower row
      - south strip, 18 um
 
-Banks are numbered west to east within a row. Neighbours stand 12 um apart,
-and the gaps carry no signals. Four banks and three gaps take
-4 x 78 + 3 x 12 = 348 um of the 384 um that two tiles give. Each row starts
+Banks are numbered west to east within a row. A row steps by the bank width
+plus 12 um, rounded down to the 0.144 um grid that the M3 and M5 tracks share,
+so that the pins of every copy land on the top's tracks. The step is
+92.592 um, and neighbours stand 11.862 um apart. The gaps carry no signals.
+Four banks and three gaps take 4 x 80.73 + 3 x 11.862 = 358.5 um of the
+384 um that two tiles give. Each row starts at the first grid point at least
 12 um inside its first tile, so every bank lies inside its tile and each row
-ends 24 um short of the notch or the east edge. The lower-left corners below
-are measured from the south-west corner of the outline. Each is rounded up to
-the 0.144 um grid that the M3 and M5 tracks share, so that the pins of every
-copy land on the top's tracks.
+ends about 13.4 um short of the notch or the east edge. The lower-left corners
+below are measured from the south-west corner of the outline.
 
 .. list-table::
    :header-rows: 1
@@ -538,17 +688,20 @@ copy land on the top's tracks.
    * - Banks
      - Lower-left corners (um)
    * - ``u_bank0`` to ``u_bank3``
-     - (12, 204), (102, 204), (192, 204), (282, 204)
+     - (12.096, 204), (104.688, 204), (197.280, 204), (289.872, 204)
    * - ``u_bank4`` to ``u_bank7``
-     - (204, 18), (294, 18), (384, 18), (474, 18)
+     - (204.048, 18), (296.640, 18), (389.232, 18), (481.824, 18)
 
-The hub needs far less than a tile (about 18,000 cells at 0.163 um2, so
-2,900 um2 or 8% of the tile), but eight identical banks leave one of the five
-tiles free in any packing of this outline, and SW is the only tile that
-touches both pin edges. The hub keeps the lane logic beside the west edge, the AXI and APB logic
-beside the south edge, and the distributor and merge in its east half. The
-select registers, miss buffers and chain stages of each bank are placed in the
-channel in front of that bank.
+The top's own logic came to about 21,100 cells in its first synthesis
+(9,170 of them registers), more than the 18,000 planned, because every signal
+between the hub and a bank is registered in the bank's port. The ports stand
+beside the banks, and the hub needs far less than a tile. But eight identical
+banks leave one of the five tiles free in any packing of this outline, and SW
+is the only tile that touches both pin edges. The hub keeps the lane logic
+beside the west edge, the AXI and APB logic beside the south edge, and the
+distributor and merge in its east half. Each bank's port is placed in the
+channel in front of that bank, and a far bank's spine stage halfway between
+hub and bank.
 
 The strip is bounded by the lower row and the outline, so the 12 um limit for
 channels between partitions does not apply to it.
@@ -562,13 +715,14 @@ and M6 a 64 nm pitch, which gives 6 / 0.27 + 1 / 0.048 + 1 / 0.064 = 58.7
 tracks per um of channel width, or 44.0 after the global router's 0.25
 derating. The top's grid keeps its M6 straps out of the channels. A pair of
 them (two 0.288 um straps and their spacing) blocks about 12 M6 tracks, or 9
-after derating, and two pairs across the middle channel would take it from
-78% to 81%. With the straps out, the tracks are free for signals apart from
-the clock trunk, which takes a few M6 tracks.
+after derating, so two pairs across the middle channel would take 18 of its
+528 derated tracks. With the straps out, the tracks are free for signals apart
+from the clock trunk, which takes a few M6 tracks.
 
 A channel carries a common part and a part for each bank it serves, counted
-from the bank ports of *Interface specification*, section Bank partition
-ports. The count is taken at the hub end, where it is largest.
+from the widths of the bank ports and relays in the RTL. The count is taken at
+the hub end, where it is largest. The banks of the north-west tile are served
+from the hub straight across the channel and are not counted in it.
 
 .. list-table::
    :header-rows: 1
@@ -580,25 +734,22 @@ ports. The count is taken at the hub end, where it is largest.
    * - Three request buses, 43 bits each
      - 129
      -
-   * - Fill bus (data 128, entry 6, error 1)
-     - 135
+   * - Column select (3 bits) and valid
+     -
+     - 4
+   * - Broadcast word: fill bus (data 128, entry 6, error 1, valid, 3-bit
+       bank) and command (``inv_valid``, ``inv_all``, ``inv_group``)
+     - 157
      -
    * - Read request chain (32 bits, valid, ready)
      - 34
      -
-   * - Command broadcast (``inv_valid``, ``inv_all``, ``inv_group``)
-     - 18
-     -
    * - ``rst_n``, ``scan_en``, ``test_mode``
      - 3
      -
-   * - Select (valid and a 2-bit bus number)
+   * - ``req_credit``, ``res_credit``, ``fill_credit``, ``inv_done``
      -
-     - 3
-   * - ``req_credit``, ``res_credit``, ``fill_valid``, ``fill_credit``,
-       ``inv_done``
-     -
-     - 5
+     - 4
    * - ``res_valid``, ``res_data``
      -
      - 35
@@ -606,11 +757,12 @@ ports. The count is taken at the hub end, where it is largest.
      -
      - 4
    * - Total
-     - 319
+     - 323
      - 47
 
-The ``miss_`` ports need no channel tracks, because each bank's miss buffer
-and chain stage stand in front of it.
+The relays in ports 1 and 4 keep the buses and the broadcast word to one copy
+in each channel. The ``miss_`` ports need no channel tracks, because each
+bank's miss buffer and chain stage stand in its port.
 
 .. list-table::
    :header-rows: 1
@@ -625,31 +777,25 @@ and chain stage stand in front of it.
    * - South strip
      - 18
      - 4
-     - 319 + 4 x 47 = 507
+     - 323 + 4 x 47 = 511
      - 18 x 44.0 = 792
-     - 64%
+     - 65%
    * - Middle channel
      - 12
      - 2
-     - 319 + 2 x 47 = 413
+     - 323 + 2 x 47 = 417
      - 12 x 44.0 = 528
-     - 78%
+     - 79%
 
-Against the earlier count (480 and 400 signals, 61% and 76%), the bank ports
-changed four things. The request buses lost their valid bit (130 to 129),
-because the select carries it. The fill bus lost the ARID's bank bits and the
-response code (141 to 135), because each bank has its own ``fill_valid`` and
-only the error flag travels. The read chain gained a valid and a registered
-ready (32 to 34). The part per bank grew from 39 to 47 with the fill credit,
-one ``inv_done`` per bank in place of a done chain, and the bank's four scan
-signals. At 80% the strip would need 507 / (0.8 x 44.0) = 14.4 um and the
-middle channel 11.7 um, so the middle channel has little room left. The
-counts are checked against the first global route of the top, and a channel
-above 80% is redesigned before detailed routing. For the middle channel the
-first step would be to give ``u_bank2`` and ``u_bank3`` their own request
-registers in the hub in place of the three buses there (2 x 44 instead of
-129 + 2 x 3), which brings it to 366 signals, 69%. That change would be
-reviewed like any other change to the architecture.
+At 80% the count needs 511 / (0.8 x 44.0) = 14.5 um of strip and 11.8 um of
+middle channel. The latest global route of the top measured 73.2% at the
+busiest cut of the strip and 56.3% at that of the middle channel, against the
+tracks left after the router's reserve (*Top: first placements and global
+route*). The route and the count differ because the placer does not keep the
+port registers exactly in front of their banks, so a bus can cross a cut on
+its way into a register and again on its way out, or not at all. Both
+channels are under the 80% at which a channel is redesigned before detailed
+routing, and from now on the route is checked, not the count.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -659,7 +805,7 @@ facing the pipeline, on M4. AXI, APB, clocks, resets and scan (333 pins) are on
 the south edge of the SW tile, on M5. At four tracks per pin either group
 takes about 65 um of its 192 um edge. The two edges of the notch carry no pins.
 A bank's 276 pins (clock included, supplies not) are on its south edge on M5,
-which at four tracks per pin take 53 um of its 78 um.
+which at four tracks per pin take 53 um of its 80.73 um.
 
 The banks route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. A quarter of the M7 tracks over the whole outline stay free for the
@@ -713,8 +859,8 @@ M9. Each bank has its own grid, with follow-pin rails on M1 and M2 and straps
 on M5 and M6, and its supply pins on M6. The memories' supply stripes (M4) are
 reached from the bank's M5 straps. The top has M7 straps, each placed in the
 twelve free tracks between two reserved groups, with vias down to the banks'
-M6 pins and to its own grid. In the hub that grid has M5 and M6 straps, and in the
-channels M5 straps only, which keeps M6 free for signals.
+M6 pins and to its own grid. In the hub that grid has M5 and M6 straps, and in
+the channels M5 straps only, which keeps M6 free for signals.
 
 The drops of the two levels add, so the static IR-drop limit of 2% per rail is
 split into 1% for the bank's grid and 1% for the top's (the specification's
@@ -731,8 +877,8 @@ bank has two chains and the top four (*Interface specification*, section
 Clocks, resets and test, gives the numbering). No chain mixes clocks, and no
 chain ends on the first stage of a synchronizer. ASAP7's scan flop has only an
 inverting output, so a chain may invert between its input and output. With
-about 4,400 flops per bank (an estimate), a bank chain is about 2,200 flops
-long.
+the bank's register count from its first synthesis (see Pending-miss table),
+a bank chain is about 2,430 flops long.
 
 The shift mode runs both clocks at 100 MHz (10 ns) and holds ``scan_en`` and
 ``test_mode`` high, which opens every clock gate. A short simulation of the
@@ -761,13 +907,37 @@ Protocol models
 
 The invalidate, fill and refetch protocol and the bank pipeline, cycle by
 cycle, are checked by two small models. *Protocol models* describes them,
-their sizes, what they leave out, and what they found.
+their sizes, what they leave out, and what they found. The bank RTL takes one
+cycle more than the pipeline model between the decision on a buffered response
+and its install, the preread (see Fill). It chooses the way in that cycle, so
+a hit and an install never write the LRU bits in the same cycle.
 
 Status of the figures
 ---------------------
 
-Nothing in this document has been measured yet. The cell counts, the stage 2
-budget, the chain lengths and the per-entry cost of the PMT are estimates, and
-every timing figure that rests on the memories' typical-only models stays an
-estimate after sign-off too. The first synthesis and the first global route of
-the top will replace the cell and channel figures.
+The first synthesis of both levels, the first placement of the bank and of the
+top, and the top's first global route have been run. Clock trees, detailed
+routing and sign-off have not. Every timing figure rests on the memories'
+typical-only views, so it is an estimate, and it stays one after sign-off
+too. The stage 2 budget above is from the plan, not from a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Figure
+     - Value
+     - Run
+   * - Bank, placed, after setup repair in the place stage: setup WNS and
+       hold WNS at the slow corner
+     - +48.9 ps, +27.6 ps
+     - *Bank: first synthesis and placement*
+   * - Top, placed: setup WNS at the slow corner
+     - +27.0 ps
+     - *Top: first placements and global route*
+   * - Top, global route: setup WNS at the slow corner
+     - +22.0 ps
+     - *Top: first placements and global route*
+   * - Top, global route: overflow
+     - 409 tracks on 401 gcell edges, none short of tracks
+     - *Top: first placements and global route*

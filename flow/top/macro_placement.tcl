@@ -29,7 +29,9 @@ if {$lower_y < round($strip * $dbu)} {
     puts [format "bank height %.3f um: the lower row moves down to y = %.3f um, and the strip narrows to that" \
         [expr {double($bank_height) / $dbu}] [expr {double($lower_y) / $dbu}]]
 }
-set upper_y [expr {round(($notch_y + $channel) * $dbu)}]
+# The middle channel is measured from the lower row's top edge, so that it
+# stays at 12 um whatever the bank's height.
+set upper_y [expr {$lower_y + $bank_height + round($channel * $dbu)}]
 set row_x [list 0 [expr {round($tile * $dbu)}]]
 set row_y [list $upper_y $lower_y]
 
