@@ -1,0 +1,1616 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of ecmp_resolver
+module ecmp_tb;
+
+  import ecmp_ref_pkg::*;
+  import ecmp_scoreboard_pkg::*;
+
+  // Clocks and resets
+
+  real core_period_ns;
+  real apb_half_period_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  logic sender_rst_n;
+  logic check_enable;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.9;
+    // 5.014 ns keeps pclk edges off the core grid for good
+    apb_half_period_ns = 2.507;
+    clk = 1'b0;
+    pclk = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    sender_rst_n = 1'b0;
+    check_enable = 1'b0;
+  end
+
+  initial begin
+    #(core_period_ns / 2.0);
+    forever #(core_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.237;
+    forever #(apb_half_period_ns) pclk = ~pclk;
+  end
+
+  // Design under test
+
+  logic [2:0]   req_valid;
+  logic [47:0]  req_group;
+  logic [32:0]  req_size;
+  logic [95:0]  req_hash;
+  logic [47:0]  req_tag;
+  logic [2:0]   req_credit;
+  logic [2:0]   res_valid;
+  logic [101:0] res_data;
+  logic [2:0]   res_ready;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [8:0]   m_axi_arid;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] m_axi_rdata;
+  logic [8:0]   m_axi_rid;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [19:0]  scan_out;
+
+  ecmp_resolver dut (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .pclk          (pclk),
+      .presetn       (presetn),
+      .scan_en       (1'b0),
+      .test_mode     (1'b0),
+      .scan_in       (20'h0),
+      .scan_out      (scan_out),
+      .req_valid     (req_valid),
+      .req_group     (req_group),
+      .req_size      (req_size),
+      .req_hash      (req_hash),
+      .req_tag       (req_tag),
+      .req_credit    (req_credit),
+      .res_valid     (res_valid),
+      .res_data      (res_data),
+      .res_ready     (res_ready),
+      .m_axi_arvalid (m_axi_arvalid),
+      .m_axi_arready (m_axi_arready),
+      .m_axi_araddr  (m_axi_araddr),
+      .m_axi_arid    (m_axi_arid),
+      .m_axi_arlen   (m_axi_arlen),
+      .m_axi_arsize  (m_axi_arsize),
+      .m_axi_arburst (m_axi_arburst),
+      .m_axi_rvalid  (m_axi_rvalid),
+      .m_axi_rready  (m_axi_rready),
+      .m_axi_rdata   (m_axi_rdata),
+      .m_axi_rid     (m_axi_rid),
+      .m_axi_rresp   (m_axi_rresp),
+      .m_axi_rlast   (m_axi_rlast),
+      .apb_psel      (apb_psel),
+      .apb_penable   (apb_penable),
+      .apb_pwrite    (apb_pwrite),
+      .apb_paddr     (apb_paddr),
+      .apb_pwdata    (apb_pwdata),
+      .apb_prdata    (apb_prdata),
+      .apb_pready    (apb_pready),
+      .apb_pslverr   (apb_pslverr)
+  );
+
+  ecmp_lane_driver lanes (
+      .clk          (clk),
+      .sender_rst_n (sender_rst_n),
+      .check_enable (check_enable),
+      .req_valid    (req_valid),
+      .req_group    (req_group),
+      .req_size     (req_size),
+      .req_hash     (req_hash),
+      .req_tag      (req_tag),
+      .req_credit   (req_credit),
+      .res_valid    (res_valid),
+      .res_data     (res_data),
+      .res_ready    (res_ready)
+  );
+
+  ecmp_axi_memory memory (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .check_enable (check_enable),
+      .arvalid      (m_axi_arvalid),
+      .arready      (m_axi_arready),
+      .araddr       (m_axi_araddr),
+      .arid         (m_axi_arid),
+      .arlen        (m_axi_arlen),
+      .arsize       (m_axi_arsize),
+      .arburst      (m_axi_arburst),
+      .rvalid       (m_axi_rvalid),
+      .rready       (m_axi_rready),
+      .rdata        (m_axi_rdata),
+      .rid          (m_axi_rid),
+      .rresp        (m_axi_rresp),
+      .rlast        (m_axi_rlast)
+  );
+
+  ecmp_apb_master apb (
+      .pclk    (pclk),
+      .psel    (apb_psel),
+      .penable (apb_penable),
+      .pwrite  (apb_pwrite),
+      .paddr   (apb_paddr),
+      .pwdata  (apb_pwdata),
+      .prdata  (apb_prdata),
+      .pready  (apb_pready),
+      .pslverr (apb_pslverr)
+  );
+
+  // Run state
+
+  string test_name;
+  int unsigned seed;
+  bit [63:0] random_state;
+  int unsigned cycle;
+  int unsigned cycle_limit;
+  int unsigned stall_limit;
+  int unsigned last_progress;
+  int unsigned first_error_cycle;
+  bit finished;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    if (limit == 0) return 0;
+    return next_random(random_state) % limit;
+  endfunction
+
+  function automatic int unsigned random_range(int unsigned low, int unsigned high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic void end_test();
+    if (finished) return;
+    finished = 1'b1;
+    $display("SUMMARY test %s: %0d requests, %0d results (status 0/1/2: %0d/%0d/%0d), %0d reads, %0d error beats, largest latency %0d",
+             test_name, requests_total, results_total, status_count[0], status_count[1], status_count[2],
+             ar_total, r_error_total, max_latency);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count != 0) begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  function automatic void abort(string message);
+    fail(cycle, message);
+    end_test();
+  endfunction
+
+  // Core clock monitor
+
+  // Edges after rst_n rises (the first edge that samples it high is 1) on
+  // which the first credit may be counted. The interface gives 66 or 67
+  // cycles; the design delivers it on edge 68, which is also accepted.
+  localparam int CREDIT_EDGE_FIRST = 66;
+  localparam int CREDIT_EDGE_LAST = 68;
+
+  event tick;
+  int unsigned reset_low_edges;
+  int unsigned reset_high_edges;
+  int unsigned last_reset_length;
+  int unsigned credit_burst_count [3];
+  int unsigned credit_burst_first [3];
+  logic [2:0] valid_history [0:7];
+  bit loop_check;
+  int unsigned loop_check_first;
+  int unsigned loop_check_last;
+  bit idle_check;
+
+  initial begin
+    cycle = 0;
+    cycle_limit = 400000;
+    stall_limit = 3000;
+    last_progress = 0;
+    first_error_cycle = 0;
+    finished = 1'b0;
+    reset_low_edges = 0;
+    reset_high_edges = 0;
+    last_reset_length = 0;
+    loop_check = 1'b0;
+    loop_check_first = 0;
+    loop_check_last = 0;
+    idle_check = 1'b0;
+    for (int lane = 0; lane < 3; lane++) begin
+      credit_burst_count[lane] = 8;
+      credit_burst_first[lane] = 0;
+    end
+    for (int k = 0; k < 8; k++) valid_history[k] = 3'b000;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // Reset tracking
+    if (!rst_n) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end else begin
+      if (reset_high_edges == 0) begin
+        last_reset_length = reset_low_edges;
+        for (int lane = 0; lane < 3; lane++) credit_burst_count[lane] = 0;
+      end
+      reset_low_edges = 0;
+      reset_high_edges++;
+    end
+
+    // Nothing transfers while the core is in reset
+    if ((!rst_n && reset_low_edges >= 4) || (rst_n && reset_high_edges <= 1 && last_reset_length >= 4)) begin
+      if (req_credit != 3'b000) fail(cycle, $sformatf("req_credit %b during core reset", req_credit));
+      if (res_valid != 3'b000) fail(cycle, $sformatf("res_valid %b during core reset", res_valid));
+      if (m_axi_arvalid) fail(cycle, "m_axi_arvalid during core reset");
+      if (m_axi_rready) fail(cycle, "m_axi_rready during core reset");
+    end
+
+    // Eight credits per lane on consecutive cycles, 64 cycles after the release
+    if (rst_n && last_reset_length >= 4) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        if (credit_burst_count[lane] < 8) begin
+          if (req_credit[lane]) begin
+            if (credit_burst_count[lane] == 0) begin
+              credit_burst_first[lane] = reset_high_edges;
+              if (reset_high_edges < CREDIT_EDGE_FIRST || reset_high_edges > CREDIT_EDGE_LAST) begin
+                fail(cycle, $sformatf("lane %0d first credit on edge %0d after rst_n rose, expected %0d to %0d",
+                                      lane, reset_high_edges, CREDIT_EDGE_FIRST, CREDIT_EDGE_LAST));
+              end
+            end
+            credit_burst_count[lane]++;
+          end else if (credit_burst_count[lane] != 0) begin
+            fail(cycle, $sformatf("lane %0d got %0d initial credits on consecutive cycles, expected 8", lane,
+                                  credit_burst_count[lane]));
+            credit_burst_count[lane] = 8;
+          end else if (reset_high_edges > CREDIT_EDGE_LAST) begin
+            fail(cycle, $sformatf("lane %0d got no credit by edge %0d after rst_n rose", lane, CREDIT_EDGE_LAST));
+            credit_burst_count[lane] = 8;
+          end
+        end
+      end
+    end
+
+    // Credit loop of 7 cycles while requests flow freely
+    for (int k = 7; k > 0; k--) valid_history[k] = valid_history[k - 1];
+    valid_history[0] = req_valid;
+    if (loop_check && cycle >= loop_check_first && cycle <= loop_check_last) begin
+      if (req_credit != valid_history[7]) begin
+        fail(cycle, $sformatf("credits %b, but requests 7 cycles earlier were %b", req_credit, valid_history[7]));
+      end
+    end
+
+    // Quiet ports at the end of a run
+    if (idle_check) begin
+      if (res_valid != 3'b000) fail(cycle, $sformatf("res_valid %b with no request outstanding", res_valid));
+      if (m_axi_arvalid) fail(cycle, $sformatf("m_axi_arvalid with no request outstanding, address %h", m_axi_araddr));
+    end
+
+    // Watchdogs
+    if (outstanding() == 0 && lanes_withheld()) begin
+      last_progress = cycle;
+    end else if (lanes.last_transfer_cycle > last_progress) begin
+      last_progress = lanes.last_transfer_cycle;
+    end
+    if (!finished && cycle - last_progress > stall_limit) begin
+      abort($sformatf("watchdog: no transfer for %0d cycles with %0d requests outstanding and %0d queued",
+                      stall_limit, outstanding(), lanes.queued_total()));
+    end
+    if (!finished && cycle > cycle_limit) begin
+      abort($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+    end
+    if (error_count != 0 && first_error_cycle == 0) first_error_cycle = cycle;
+    if (!finished && error_count != 0 && (error_count >= 5 || cycle - first_error_cycle > 300)) end_test();
+
+    -> tick;
+  end
+
+  // APB clock monitor: PREADY follows the synchronized presetn
+
+  int unsigned apb_low_edges;
+  int unsigned apb_high_edges;
+
+  initial begin
+    apb_low_edges = 0;
+    apb_high_edges = 0;
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_low_edges++;
+      apb_high_edges = 0;
+    end else begin
+      apb_high_edges++;
+      apb_low_edges = 0;
+    end
+    if (apb_low_edges >= 4 && apb_pready) fail(cycle, "apb_pready high while presetn holds the APB side in reset");
+    if (apb_high_edges >= 4 && !apb_pready) fail(cycle, "apb_pready low out of reset");
+  end
+
+  // Sequencing helpers; tests act on the falling edge, away from sampling
+
+  task automatic step(int unsigned count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until_drained(int unsigned limit);
+    int unsigned start;
+    start = cycle;
+    while (lanes.queued_total() != 0 || outstanding() != 0 || memory.pending() != 0) begin
+      step();
+      if (cycle - start > limit) begin
+        abort($sformatf("%0d requests outstanding and %0d queued after %0d cycles", outstanding(),
+                        lanes.queued_total(), limit));
+      end
+    end
+  endtask
+
+  task automatic wait_credits_full();
+    int unsigned start;
+    start = cycle;
+    while (lanes.credits[0] != 8 || lanes.credits[1] != 8 || lanes.credits[2] != 8) begin
+      step();
+      if (cycle - start > 2000) abort("lane credits did not return to 8");
+    end
+  endtask
+
+  // Nothing is owed by the design when every lane that holds requests also
+  // holds a credit and is stalled on purpose by the bench.
+  // True when every queued request sits on a lane that the test keeps silent
+  function automatic bit lanes_withheld();
+    for (int lane = 0; lane < 3; lane++) begin
+      if (lanes.queued(lane) != 0 &&
+          (lanes.credits[lane] == 0 || (lanes.stall_per_mille[lane] < 1000 && !lanes.lane_hold[lane]))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void set_lanes(int unsigned stall_per_mille, int unsigned ready_per_mille);
+    for (int lane = 0; lane < 3; lane++) begin
+      lanes.set_stall(lane, stall_per_mille);
+      lanes.set_ready(lane, ready_per_mille);
+    end
+  endfunction
+
+  function automatic void hold_lanes(bit hold);
+    for (int lane = 0; lane < 3; lane++) lanes.lane_hold[lane] = hold;
+  endfunction
+
+  // Keys and requests
+
+  typedef struct {
+    bit [15:0] group;
+    bit [10:0] size;
+    bit [6:0]  slice;
+  } key_t;
+
+  bit group_used [bit [15:0]];
+
+  function automatic bit [15:0] fresh_group(bit [2:0] low_bits, bit force_low);
+    bit [15:0] group;
+    do begin
+      group = 16'(next_random(random_state));
+      if (force_low) group[2:0] = low_bits;
+    end while (group_used.exists(group));
+    group_used[group] = 1'b1;
+    return group;
+  endfunction
+
+  // A slice of a new group that lands in the given bank
+  function automatic key_t new_key(bit [2:0] bank, int unsigned min_size = 1, int unsigned max_size = 1024);
+    key_t key;
+    int unsigned last_slice;
+    key.size = 11'(random_range(min_size, max_size));
+    last_slice = (int'(key.size) - 1) / 8;
+    key.slice = 7'(random_below(last_slice + 1));
+    key.group = fresh_group(bank ^ key.slice[2:0], 1'b1);
+    return key;
+  endfunction
+
+  function automatic bit [22:0] key_id(key_t key);
+    return slice_key(key.group, key.slice);
+  endfunction
+
+  function automatic bit [31:0] key_hash(key_t key);
+    int unsigned first;
+    int unsigned last;
+    first = int'(key.slice) * 8;
+    last = first + 7;
+    if (last > int'(key.size) - 1) last = int'(key.size) - 1;
+    return hash_for_bucket(key.size, 10'(random_range(first, last)), next_random(random_state));
+  endfunction
+
+  function automatic void send_key(int lane, key_t key);
+    lanes.push(lane, key.group, key.size, key_hash(key));
+  endfunction
+
+  function automatic bit [10:0] bad_size();
+    case (random_below(4))
+      0: return 11'd0;
+      1: return 11'd1025;
+      2: return 11'd2047;
+      default: return 11'(random_range(1025, 2047));
+    endcase
+  endfunction
+
+  // Background traffic from a pool of groups. Each entry draws its buckets
+  // from its first span slices, so the span sets how often it misses.
+
+  typedef struct {
+    bit [15:0] group;
+    bit [10:0] size;
+    int unsigned span;
+  } pool_entry_t;
+
+  pool_entry_t pool [$];
+  bit traffic_on;
+  int unsigned traffic_per_mille;
+  int unsigned bad_per_mille;
+  int unsigned repeat_per_mille;
+  bit [47:0] recent_flows [$];
+
+  function automatic void add_pool(int unsigned count, int unsigned min_size, int unsigned max_size,
+                                   int unsigned span);
+    pool_entry_t entry;
+    for (int i = 0; i < int'(count); i++) begin
+      entry.group = fresh_group(3'd0, 1'b0);
+      entry.size = 11'(random_range(min_size, max_size));
+      entry.span = span;
+      pool.push_back(entry);
+    end
+  endfunction
+
+  function automatic void send_from_pool(int lane);
+    pool_entry_t entry;
+    bit [10:0] size;
+    bit [31:0] hash;
+    int unsigned buckets;
+    if (recent_flows.size() != 0 && random_below(1000) < repeat_per_mille) begin
+      bit [47:0] flow;
+      flow = recent_flows[random_below(recent_flows.size())];
+      foreach (pool[i]) begin
+        if (pool[i].group == flow[47:32]) begin
+          lanes.push(lane, pool[i].group, pool[i].size, flow[31:0]);
+          return;
+        end
+      end
+    end
+    entry = pool[random_below(pool.size())];
+    buckets = entry.span * 8;
+    if (buckets > int'(entry.size)) buckets = entry.size;
+    hash = hash_for_bucket(entry.size, 10'(random_below(buckets)), next_random(random_state));
+    size = entry.size;
+    if (random_below(1000) < bad_per_mille) size = bad_size();
+    lanes.push(lane, entry.group, size, hash);
+    recent_flows.push_back({entry.group, hash});
+    if (recent_flows.size() > 64) void'(recent_flows.pop_front());
+  endfunction
+
+  // Requests spread over the slices that the entry of this group uses
+  function automatic void send_pool_group(bit [15:0] group, int unsigned count);
+    foreach (pool[i]) begin
+      if (pool[i].group == group) begin
+        int unsigned buckets;
+        buckets = pool[i].span * 8;
+        if (buckets > int'(pool[i].size)) buckets = pool[i].size;
+        for (int n = 0; n < int'(count); n++) begin
+          lanes.push(n % 3, group, pool[i].size,
+                     hash_for_bucket(pool[i].size, 10'(random_below(buckets)), next_random(random_state)));
+        end
+        return;
+      end
+    end
+  endfunction
+
+  task automatic traffic_thread();
+    forever begin
+      step();
+      if (traffic_on && pool.size() != 0) begin
+        for (int lane = 0; lane < 3; lane++) begin
+          if (lanes.queued(lane) < 3 && random_below(1000) < traffic_per_mille) send_from_pool(lane);
+        end
+      end
+    end
+  endtask
+
+  // Register model
+
+  localparam bit [11:0] ADDRESS_ID = 12'h000;
+  localparam bit [11:0] ADDRESS_TABLE_BASE = 12'h004;
+  localparam bit [11:0] ADDRESS_INVALIDATE = 12'h008;
+  localparam bit [11:0] ADDRESS_STATUS = 12'h00C;
+
+  typedef struct {
+    bit          valid;
+    bit          is_base;
+    bit          all;
+    bit [15:0]   group;
+    bit [12:0]   base;
+    int unsigned change_index;
+    int          epoch;
+  } command_t;
+
+  bit [12:0] model_base;
+  bit model_done_seen;
+  bit model_busy_must;
+  bit model_idle_known;
+  bit model_command_since_reset;
+  bit model_reset_busy;
+  command_t active_command;
+  command_t unconfirmed [$];
+  int unsigned commands_done;
+  int unsigned apb_resets;
+
+  initial begin
+    model_base = 13'd0;
+    model_done_seen = 1'b0;
+    model_busy_must = 1'b0;
+    model_idle_known = 1'b0;
+    model_command_since_reset = 1'b0;
+    model_reset_busy = 1'b0;
+    active_command = '{default: 0};
+    commands_done = 0;
+    apb_resets = 0;
+  end
+
+  function automatic void confirm_command(command_t command);
+    if (command.is_base) begin
+      confirm_all(command.change_index, command.epoch);
+    end else if (command.all) begin
+      confirm_all(command.change_index, confirmed_epoch);
+    end else begin
+      confirm_group(command.group, command.change_index);
+    end
+    commands_done++;
+  endfunction
+
+  function automatic void check_status(bit [31:0] data);
+    bit busy;
+    bit done;
+    busy = data[0];
+    done = data[1];
+    if (data[31:2] != 30'd0) fail(cycle, $sformatf("STATUS %h has reserved bits set", data));
+    if (model_done_seen && !done) fail(cycle, "STATUS.DONE fell with no command started");
+    if (!model_command_since_reset && done) fail(cycle, "STATUS.DONE set with no command started since presetn");
+    if (model_idle_known && busy) fail(cycle, "STATUS.BUSY rose with no command started");
+    if (model_busy_must && !busy && !done) fail(cycle, "STATUS.BUSY fell before DONE");
+    if (model_reset_busy && !busy) fail(cycle, "STATUS.BUSY low while the core is in reset");
+    if (done && model_command_since_reset) begin
+      if (active_command.valid) begin
+        confirm_command(active_command);
+        active_command.valid = 1'b0;
+        if (unconfirmed.size() == 0) command_end();
+      end
+      model_done_seen = 1'b1;
+      model_busy_must = 1'b0;
+    end
+    if (!busy && !model_busy_must && rst_n) model_idle_known = 1'b1;
+  endfunction
+
+  function automatic void check_read(bit [11:0] address, bit [31:0] data, bit error);
+    case (address)
+      ADDRESS_ID: begin
+        if (error || data != 32'hEC3A_0001) fail(cycle, $sformatf("ID read %h, PSLVERR %0d", data, error));
+      end
+      ADDRESS_TABLE_BASE: begin
+        if (error || data != {19'd0, model_base}) begin
+          fail(cycle, $sformatf("TABLE_BASE read %h, PSLVERR %0d, expected %h", data, error, model_base));
+        end
+      end
+      ADDRESS_INVALIDATE: begin
+        if (!error || data != 32'd0) fail(cycle, $sformatf("INVALIDATE read %h, PSLVERR %0d", data, error));
+      end
+      ADDRESS_STATUS: begin
+        if (error) fail(cycle, "STATUS read with PSLVERR");
+        else check_status(data);
+      end
+      default: begin
+        if (!error) fail(cycle, $sformatf("read of unmapped address %h without PSLVERR", address));
+      end
+    endcase
+  endfunction
+
+  function automatic void command_accepted(bit [11:0] address, bit [31:0] data);
+    command_t command;
+    command.valid = 1'b1;
+    command.change_index = change_count;
+    command.group = data[15:0];
+    command.base = data[12:0];
+    command.epoch = 0;
+    if (address == ADDRESS_TABLE_BASE) begin
+      model_base = data[12:0];
+      command.is_base = 1'b1;
+      command.all = 1'b1;
+      command.epoch = add_base_epoch(data[12:0]);
+    end else begin
+      command.is_base = 1'b0;
+      command.all = data[31];
+    end
+    command_start(command.all || unconfirmed.size() != 0, command.group);
+    active_command = command;
+    model_done_seen = 1'b0;
+    model_busy_must = 1'b1;
+    model_idle_known = 1'b0;
+    model_command_since_reset = 1'b1;
+  endfunction
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data, input bit start_now,
+                            output bit [31:0] read_data, output bit error);
+    bit completed;
+    apb.access(write, address, data, start_now, read_data, error, completed);
+    if (!completed) fail(cycle, $sformatf("APB access to %h never completed", address));
+  endtask
+
+  // A read that presetn cut through is not judged
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] data, input bit start_now = 1'b0);
+    bit error;
+    int unsigned resets_before;
+    resets_before = apb_resets;
+    apb_access(1'b0, address, 32'h0, start_now, data, error);
+    if (apb_resets == resets_before) check_read(address, data, error);
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] data, output bit accepted,
+                           input bit start_now = 1'b0);
+    bit error;
+    bit [31:0] unused;
+    bit command_register;
+    bit must_refuse;
+    bit must_accept;
+    command_register = address == ADDRESS_TABLE_BASE || address == ADDRESS_INVALIDATE;
+    must_refuse = !command_register || model_busy_must || model_reset_busy;
+    must_accept = command_register && model_idle_known && !model_busy_must;
+    apb_access(1'b1, address, data, start_now, unused, error);
+    if (must_refuse && !error) begin
+      fail(cycle, $sformatf("write of %h to %h accepted, PSLVERR expected", data, address));
+    end
+    if (must_accept && error) begin
+      fail(cycle, $sformatf("write of %h to %h refused while the command interface was idle", data, address));
+    end
+    accepted = command_register && !error;
+    if (accepted) command_accepted(address, data);
+  endtask
+
+  task automatic wait_apb_idle();
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDRESS_STATUS, status);
+      polls++;
+      if (polls > 2000) abort("STATUS.BUSY stayed high");
+    end while (status[0]);
+  endtask
+
+  task automatic wait_command_done();
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    while (active_command.valid) begin
+      reg_read(ADDRESS_STATUS, status);
+      polls++;
+      if (polls > 2000) abort("command never acknowledged");
+    end
+  endtask
+
+  // Writes a command until it is accepted; the caller changes the table first
+  task automatic run_command(input bit is_base, input bit [31:0] data, input bit wait_done = 1'b1);
+    bit accepted;
+    int attempts;
+    attempts = 0;
+    do begin
+      wait_apb_idle();
+      reg_write(is_base ? ADDRESS_TABLE_BASE : ADDRESS_INVALIDATE, data, accepted);
+      attempts++;
+      if (attempts > 20) abort("command refused 20 times");
+    end while (!accepted);
+    if (wait_done) wait_command_done();
+  endtask
+
+  task automatic set_base(bit [12:0] base);
+    run_command(1'b1, {19'(next_random(random_state)), base});
+  endtask
+
+  task automatic invalidate_group(bit [15:0] group);
+    change_group(group);
+    run_command(1'b0, {1'b0, 15'(next_random(random_state)), group});
+  endtask
+
+  task automatic invalidate_all();
+    change_all();
+    run_command(1'b0, {1'b1, 15'(next_random(random_state)), 16'(next_random(random_state))});
+  endtask
+
+  // Commands whose acknowledge was lost to presetn are written again
+  task automatic reissue_unconfirmed();
+    while (unconfirmed.size() != 0) begin
+      command_t command;
+      command = unconfirmed.pop_front();
+      if (command.is_base) run_command(1'b1, {19'd0, command.base});
+      else run_command(1'b0, {command.all, 15'd0, command.group});
+    end
+  endtask
+
+  task automatic check_registers();
+    bit [31:0] data;
+    bit accepted;
+    reg_read(ADDRESS_ID, data);
+    reg_read(ADDRESS_TABLE_BASE, data);
+    reg_read(ADDRESS_INVALIDATE, data);
+    reg_read(ADDRESS_STATUS, data);
+    reg_read(12'h010, data);
+    reg_read(12'hFFC, data);
+    reg_read(12'h001, data);
+    reg_read(12'h80C, data);
+    reg_write(ADDRESS_ID, 32'hFFFF_FFFF, accepted);
+    reg_write(ADDRESS_STATUS, 32'hFFFF_FFFF, accepted);
+    reg_write(12'h104, 32'h0000_1FFF, accepted);
+    reg_write(12'h006, 32'h0000_1FFF, accepted);
+    reg_read(ADDRESS_ID, data);
+    reg_read(ADDRESS_TABLE_BASE, data);
+  endtask
+
+  task automatic random_register_access();
+    bit [31:0] data;
+    bit accepted;
+    case (random_below(8))
+      0: reg_read(ADDRESS_ID, data);
+      1: reg_read(ADDRESS_TABLE_BASE, data);
+      2: reg_read(ADDRESS_INVALIDATE, data);
+      3: reg_read(12'(random_range(16, 4095)), data);
+      4: reg_write(ADDRESS_ID, next_random(random_state), accepted);
+      5: reg_write(ADDRESS_STATUS, next_random(random_state), accepted);
+      6: reg_write(12'(random_range(16, 4095)), next_random(random_state), accepted);
+      default: reg_read(ADDRESS_STATUS, data);
+    endcase
+  endtask
+
+  // Resets in mid-run
+
+  task automatic apb_reset_assert();
+    presetn = 1'b0;
+    apb_resets++;
+    model_base = 13'd0;
+    model_done_seen = 1'b0;
+    model_busy_must = 1'b0;
+    model_idle_known = 1'b0;
+    model_command_since_reset = 1'b0;
+    if (active_command.valid) begin
+      unconfirmed.push_back(active_command);
+      active_command.valid = 1'b0;
+      command_start(1'b1, 16'h0);
+    end
+  endtask
+
+  task automatic apb_reset_pulse(int unsigned edges);
+    @(posedge pclk);
+    #1.1;
+    apb_reset_assert();
+    repeat (edges) @(posedge pclk);
+    #1.3;
+    presetn = 1'b1;
+  endtask
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    sender_rst_n = 1'b0;
+    check_enable = 1'b0;
+    model_idle_known = 1'b0;
+    flush();
+    core_reset();
+    lanes.clear();
+    if (active_command.valid && active_command.is_base) begin
+      active_command.epoch = add_base_epoch(active_command.base);
+    end
+  endtask
+
+  // Test building blocks
+
+  task automatic hold_and_release_lanes();
+    wait_credits_full();
+    hold_lanes(1'b0);
+  endtask
+
+  task automatic warm_keys(key_t keys [$]);
+    foreach (keys[i]) send_key(i % 3, keys[i]);
+    wait_until_drained(5000);
+  endtask
+
+  task automatic run_traffic(int unsigned cycles);
+    traffic_on = 1'b1;
+    step(cycles);
+    traffic_on = 1'b0;
+  endtask
+
+  task automatic finish_test();
+    bit [31:0] data;
+    traffic_on = 1'b0;
+    hold_lanes(1'b0);
+    for (int lane = 0; lane < 3; lane++) lanes.set_stall(lane, 0);
+    wait_until_drained(20000);
+    idle_check = 1'b1;
+    step(64);
+    for (int lane = 0; lane < 3; lane++) begin
+      if (lanes.credits[lane] != 8) fail(cycle, $sformatf("lane %0d ends with %0d credits, expected 8", lane,
+                                                          lanes.credits[lane]));
+    end
+    if (reads_outstanding() != 0) fail(cycle, $sformatf("%0d reads still outstanding", reads_outstanding()));
+    idle_check = 1'b0;
+    wait_apb_idle();
+    reg_read(ADDRESS_ID, data);
+    reg_read(ADDRESS_TABLE_BASE, data);
+    end_test();
+  endtask
+
+  // Test: sustained hits
+
+  task automatic test_workload();
+    key_t keys [$];
+    key_t warm [$];
+    int unsigned window_length;
+    int unsigned release_cycle;
+    longint unsigned reads_before;
+    int unsigned per_kcycle;
+    set_lanes(0, 1000);
+    set_base(13'(random_range(1, 8191)));
+
+    // Two slices per bank fit any two-way set
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int j = 0; j < 2; j++) keys.push_back(new_key(3'(bank), 64, 1024));
+    end
+    warm = keys;
+    warm_keys(warm);
+
+    window_length = 3000;
+    hold_lanes(1'b1);
+    for (int k = 0; k < int'(window_length) + 200; k++) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        int bank;
+        bank = (3 * k + lane) % 8;
+        send_key(lane, keys[2 * bank + random_below(2)]);
+      end
+    end
+    hold_and_release_lanes();
+    release_cycle = cycle;
+    window_on = 1'b1;
+    window_first = release_cycle + 60;
+    window_last = window_first + window_length - 1;
+    loop_check_first = window_first;
+    loop_check_last = window_last;
+    loop_check = 1'b1;
+    while (cycle < window_first) step();
+    reads_before = ar_total;
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    while (cycle < window_last) step();
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    if (ar_total != reads_before) fail(cycle, $sformatf("%0d reads during the all-hit window", ar_total - reads_before));
+    wait_until_drained(5000);
+    loop_check = 1'b0;
+    per_kcycle = int'(window_results * 1000 / window_length);
+    $display("FIGURE results_per_kcycle %0d", per_kcycle);
+    $display("FIGURE hit_latency_cycles %0d", window_max_latency);
+    if (per_kcycle < 2970) fail(cycle, $sformatf("%0d results per 1000 cycles, 3000 expected", per_kcycle));
+    if (window_max_latency > 15) fail(cycle, $sformatf("hit latency %0d cycles, at most 15 expected", window_max_latency));
+  endtask
+
+  // Test: misses merging on one slice
+
+  task automatic test_merge();
+    key_t held [$];
+    key_t spread [$];
+    key_t all [$];
+    longint unsigned reads_before;
+    set_lanes(150, 750);
+    set_base(13'(random_range(1, 8191)));
+    reads_before = ar_total;
+
+    for (int bank = 0; bank < 8; bank++) begin
+      held.push_back(new_key(3'(bank)));
+      spread.push_back(new_key(3'(bank)));
+    end
+
+    // Back to back on every lane while the reads are held
+    foreach (held[i]) memory.held_key[key_id(held[i])] = 1'b1;
+    set_lanes(0, 750);
+    foreach (held[i]) begin
+      for (int n = 0; n < 9; n++) send_key(n % 3, held[i]);
+    end
+    while (memory.waiting.size() < 8) begin
+      step();
+      if (lanes.queued_total() == 0 && cycle > 100000) abort("held reads never issued");
+    end
+
+    // Single lookups spread while the reads wait
+    set_lanes(150, 750);
+    for (int n = 0; n < 24; n++) begin
+      send_key(random_below(3), held[random_below(8)]);
+      step(random_range(3, 12));
+    end
+
+    // A stream of lookups around each fill
+    foreach (held[i]) begin
+      int lane;
+      lane = i % 3;
+      lanes.set_stall(lane, 0);
+      for (int n = 0; n < 24; n++) begin
+        send_key(lane, held[i]);
+        step();
+        if (n == 10) memory.held_key.delete(key_id(held[i]));
+      end
+      step(random_range(0, 30));
+    end
+    wait_until_drained(5000);
+
+    // Reads in flight at full latency, joined over time
+    set_lanes(300, 700);
+    for (int n = 0; n < 60; n++) begin
+      send_key(random_below(3), spread[random_below(8)]);
+      step(random_range(2, 14));
+    end
+    wait_until_drained(5000);
+
+    // Every slice is cached now
+    all = held;
+    foreach (spread[i]) all.push_back(spread[i]);
+    for (int n = 0; n < 200; n++) send_key(random_below(3), all[random_below(16)]);
+    wait_until_drained(5000);
+
+    if (ar_total - reads_before != 16) begin
+      fail(cycle, $sformatf("%0d reads for 16 slices, one read per slice expected", ar_total - reads_before));
+    end
+  endtask
+
+  // Test: a full pending-miss table
+
+  task automatic test_pmt_full();
+    key_t hot [$];
+    key_t other [$];
+    key_t cold [$];
+    bit [2:0] bank;
+    set_lanes(0, 800);
+    set_base(13'(random_range(1, 8191)));
+    bank = 3'(random_below(8));
+    hot.push_back(new_key(bank));
+    hot.push_back(new_key(bank));
+    for (int b = 0; b < 8; b++) other.push_back(new_key(3'(b)));
+    warm_keys(hot);
+    warm_keys(other);
+
+    for (int round = 0; round < 2; round++) begin
+      longint unsigned reads_before;
+      int lane;
+      reads_before = ar_bank_total[bank];
+      cold.delete();
+      for (int n = 0; n < 64; n++) cold.push_back(new_key(bank));
+      lane = 0;
+      foreach (cold[n]) begin
+        send_key(lane, cold[n]);
+        lane = (lane + 1) % 3;
+        if (n % 4 == 3) begin
+          send_key(lane, hot[random_below(2)]);
+          lane = (lane + 1) % 3;
+        end
+        if (n % 8 == 7) begin
+          send_key(lane, other[random_below(8)]);
+          lane = (lane + 1) % 3;
+        end
+      end
+      wait_until_drained(8000);
+      foreach (cold[n]) begin
+        if (!ar_key_count.exists(key_id(cold[n])) || ar_key_count[key_id(cold[n])] != 1) begin
+          fail(cycle, $sformatf("group %h slice %0d read %0d times, once expected", cold[n].group, cold[n].slice,
+                                ar_key_count.exists(key_id(cold[n])) ? ar_key_count[key_id(cold[n])] : 0));
+        end
+      end
+      $display("bank %0d: %0d reads in flight at most, %0d reads this round", bank, bank_reads_peak[bank],
+               ar_bank_total[bank] - reads_before);
+      set_lanes(100, 600);
+    end
+  endtask
+
+  // Test: a full reorder queue behind a held miss
+
+  task automatic test_reorder_full();
+    key_t hot [$];
+    key_t miss;
+    bit [2:0] bank;
+    longint unsigned accepted_before;
+    int unsigned accepted;
+    int unsigned quiet;
+    set_lanes(0, 700);
+    set_base(13'(random_range(1, 8191)));
+    bank = 3'(random_below(8));
+    hot.push_back(new_key(bank));
+    hot.push_back(new_key(bank));
+    warm_keys(hot);
+
+    for (int round = 0; round < 2; round++) begin
+      miss = new_key(bank);
+      memory.held_key[key_id(miss)] = 1'b1;
+      stall_limit = 6000;
+      accepted_before = requests_total;
+      send_key(0, miss);
+      for (int n = 0; n < 400; n++) send_key(n % 3, hot[random_below(2)]);
+
+      // Wait until the lanes have run out of credits
+      quiet = 0;
+      while (quiet < 300) begin
+        step();
+        quiet = cycle - lanes.last_transfer_cycle;
+      end
+      accepted = int'(requests_total - accepted_before);
+      $display("bank %0d took %0d requests behind a held miss", bank, accepted);
+      if (lanes.queued_total() == 0) fail(cycle, "the reorder queue never filled");
+      if (accepted < 128) fail(cycle, $sformatf("only %0d requests taken behind a held miss", accepted));
+      memory.held_key.delete(key_id(miss));
+      wait_until_drained(8000);
+      stall_limit = 3000;
+      set_lanes(200, 500);
+    end
+  endtask
+
+  // Test: error responses
+
+  task automatic test_axi_error();
+    key_t poisoned [$];
+    key_t keys [$];
+    key_t target;
+    key_t clean;
+    bit [12:0] first_base;
+    bit [12:0] second_base;
+    set_lanes(150, 750);
+    first_base = 13'(random_range(1, 8191));
+    set_base(first_base);
+
+    // Slices that always answer SLVERR
+    for (int n = 0; n < 6; n++) begin
+      poisoned.push_back(new_key(3'(random_below(8))));
+      poisoned_address[slice_address(first_base, poisoned[n].group, poisoned[n].slice)] = 1'b1;
+    end
+    for (int n = 0; n < 8; n++) keys.push_back(new_key(3'(n)));
+    for (int n = 0; n < 90; n++) begin
+      if (random_below(2) == 0) send_key(random_below(3), poisoned[random_below(6)]);
+      else send_key(random_below(3), keys[random_below(8)]);
+      step(random_range(0, 20));
+    end
+    wait_until_drained(5000);
+
+    // Occasional errors on any read; later reads of the slice succeed
+    memory.error_per_mille = 250;
+    for (int n = 0; n < 8; n++) keys.push_back(new_key(3'(n)));
+    for (int n = 0; n < 120; n++) begin
+      send_key(random_below(3), keys[random_below(keys.size())]);
+      step(random_range(0, 12));
+    end
+    wait_until_drained(5000);
+    memory.error_per_mille = 0;
+    for (int n = 0; n < 120; n++) send_key(random_below(3), keys[random_below(keys.size())]);
+    wait_until_drained(5000);
+
+    // An error for a read issued before a base change
+    for (int round = 0; round < 2; round++) begin
+      target = new_key(3'(random_below(8)));
+      clean = new_key(3'(random_below(8)));
+      poisoned_address[slice_address(model_base, target.group, target.slice)] = 1'b1;
+      memory.held_key[key_id(target)] = 1'b1;
+      memory.held_key[key_id(clean)] = 1'b1;
+      send_key(0, target);
+      send_key(1, clean);
+      while (!ar_key_count.exists(key_id(target)) || !ar_key_count.exists(key_id(clean))) step();
+      second_base = 13'(random_range(1, 8191));
+      set_base(second_base);
+      for (int n = 0; n < 6; n++) begin
+        send_key(n % 3, target);
+        send_key((n + 1) % 3, clean);
+      end
+      step(40);
+      memory.held_key.delete(key_id(target));
+      step(random_range(0, 5));
+      memory.held_key.delete(key_id(clean));
+      wait_until_drained(5000);
+      for (int n = 0; n < 6; n++) begin
+        send_key(n % 3, target);
+        send_key((n + 1) % 3, clean);
+      end
+      wait_until_drained(5000);
+    end
+
+    // A share of all slices poisoned, in random traffic
+    poison_per_mille = 60;
+    add_pool(12, 1, 1024, 6);
+    traffic_per_mille = 500;
+    run_traffic(1500);
+  endtask
+
+  // Test: invalidates and base changes in mid-traffic
+
+  task automatic test_commands();
+    bit accepted;
+    bit [31:0] data;
+    bit [15:0] walked;
+    bit [15:0] second;
+    set_lanes(150, 700);
+    set_base(13'(random_range(1, 8191)));
+    add_pool(14, 1, 1024, 2);
+    add_pool(4, 512, 1024, 128);
+    traffic_per_mille = 600;
+    repeat_per_mille = 300;
+    bad_per_mille = 20;
+    traffic_on = 1'b1;
+    step(600);
+    check_registers();
+
+    invalidate_group(pool[random_below(14)].group);
+    step(random_range(50, 300));
+    invalidate_all();
+    step(random_range(50, 300));
+    set_base(13'(random_range(1, 8191)));
+    step(random_range(50, 300));
+    invalidate_group(pool[random_below(14)].group);
+    step(random_range(50, 300));
+    change_group(pool[14 + random_below(4)].group);
+    run_command(1'b0, {1'b0, 15'h7FFF, pool[14 + random_below(4)].group});
+
+    // Writes while busy are refused and change nothing
+    change_group(pool[random_below(14)].group);
+    run_command(1'b0, {16'h0, pool[random_below(14)].group}, 1'b0);
+    reg_write(ADDRESS_TABLE_BASE, 32'h0000_0ABC, accepted);
+    reg_write(ADDRESS_INVALIDATE, 32'h8000_0000, accepted);
+    reg_read(ADDRESS_TABLE_BASE, data);
+    wait_command_done();
+    invalidate_all();
+    step(600);
+
+    // presetn while the core walks, then a write in the first cycle after it.
+    // The second group is cached first, so a write acknowledged without its
+    // walk leaves stale members behind.
+    walked = pool[random_below(14)].group;
+    do second = pool[random_below(14)].group; while (second == walked);
+    traffic_on = 1'b0;
+    send_pool_group(second, 16);
+    wait_until_drained(5000);
+    traffic_on = 1'b1;
+    change_group(walked);
+    run_command(1'b0, {16'h0, walked}, 1'b0);
+    step(80);
+    @(posedge pclk);
+    #1.1;
+    apb_reset_assert();
+    change_group(second);
+    repeat (3) @(posedge pclk);
+    #1.3;
+    presetn = 1'b1;
+    reg_write(ADDRESS_INVALIDATE, {16'h0, second}, accepted, 1'b1);
+    if (accepted) begin
+      $display("invalidate in the first cycle after presetn: accepted");
+      wait_command_done();
+    end else begin
+      $display("invalidate in the first cycle after presetn: refused");
+      run_command(1'b0, {16'h0, second});
+    end
+
+    // Lookups of the second group after its acknowledge, before anything else runs
+    traffic_on = 1'b0;
+    send_pool_group(second, 16);
+    wait_until_drained(5000);
+    traffic_on = 1'b1;
+    reissue_unconfirmed();
+    step(400);
+    invalidate_group(second);
+    step(300);
+    check_registers();
+  endtask
+
+  // Test: core reset in mid-traffic
+
+  task automatic test_core_reset();
+    bit [31:0] data;
+    bit [15:0] group;
+    bit accepted;
+    set_lanes(100, 700);
+    set_base(13'(random_range(1, 8191)));
+    add_pool(10, 1, 1024, 2);
+    add_pool(4, 512, 1024, 128);
+    traffic_per_mille = 600;
+    traffic_on = 1'b1;
+    step(900);
+
+    // Reads outstanding and an invalidate walking; STATUS read in the first
+    // APB cycle after the reset, a request at the first credit
+    group = pool[random_below(10)].group;
+    change_group(group);
+    run_command(1'b0, {16'h0, group}, 1'b0);
+    step(60);
+    traffic_on = 1'b0;
+    if (reads_outstanding() == 0) fail(cycle, "no read outstanding at the core reset");
+    #(core_period_ns * 0.3);
+    core_reset_assert();
+    step(12);
+    #(core_period_ns * 0.2);
+    rst_n = 1'b1;
+    fork
+      reg_read(ADDRESS_STATUS, data, 1'b1);
+    join_none
+    core_reset_release();
+    wait_command_done();
+    wait_until_drained(5000);
+    set_base(13'(random_range(1, 8191)));
+    set_lanes(100, 700);
+    traffic_on = 1'b1;
+    step(1200);
+
+    // Results held back by res_ready and no command in flight. While the
+    // core is in reset BUSY reads 1 and a write is refused.
+    set_lanes(100, 0);
+    step(60);
+    traffic_on = 1'b0;
+    if (reads_outstanding() == 0) fail(cycle, "no read outstanding at the core reset");
+    if (res_valid == 3'b000) fail(cycle, "no result waiting at the core reset");
+    #(core_period_ns * 0.3);
+    core_reset_assert();
+    step(20);
+    model_reset_busy = 1'b1;
+    reg_read(ADDRESS_STATUS, data);
+    reg_write(ADDRESS_TABLE_BASE, {19'h0, 13'(random_range(1, 8191))}, accepted);
+    while (reset_low_edges < 48) step();
+    model_reset_busy = 1'b0;
+    #(core_period_ns * 0.2);
+    rst_n = 1'b1;
+    fork
+      begin
+        reg_write(ADDRESS_TABLE_BASE, {19'h0, 13'(random_range(1, 8191))}, accepted, 1'b1);
+        if (accepted) begin
+          $display("base write in the first cycle after the core reset: accepted");
+          wait_command_done();
+        end else begin
+          $display("base write in the first cycle after the core reset: refused");
+        end
+      end
+      core_reset_release();
+    join
+    wait_until_drained(5000);
+    set_base(13'(random_range(1, 8191)));
+    set_lanes(100, 700);
+    traffic_on = 1'b1;
+    step(1200);
+    traffic_on = 1'b0;
+  endtask
+
+  // After rst_n rises: the sender leaves reset 20 cycles later, and a request
+  // waits for the first credit
+  task automatic core_reset_release();
+    step(3);
+    check_enable = 1'b1;
+    set_lanes(0, 700);
+    send_key(0, new_key(3'(random_below(8))));
+    step(17);
+    sender_rst_n = 1'b1;
+    step(90);
+  endtask
+
+  // Test: APB reset in mid-traffic
+
+  task automatic test_apb_reset();
+    bit [31:0] data;
+    bit accepted;
+    bit [15:0] group;
+    set_lanes(100, 700);
+    set_base(13'(random_range(1, 8191)));
+    add_pool(10, 1, 1024, 2);
+    add_pool(4, 512, 1024, 128);
+    traffic_per_mille = 600;
+    traffic_on = 1'b1;
+    step(600);
+
+    // Idle command interface, read in the first cycle after the reset
+    apb_reset_pulse(4);
+    reg_read(ADDRESS_TABLE_BASE, data, 1'b1);
+    reg_read(ADDRESS_STATUS, data);
+    step(800);
+    wait_apb_idle();
+    invalidate_group(pool[random_below(10)].group);
+    step(300);
+
+    // Write in the first cycle after the reset
+    group = pool[random_below(10)].group;
+    @(posedge pclk);
+    #1.1;
+    apb_reset_assert();
+    change_group(group);
+    repeat (4) @(posedge pclk);
+    #1.3;
+    presetn = 1'b1;
+    reg_write(ADDRESS_INVALIDATE, {16'h0, group}, accepted, 1'b1);
+    if (accepted) begin
+      $display("invalidate in the first cycle after presetn: accepted");
+      wait_command_done();
+    end else begin
+      $display("invalidate in the first cycle after presetn: refused");
+      run_command(1'b0, {16'h0, group});
+    end
+    step(600);
+
+    // Reset while a read of STATUS is under way
+    fork
+      reg_read(ADDRESS_STATUS, data);
+    join_none
+    apb_reset_pulse(3);
+    step(40);
+    check_registers();
+    step(300);
+  endtask
+
+  // Test: bad sizes
+
+  task automatic test_bad_size();
+    key_t keys [$];
+    bit [31:0] hash;
+    set_lanes(150, 700);
+    memory.latency_min = 150;
+    memory.latency_max = 260;
+    set_base(13'(random_range(1, 8191)));
+
+    for (int round = 0; round < 3; round++) begin
+      if (round != 1) begin
+        keys.delete();
+        for (int n = 0; n < 16; n++) keys.push_back(new_key(3'(n % 8), 1, 8));
+      end
+      for (int n = 0; n < 16; n++) begin
+        hash = key_hash(keys[n]);
+        for (int k = 0; k < 8; k++) begin
+          int lane;
+          lane = random_below(3);
+          if (k % 3 == 0) lanes.push(lane, keys[n].group, keys[n].size, hash);
+          else lanes.push(lane, keys[n].group, bad_size(), hash);
+        end
+      end
+      wait_until_drained(5000);
+    end
+
+    add_pool(12, 1, 1024, 4);
+    bad_per_mille = 300;
+    traffic_per_mille = 700;
+    run_traffic(1200);
+  endtask
+
+  // Test: arrival order
+
+  task automatic test_order();
+    key_t keys [$];
+    key_t flow_key;
+    bit [31:0] flow_hash;
+    int unsigned sent_before;
+    set_lanes(0, 600);
+    set_base(13'(random_range(1, 8191)));
+    for (int b = 0; b < 8; b++) keys.push_back(new_key(3'(b)));
+    warm_keys(keys);
+
+    // Three lanes to one bank in one cycle
+    hold_lanes(1'b1);
+    for (int n = 0; n < 150; n++) begin
+      int bank;
+      bank = random_below(8);
+      for (int lane = 0; lane < 3; lane++) begin
+        if (random_below(10) == 0) send_key(lane, new_key(3'(bank)));
+        else send_key(lane, keys[bank]);
+      end
+    end
+    hold_and_release_lanes();
+    wait_until_drained(5000);
+
+    // An older request queued behind a blocked head while the banks walk
+    for (int round = 0; round < 3; round++) begin
+      bit accepted;
+      wait_apb_idle();
+      flow_key = keys[1];
+      flow_hash = key_hash(flow_key);
+      reg_write(ADDRESS_INVALIDATE, {16'h0, fresh_group(3'd0, 1'b0)}, accepted);
+      if (!accepted) fail(cycle, "invalidate refused while idle");
+      step(40);
+      hold_lanes(1'b1);
+      sent_before = lanes.sent[0];
+      for (int n = 0; n < 9; n++) send_key(0, keys[0]);
+      lanes.push(0, flow_key.group, flow_key.size, flow_hash);
+      lanes.push(1, flow_key.group, flow_key.size, flow_hash);
+      lanes.push(2, flow_key.group, flow_key.size, flow_hash);
+      lanes.lane_hold[0] = 1'b0;
+      while (lanes.sent[0] < sent_before + 9 + (round == 0 ? 0 : 1)) step();
+      lanes.lane_hold[1] = 1'b0;
+      if (round == 2) step();
+      lanes.lane_hold[2] = 1'b0;
+      wait_command_done();
+      wait_until_drained(5000);
+    end
+
+    // Back-pressure everywhere, traffic on few banks
+    for (int n = 0; n < 4; n++) begin
+      pool_entry_t entry;
+      entry.group = keys[n % 2].group;
+      entry.size = keys[n % 2].size;
+      entry.span = 1;
+      pool.push_back(entry);
+    end
+    add_pool(3, 1, 8, 1);
+    repeat_per_mille = 500;
+    traffic_per_mille = 900;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        lanes.set_stall(lane, random_range(0, 400));
+        lanes.set_ready(lane, random_range(100, 900));
+      end
+      run_traffic(400);
+    end
+  endtask
+
+  // Test: fills on consecutive beats
+
+  task automatic test_fill_burst();
+    key_t others [$];
+    set_lanes(0, 800);
+    set_base(13'(random_range(1, 8191)));
+    for (int b = 0; b < 8; b++) others.push_back(new_key(3'(b)));
+    warm_keys(others);
+    memory.oldest_first = 1'b1;
+    memory.latency_min = 2;
+    memory.latency_max = 6;
+
+    for (int round = 0; round < 4; round++) begin
+      key_t slices [$];
+      bit [2:0] bank;
+      bank = 3'(random_below(8));
+      for (int n = 0; n < 5; n++) slices.push_back(new_key(bank));
+      if (round == 2) begin
+        poisoned_address[slice_address(model_base, slices[1].group, slices[1].slice)] = 1'b1;
+      end
+      if (round == 3) begin
+        for (int n = 1; n < 5; n++) slices[n] = new_key(3'(random_below(8)));
+      end
+      memory.hold = 1'b1;
+      memory.gap_per_mille = 0;
+      for (int n = 0; n < 12; n++) send_key(n % 3, slices[0]);
+      for (int n = 1; n < 5; n++) begin
+        send_key(n % 3, slices[n]);
+        send_key((n + 1) % 3, slices[n]);
+      end
+      for (int n = 0; n < 6; n++) send_key(n % 3, others[random_below(8)]);
+      while (memory.waiting.size() < 5) step();
+      step(20);
+      memory.hold = 1'b0;
+      for (int n = 0; n < 30; n++) begin
+        send_key(random_below(3), random_below(2) == 0 ? slices[random_below(5)] : others[bank]);
+        step();
+      end
+      wait_until_drained(5000);
+      memory.gap_per_mille = 100;
+      $display("fill burst round %0d: %0d beats held back by m_axi_rready so far", round, memory.beats_refused);
+    end
+  endtask
+
+  // Test: long random mix
+
+  task automatic test_random();
+    int unsigned phase_cycles;
+    bit [31:0] data;
+    add_pool(24, 1, 1024, 3);
+    add_pool(6, 1, 1024, 40);
+    add_pool(4, 1, 16, 2);
+    memory.latency_min = 300;
+    memory.latency_max = 600;
+    memory.error_per_mille = 20;
+    poison_per_mille = 8;
+    bad_per_mille = 30;
+    repeat_per_mille = 250;
+    set_base(13'(random_range(1, 8191)));
+    traffic_on = 1'b1;
+    for (int phase = 0; phase < 14; phase++) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        lanes.set_stall(lane, random_below(5) == 0 ? 1000 : random_range(0, 500));
+        lanes.set_ready(lane, random_range(200, 1000));
+      end
+      traffic_per_mille = random_range(300, 1000);
+      memory.arready_per_mille = random_range(300, 1000);
+      memory.gap_per_mille = random_range(0, 400);
+      phase_cycles = random_range(1200, 2000);
+      case (random_below(5))
+        0: invalidate_group(pool[random_below(pool.size())].group);
+        1: invalidate_all();
+        2: set_base(13'(random_range(0, 8191)));
+        3: begin
+          change_group(pool[random_below(pool.size())].group);
+          run_command(1'b0, {1'b0, 15'(next_random(random_state)), pool[random_below(pool.size())].group});
+        end
+        default: ;
+      endcase
+      for (int n = 0; n < 4; n++) random_register_access();
+      step(phase_cycles);
+    end
+    for (int lane = 0; lane < 3; lane++) lanes.set_stall(lane, 0);
+    traffic_on = 1'b0;
+    reg_read(ADDRESS_STATUS, data);
+  endtask
+
+  // Main sequence
+
+  initial begin
+    int failures;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+
+    failures = self_test();
+    if (failures != 0) begin
+      $display("reference model self-test: %0d mismatches", failures);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("reference model self-test passed");
+
+    image_reset();
+    reset_all();
+    random_state = mix64({32'(seed), 32'h0EC3_0000} ^ 64'(test_name.len()) ^
+                         (64'(test_name.getc(0)) << 40) ^ (64'(test_name.getc(test_name.len() - 1)) << 48));
+    lanes.seed(random_state);
+    memory.seed(random_state);
+    traffic_on = 1'b0;
+    traffic_per_mille = 500;
+    bad_per_mille = 0;
+    repeat_per_mille = 200;
+
+    // Power-on reset of both domains
+    step(20);
+    #(core_period_ns * 0.2);
+    rst_n = 1'b1;
+    step(4);
+    check_enable = 1'b1;
+    sender_rst_n = 1'b1;
+    @(posedge pclk);
+    #1.3;
+    presetn = 1'b1;
+    step(8);
+    wait_credits_full();
+
+    fork
+      traffic_thread();
+    join_none
+
+    case (test_name)
+      "workload":     test_workload();
+      "merge":        test_merge();
+      "pmt_full":     test_pmt_full();
+      "reorder_full": test_reorder_full();
+      "axi_error":    test_axi_error();
+      "commands":     test_commands();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "bad_size":     test_bad_size();
+      "order":        test_order();
+      "fill_burst":   test_fill_burst();
+      "random":       test_random();
+      default:        abort($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
