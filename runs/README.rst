@@ -1,0 +1,101 @@
+Runs
+====
+
+One row for each layout run that decided something. All runs at 4 threads,
+SS libraries, 5% derates, 27 ps setup uncertainty and ideal clocks. Slack
+rests on the memories' typical-only views, so every figure is an estimate. No
+run has reached detailed routing yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 10 10 16 8 16
+
+   * - Level, commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - bank, ``5a1fda8``
+     - placement
+     - +10.5
+     - 0
+     - +27.0
+     - 5 tracks (trial)
+     - not run
+     - 77.98 x 174.96 um, 53.8%
+   * - bank, ``1a30d91``
+     - placement
+     - +3.6
+     - 0
+     - +30.1
+     - not run
+     - not run
+     - 77.98 x 173.88 um, 54.2%
+   * - bank, ``c3a1dbe``
+     - placement
+     - +5.2
+     - 0
+     - +27.6
+     - not run
+     - not run
+     - 80.73 x 173.88 um, 54.1%
+   * - bank, ``5d2f31c``
+     - placement
+     - +48.9
+     - 0
+     - +27.6
+     - not run
+     - not run
+     - 80.73 x 173.88 um, 54.1%
+   * - top, ``f8ee776``
+     - placement
+     - -207.6
+     - -6,429.5
+     - +17.8
+     - 
+     - not run
+     - 576 x 384 um L, 54%
+   * - top, ``5d2f31c``
+     - placement
+     - +30.9
+     - 0
+     - +17.2
+     - 
+     - not run
+     - 576 x 384 um L
+   * - top, ``5d2f31c``
+     - global route
+     - +9.7
+     - 0
+     - +16.3
+     - 362 tracks on 358 edges, none short
+     - not run
+     - 576 x 384 um L
+   * - top, ``babcab2``
+     - placement
+     - +27.0
+     - 0
+     - +17.3
+     - 
+     - not run
+     - 576 x 384 um L
+   * - top, ``babcab2``
+     - global route
+     - +22.0
+     - 0
+     - +16.3
+     - 409 tracks on 401 edges, none short
+     - not run
+     - 576 x 384 um L
+
+Records:
+
+* *Bank: first synthesis and placement*
+* *Top: first placements and global route*
+
+The top's utilization counts its own cells and the eight banks over the
+L-shaped core. Trial runs of the top made from scratch scripts before the
+make flow existed are described in the top's record and not listed here.
