@@ -33,7 +33,7 @@ module ecmp_axi_memory (
   } beat_t;
 
   beat_t waiting [$];
-  longint unsigned next_seq;
+  longint unsigned beat_seq;
   int unsigned cycle;
   bit [63:0] random_state;
 
@@ -54,7 +54,7 @@ module ecmp_axi_memory (
   logic        arready_q;
   logic        rvalid_q;
   logic        ar_waiting;
-  logic [62:0] ar_fields;
+  logic [61:0] ar_fields;
 
   // The reset value of arready_q is 1, so ARREADY rises with rst_n
   assign arready = arready_q & rst_n;
@@ -63,7 +63,7 @@ module ecmp_axi_memory (
 
   initial begin
     cycle = 0;
-    next_seq = 0;
+    beat_seq = 0;
     random_state = 64'h3E30_7AB1_E000_0001;
     latency_min = 400;
     latency_max = 490;
@@ -151,8 +151,8 @@ module ecmp_axi_memory (
           beat.response = chance() < 500 ? 2'b10 : 2'b11;
         end
         beat.due = cycle + latency_min + next_random(random_state) % (latency_max - latency_min + 1);
-        beat.seq = next_seq;
-        next_seq++;
+        beat.seq = beat_seq;
+        beat_seq++;
         waiting.push_back(beat);
       end
 

@@ -1,5 +1,94 @@
 `timescale 1ns/1ps
 
+// Random stimulus: slice keys, hashes and sizes
+package ecmp_stimulus_pkg;
+
+  import ecmp_ref_pkg::*;
+
+  typedef struct {
+    bit [15:0] group;
+    bit [10:0] size;
+    bit [6:0]  slice;
+  } key_t;
+
+  // Methods of a class are not inlined by the simulator, which keeps the
+  // test sequences small to compile
+  class ecmp_stimulus;
+
+    bit [63:0] state;
+    bit group_used [bit [15:0]];
+
+    function new(bit [63:0] seed);
+      state = mix64(seed);
+    endfunction
+
+    function bit [31:0] word();
+      return next_random(state);
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      if (limit == 0) return 0;
+      return next_random(state) % limit;
+    endfunction
+
+    function int unsigned range(int unsigned low, int unsigned high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit [15:0] fresh_group(bit [2:0] low_bits, bit force_low);
+      bit [15:0] group;
+      do begin
+        group = 16'(next_random(state));
+        if (force_low) group[2:0] = low_bits;
+      end while (group_used.exists(group));
+      group_used[group] = 1'b1;
+      return group;
+    endfunction
+
+    // A slice of a new group that lands in the given bank
+    function key_t new_key(bit [2:0] bank, int unsigned min_size = 1, int unsigned max_size = 1024);
+      key_t key;
+      int unsigned last_slice;
+      key.size = 11'(range(min_size, max_size));
+      last_slice = (int'(key.size) - 1) / 8;
+      key.slice = 7'(below(last_slice + 1));
+      key.group = fresh_group(bank ^ key.slice[2:0], 1'b1);
+      return key;
+    endfunction
+
+    // Groups that differ by a repeated byte whose low three bits are 0 share
+    // the bank and the set of a slice (set = group[7:0] ^ group[15:8] ^
+    // {slice[6:3], 4'b0000})
+    function key_t same_set_key(key_t key, bit [7:0] delta);
+      key_t other;
+      other = key;
+      other.group = key.group ^ {delta[7:3], 3'b000, delta[7:3], 3'b000};
+      group_used[other.group] = 1'b1;
+      return other;
+    endfunction
+
+    function bit [31:0] key_hash(key_t key);
+      int unsigned first;
+      int unsigned last;
+      first = int'(key.slice) * 8;
+      last = first + 7;
+      if (last > int'(key.size) - 1) last = int'(key.size) - 1;
+      return hash_for_bucket(key.size, 10'(range(first, last)), next_random(state));
+    endfunction
+
+    function bit [10:0] bad_size();
+      case (below(4))
+        0: return 11'd0;
+        1: return 11'd1025;
+        2: return 11'd2047;
+        default: return 11'(range(1025, 2047));
+      endcase
+    endfunction
+
+  endclass
+
+endpackage
+
 // Request senders and result receivers of the three lanes
 module ecmp_lane_driver (
     input  logic         clk,

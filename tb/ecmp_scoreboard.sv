@@ -66,7 +66,6 @@ package ecmp_scoreboard_pkg;
   longint unsigned ar_total;
   longint unsigned ar_bank_total [8];
   longint unsigned r_error_total;
-  int unsigned last_result_cycle;
   int unsigned max_latency;
 
   // Measurement window, by transfer cycle
@@ -105,7 +104,6 @@ package ecmp_scoreboard_pkg;
     foreach (status_count[s]) status_count[s] = 0;
     ar_total = 0;
     r_error_total = 0;
-    last_result_cycle = 0;
     max_latency = 0;
     window_on = 1'b0;
     window_first = 0;
@@ -219,7 +217,6 @@ package ecmp_scoreboard_pkg;
     member = data[15:0];
     results_total++;
     status_count[status]++;
-    last_result_cycle = now;
     if (!requests.exists(tag)) begin
       fail(now, $sformatf("lane %0d result %h carries tag %h of no outstanding request", lane, data, tag));
       return;

@@ -5,6 +5,7 @@ module ecmp_tb;
 
   import ecmp_ref_pkg::*;
   import ecmp_scoreboard_pkg::*;
+  import ecmp_stimulus_pkg::*;
 
   // Clocks and resets
 
@@ -164,29 +165,20 @@ module ecmp_tb;
 
   string test_name;
   int unsigned seed;
-  bit [63:0] random_state;
   int unsigned cycle;
   int unsigned cycle_limit;
   int unsigned stall_limit;
   int unsigned last_progress;
   int unsigned first_error_cycle;
+  int unsigned commands_done;
   bit finished;
-
-  function automatic int unsigned random_below(int unsigned limit);
-    if (limit == 0) return 0;
-    return next_random(random_state) % limit;
-  endfunction
-
-  function automatic int unsigned random_range(int unsigned low, int unsigned high);
-    return low + random_below(high - low + 1);
-  endfunction
 
   function automatic void end_test();
     if (finished) return;
     finished = 1'b1;
-    $display("SUMMARY test %s: %0d requests, %0d results (status 0/1/2: %0d/%0d/%0d), %0d reads, %0d error beats, largest latency %0d",
+    $display("SUMMARY test %s: %0d requests, %0d results (status 0/1/2: %0d/%0d/%0d), %0d reads, %0d error beats, %0d commands, largest latency %0d",
              test_name, requests_total, results_total, status_count[0], status_count[1], status_count[2],
-             ar_total, r_error_total, max_latency);
+             ar_total, r_error_total, commands_done, max_latency);
     $display("FIGURE cycles %0d", cycle);
     if (error_count != 0) begin
       $display("%0d errors", error_count);
@@ -197,9 +189,12 @@ module ecmp_tb;
     $finish;
   endfunction
 
+  // The core clock monitor ends the run on the next edge
+  bit stop_requested;
+
   function automatic void abort(string message);
     fail(cycle, message);
-    end_test();
+    stop_requested = 1'b1;
   endfunction
 
   // Core clock monitor
@@ -210,12 +205,10 @@ module ecmp_tb;
   localparam int CREDIT_EDGE_FIRST = 66;
   localparam int CREDIT_EDGE_LAST = 68;
 
-  event tick;
   int unsigned reset_low_edges;
   int unsigned reset_high_edges;
   int unsigned last_reset_length;
   int unsigned credit_burst_count [3];
-  int unsigned credit_burst_first [3];
   logic [2:0] valid_history [0:7];
   bit loop_check;
   int unsigned loop_check_first;
@@ -228,7 +221,9 @@ module ecmp_tb;
     stall_limit = 3000;
     last_progress = 0;
     first_error_cycle = 0;
+    commands_done = 0;
     finished = 1'b0;
+    stop_requested = 1'b0;
     reset_low_edges = 0;
     reset_high_edges = 0;
     last_reset_length = 0;
@@ -236,10 +231,7 @@ module ecmp_tb;
     loop_check_first = 0;
     loop_check_last = 0;
     idle_check = 1'b0;
-    for (int lane = 0; lane < 3; lane++) begin
-      credit_burst_count[lane] = 8;
-      credit_burst_first[lane] = 0;
-    end
+    for (int lane = 0; lane < 3; lane++) credit_burst_count[lane] = 8;
     for (int k = 0; k < 8; k++) valid_history[k] = 3'b000;
   end
 
@@ -272,12 +264,10 @@ module ecmp_tb;
       for (int lane = 0; lane < 3; lane++) begin
         if (credit_burst_count[lane] < 8) begin
           if (req_credit[lane]) begin
-            if (credit_burst_count[lane] == 0) begin
-              credit_burst_first[lane] = reset_high_edges;
-              if (reset_high_edges < CREDIT_EDGE_FIRST || reset_high_edges > CREDIT_EDGE_LAST) begin
-                fail(cycle, $sformatf("lane %0d first credit on edge %0d after rst_n rose, expected %0d to %0d",
-                                      lane, reset_high_edges, CREDIT_EDGE_FIRST, CREDIT_EDGE_LAST));
-              end
+            if (credit_burst_count[lane] == 0 &&
+                (reset_high_edges < CREDIT_EDGE_FIRST || reset_high_edges > CREDIT_EDGE_LAST)) begin
+              fail(cycle, $sformatf("lane %0d first credit on edge %0d after rst_n rose, expected %0d to %0d",
+                                    lane, reset_high_edges, CREDIT_EDGE_FIRST, CREDIT_EDGE_LAST));
             end
             credit_burst_count[lane]++;
           end else if (credit_burst_count[lane] != 0) begin
@@ -301,6 +291,11 @@ module ecmp_tb;
       end
     end
 
+    // Fixed read request fields hold in every cycle
+    if (check_enable && (m_axi_arlen != 8'd0 || m_axi_arsize != 3'd4 || m_axi_arburst != 2'd1)) begin
+      fail(cycle, $sformatf("ARLEN %0d ARSIZE %0d ARBURST %0d", m_axi_arlen, m_axi_arsize, m_axi_arburst));
+    end
+
     // Quiet ports at the end of a run
     if (idle_check) begin
       if (res_valid != 3'b000) fail(cycle, $sformatf("res_valid %b with no request outstanding", res_valid));
@@ -320,10 +315,9 @@ module ecmp_tb;
     if (!finished && cycle > cycle_limit) begin
       abort($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
     end
+    if (stop_requested) end_test();
     if (error_count != 0 && first_error_cycle == 0) first_error_cycle = cycle;
     if (!finished && error_count != 0 && (error_count >= 5 || cycle - first_error_cycle > 300)) end_test();
-
-    -> tick;
   end
 
   // APB clock monitor: PREADY follows the synchronized presetn
@@ -375,8 +369,6 @@ module ecmp_tb;
     end
   endtask
 
-  // Nothing is owed by the design when every lane that holds requests also
-  // holds a credit and is stalled on purpose by the bench.
   // True when every queued request sits on a lane that the test keeps silent
   function automatic bit lanes_withheld();
     for (int lane = 0; lane < 3; lane++) begin
@@ -401,59 +393,14 @@ module ecmp_tb;
 
   // Keys and requests
 
-  typedef struct {
-    bit [15:0] group;
-    bit [10:0] size;
-    bit [6:0]  slice;
-  } key_t;
-
-  bit group_used [bit [15:0]];
-
-  function automatic bit [15:0] fresh_group(bit [2:0] low_bits, bit force_low);
-    bit [15:0] group;
-    do begin
-      group = 16'(next_random(random_state));
-      if (force_low) group[2:0] = low_bits;
-    end while (group_used.exists(group));
-    group_used[group] = 1'b1;
-    return group;
-  endfunction
-
-  // A slice of a new group that lands in the given bank
-  function automatic key_t new_key(bit [2:0] bank, int unsigned min_size = 1, int unsigned max_size = 1024);
-    key_t key;
-    int unsigned last_slice;
-    key.size = 11'(random_range(min_size, max_size));
-    last_slice = (int'(key.size) - 1) / 8;
-    key.slice = 7'(random_below(last_slice + 1));
-    key.group = fresh_group(bank ^ key.slice[2:0], 1'b1);
-    return key;
-  endfunction
+  ecmp_stimulus stimulus;
 
   function automatic bit [22:0] key_id(key_t key);
     return slice_key(key.group, key.slice);
   endfunction
 
-  function automatic bit [31:0] key_hash(key_t key);
-    int unsigned first;
-    int unsigned last;
-    first = int'(key.slice) * 8;
-    last = first + 7;
-    if (last > int'(key.size) - 1) last = int'(key.size) - 1;
-    return hash_for_bucket(key.size, 10'(random_range(first, last)), next_random(random_state));
-  endfunction
-
   function automatic void send_key(int lane, key_t key);
-    lanes.push(lane, key.group, key.size, key_hash(key));
-  endfunction
-
-  function automatic bit [10:0] bad_size();
-    case (random_below(4))
-      0: return 11'd0;
-      1: return 11'd1025;
-      2: return 11'd2047;
-      default: return 11'(random_range(1025, 2047));
-    endcase
+    lanes.push(lane, key.group, key.size, stimulus.key_hash(key));
   endfunction
 
   // Background traffic from a pool of groups. Each entry draws its buckets
@@ -476,8 +423,8 @@ module ecmp_tb;
                                    int unsigned span);
     pool_entry_t entry;
     for (int i = 0; i < int'(count); i++) begin
-      entry.group = fresh_group(3'd0, 1'b0);
-      entry.size = 11'(random_range(min_size, max_size));
+      entry.group = stimulus.fresh_group(3'd0, 1'b0);
+      entry.size = 11'(stimulus.range(min_size, max_size));
       entry.span = span;
       pool.push_back(entry);
     end
@@ -488,9 +435,9 @@ module ecmp_tb;
     bit [10:0] size;
     bit [31:0] hash;
     int unsigned buckets;
-    if (recent_flows.size() != 0 && random_below(1000) < repeat_per_mille) begin
+    if (recent_flows.size() != 0 && stimulus.below(1000) < repeat_per_mille) begin
       bit [47:0] flow;
-      flow = recent_flows[random_below(recent_flows.size())];
+      flow = recent_flows[stimulus.below(recent_flows.size())];
       foreach (pool[i]) begin
         if (pool[i].group == flow[47:32]) begin
           lanes.push(lane, pool[i].group, pool[i].size, flow[31:0]);
@@ -498,12 +445,12 @@ module ecmp_tb;
         end
       end
     end
-    entry = pool[random_below(pool.size())];
+    entry = pool[stimulus.below(pool.size())];
     buckets = entry.span * 8;
     if (buckets > int'(entry.size)) buckets = entry.size;
-    hash = hash_for_bucket(entry.size, 10'(random_below(buckets)), next_random(random_state));
+    hash = hash_for_bucket(entry.size, 10'(stimulus.below(buckets)), stimulus.word());
     size = entry.size;
-    if (random_below(1000) < bad_per_mille) size = bad_size();
+    if (stimulus.below(1000) < bad_per_mille) size = stimulus.bad_size();
     lanes.push(lane, entry.group, size, hash);
     recent_flows.push_back({entry.group, hash});
     if (recent_flows.size() > 64) void'(recent_flows.pop_front());
@@ -518,7 +465,7 @@ module ecmp_tb;
         if (buckets > int'(pool[i].size)) buckets = pool[i].size;
         for (int n = 0; n < int'(count); n++) begin
           lanes.push(n % 3, group, pool[i].size,
-                     hash_for_bucket(pool[i].size, 10'(random_below(buckets)), next_random(random_state)));
+                     hash_for_bucket(pool[i].size, 10'(stimulus.below(buckets)), stimulus.word()));
         end
         return;
       end
@@ -530,7 +477,7 @@ module ecmp_tb;
       step();
       if (traffic_on && pool.size() != 0) begin
         for (int lane = 0; lane < 3; lane++) begin
-          if (lanes.queued(lane) < 3 && random_below(1000) < traffic_per_mille) send_from_pool(lane);
+          if (lanes.queued(lane) < 3 && stimulus.below(1000) < traffic_per_mille) send_from_pool(lane);
         end
       end
     end
@@ -561,7 +508,6 @@ module ecmp_tb;
   bit model_reset_busy;
   command_t active_command;
   command_t unconfirmed [$];
-  int unsigned commands_done;
   int unsigned apb_resets;
 
   initial begin
@@ -572,7 +518,6 @@ module ecmp_tb;
     model_command_since_reset = 1'b0;
     model_reset_busy = 1'b0;
     active_command = '{default: 0};
-    commands_done = 0;
     apb_resets = 0;
   end
 
@@ -657,91 +602,183 @@ module ecmp_tb;
     model_command_since_reset = 1'b1;
   endfunction
 
-  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data, input bit start_now,
-                            output bit [31:0] read_data, output bit error);
+  // Register accesses and command sequences run in one server process, so
+  // that each call site stays small once the simulator has inlined it
+
+  typedef enum int {
+    SERVE_ACCESS,
+    SERVE_WAIT_IDLE,
+    SERVE_WAIT_DONE,
+    SERVE_COMMAND
+  } serve_t;
+
+  bit server_pending;
+  bit server_lock;
+  serve_t server_operation;
+  bit server_write;
+  bit [11:0] server_address;
+  bit [31:0] server_data;
+  bit server_start_now;
+  bit server_wait_done;
+  bit [31:0] server_read_data;
+  bit server_accepted;
+
+  initial begin
+    server_pending = 1'b0;
+    server_lock = 1'b0;
+  end
+
+  initial begin
+    forever begin
+      wait (server_pending);
+      case (server_operation)
+        SERVE_ACCESS: serve_access(server_write, server_address, server_data, server_start_now,
+                                   server_read_data, server_accepted);
+        SERVE_WAIT_IDLE: serve_wait_idle();
+        SERVE_WAIT_DONE: serve_wait_done();
+        default: serve_command(server_address, server_data, server_wait_done);
+      endcase
+      server_pending = 1'b0;
+    end
+  end
+
+  task automatic serve_access(input bit write, input bit [11:0] address, input bit [31:0] data, input bit start_now,
+                              output bit [31:0] read_data, output bit accepted);
+    bit error;
     bit completed;
-    apb.access(write, address, data, start_now, read_data, error, completed);
-    if (!completed) fail(cycle, $sformatf("APB access to %h never completed", address));
-  endtask
-
-  // A read that presetn cut through is not judged
-  task automatic reg_read(input bit [11:0] address, output bit [31:0] data, input bit start_now = 1'b0);
-    bit error;
-    int unsigned resets_before;
-    resets_before = apb_resets;
-    apb_access(1'b0, address, 32'h0, start_now, data, error);
-    if (apb_resets == resets_before) check_read(address, data, error);
-  endtask
-
-  task automatic reg_write(input bit [11:0] address, input bit [31:0] data, output bit accepted,
-                           input bit start_now = 1'b0);
-    bit error;
-    bit [31:0] unused;
     bit command_register;
     bit must_refuse;
     bit must_accept;
+    int unsigned resets_before;
+    resets_before = apb_resets;
     command_register = address == ADDRESS_TABLE_BASE || address == ADDRESS_INVALIDATE;
     must_refuse = !command_register || model_busy_must || model_reset_busy;
     must_accept = command_register && model_idle_known && !model_busy_must;
-    apb_access(1'b1, address, data, start_now, unused, error);
-    if (must_refuse && !error) begin
-      fail(cycle, $sformatf("write of %h to %h accepted, PSLVERR expected", data, address));
+    apb.access(write, address, data, start_now, read_data, error, completed);
+    if (!completed) fail(cycle, $sformatf("APB access to %h never completed", address));
+    accepted = 1'b0;
+    if (!write) begin
+      // A read that presetn cut through is not judged
+      if (apb_resets == resets_before) check_read(address, read_data, error);
+    end else begin
+      if (must_refuse && !error) begin
+        fail(cycle, $sformatf("write of %h to %h accepted, PSLVERR expected", data, address));
+      end
+      if (must_accept && error) begin
+        fail(cycle, $sformatf("write of %h to %h refused while the command interface was idle", data, address));
+      end
+      accepted = command_register && !error;
+      if (accepted) command_accepted(address, data);
     end
-    if (must_accept && error) begin
-      fail(cycle, $sformatf("write of %h to %h refused while the command interface was idle", data, address));
-    end
-    accepted = command_register && !error;
-    if (accepted) command_accepted(address, data);
   endtask
 
-  task automatic wait_apb_idle();
+  task automatic serve_wait_idle();
     bit [31:0] status;
+    bit accepted;
     int polls;
     polls = 0;
     do begin
-      reg_read(ADDRESS_STATUS, status);
+      serve_access(1'b0, ADDRESS_STATUS, 32'h0, 1'b0, status, accepted);
       polls++;
-      if (polls > 2000) abort("STATUS.BUSY stayed high");
+      if (polls > 2000) begin
+        abort("STATUS.BUSY stayed high");
+        return;
+      end
     end while (status[0]);
   endtask
 
-  task automatic wait_command_done();
+  task automatic serve_wait_done();
     bit [31:0] status;
+    bit accepted;
     int polls;
     polls = 0;
     while (active_command.valid) begin
-      reg_read(ADDRESS_STATUS, status);
+      serve_access(1'b0, ADDRESS_STATUS, 32'h0, 1'b0, status, accepted);
       polls++;
-      if (polls > 2000) abort("command never acknowledged");
+      if (polls > 2000) begin
+        abort("command never acknowledged");
+        return;
+      end
     end
   endtask
 
   // Writes a command until it is accepted; the caller changes the table first
-  task automatic run_command(input bit is_base, input bit [31:0] data, input bit wait_done = 1'b1);
+  task automatic serve_command(input bit [11:0] address, input bit [31:0] data, input bit wait_done);
+    bit [31:0] unused;
     bit accepted;
     int attempts;
     attempts = 0;
     do begin
-      wait_apb_idle();
-      reg_write(is_base ? ADDRESS_TABLE_BASE : ADDRESS_INVALIDATE, data, accepted);
+      serve_wait_idle();
+      serve_access(1'b1, address, data, 1'b0, unused, accepted);
       attempts++;
-      if (attempts > 20) abort("command refused 20 times");
+      if (attempts > 20) begin
+        abort("command refused 20 times");
+        return;
+      end
     end while (!accepted);
-    if (wait_done) wait_command_done();
+    if (wait_done) serve_wait_done();
+  endtask
+
+  task automatic serve(input serve_t operation, input bit write, input bit [11:0] address, input bit [31:0] data,
+                       input bit start_now, input bit wait_done, output bit [31:0] read_data, output bit accepted);
+    while (server_lock) wait (!server_lock);
+    server_lock = 1'b1;
+    server_operation = operation;
+    server_write = write;
+    server_address = address;
+    server_data = data;
+    server_start_now = start_now;
+    server_wait_done = wait_done;
+    server_pending = 1'b1;
+    wait (!server_pending);
+    read_data = server_read_data;
+    accepted = server_accepted;
+    server_lock = 1'b0;
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] data, input bit start_now = 1'b0);
+    bit accepted;
+    serve(SERVE_ACCESS, 1'b0, address, 32'h0, start_now, 1'b0, data, accepted);
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] data, output bit accepted,
+                           input bit start_now = 1'b0);
+    bit [31:0] unused;
+    serve(SERVE_ACCESS, 1'b1, address, data, start_now, 1'b0, unused, accepted);
+  endtask
+
+  task automatic wait_apb_idle();
+    bit [31:0] unused;
+    bit accepted;
+    serve(SERVE_WAIT_IDLE, 1'b0, 12'h0, 32'h0, 1'b0, 1'b0, unused, accepted);
+  endtask
+
+  task automatic wait_command_done();
+    bit [31:0] unused;
+    bit accepted;
+    serve(SERVE_WAIT_DONE, 1'b0, 12'h0, 32'h0, 1'b0, 1'b0, unused, accepted);
+  endtask
+
+  task automatic run_command(input bit is_base, input bit [31:0] data, input bit wait_done = 1'b1);
+    bit [31:0] unused;
+    bit accepted;
+    serve(SERVE_COMMAND, 1'b1, is_base ? ADDRESS_TABLE_BASE : ADDRESS_INVALIDATE, data, 1'b0, wait_done, unused,
+          accepted);
   endtask
 
   task automatic set_base(bit [12:0] base);
-    run_command(1'b1, {19'(next_random(random_state)), base});
+    run_command(1'b1, {19'(stimulus.word()), base});
   endtask
 
   task automatic invalidate_group(bit [15:0] group);
     change_group(group);
-    run_command(1'b0, {1'b0, 15'(next_random(random_state)), group});
+    run_command(1'b0, {1'b0, 15'(stimulus.word()), group});
   endtask
 
   task automatic invalidate_all();
     change_all();
-    run_command(1'b0, {1'b1, 15'(next_random(random_state)), 16'(next_random(random_state))});
+    run_command(1'b0, {1'b1, 15'(stimulus.word()), 16'(stimulus.word())});
   endtask
 
   // Commands whose acknowledge was lost to presetn are written again
@@ -776,14 +813,14 @@ module ecmp_tb;
   task automatic random_register_access();
     bit [31:0] data;
     bit accepted;
-    case (random_below(8))
+    case (stimulus.below(8))
       0: reg_read(ADDRESS_ID, data);
       1: reg_read(ADDRESS_TABLE_BASE, data);
       2: reg_read(ADDRESS_INVALIDATE, data);
-      3: reg_read(12'(random_range(16, 4095)), data);
-      4: reg_write(ADDRESS_ID, next_random(random_state), accepted);
-      5: reg_write(ADDRESS_STATUS, next_random(random_state), accepted);
-      6: reg_write(12'(random_range(16, 4095)), next_random(random_state), accepted);
+      3: reg_read(12'(stimulus.range(16, 4095)), data);
+      4: reg_write(ADDRESS_ID, stimulus.word(), accepted);
+      5: reg_write(ADDRESS_STATUS, stimulus.word(), accepted);
+      6: reg_write(12'(stimulus.range(16, 4095)), stimulus.word(), accepted);
       default: reg_read(ADDRESS_STATUS, data);
     endcase
   endtask
@@ -875,11 +912,11 @@ module ecmp_tb;
     longint unsigned reads_before;
     int unsigned per_kcycle;
     set_lanes(0, 1000);
-    set_base(13'(random_range(1, 8191)));
+    set_base(13'(stimulus.range(1, 8191)));
 
     // Two slices per bank fit any two-way set
     for (int bank = 0; bank < 8; bank++) begin
-      for (int j = 0; j < 2; j++) keys.push_back(new_key(3'(bank), 64, 1024));
+      for (int j = 0; j < 2; j++) keys.push_back(stimulus.new_key(3'(bank), 64, 1024));
     end
     warm = keys;
     warm_keys(warm);
@@ -890,7 +927,7 @@ module ecmp_tb;
       for (int lane = 0; lane < 3; lane++) begin
         int bank;
         bank = (3 * k + lane) % 8;
-        send_key(lane, keys[2 * bank + random_below(2)]);
+        send_key(lane, keys[2 * bank + stimulus.below(2)]);
       end
     end
     hold_and_release_lanes();
@@ -924,12 +961,12 @@ module ecmp_tb;
     key_t all [$];
     longint unsigned reads_before;
     set_lanes(150, 750);
-    set_base(13'(random_range(1, 8191)));
+    set_base(13'(stimulus.range(1, 8191)));
     reads_before = ar_total;
 
     for (int bank = 0; bank < 8; bank++) begin
-      held.push_back(new_key(3'(bank)));
-      spread.push_back(new_key(3'(bank)));
+      held.push_back(stimulus.new_key(3'(bank)));
+      spread.push_back(stimulus.new_key(3'(bank)));
     end
 
     // Back to back on every lane while the reads are held
@@ -946,8 +983,8 @@ module ecmp_tb;
     // Single lookups spread while the reads wait
     set_lanes(150, 750);
     for (int n = 0; n < 24; n++) begin
-      send_key(random_below(3), held[random_below(8)]);
-      step(random_range(3, 12));
+      send_key(stimulus.below(3), held[stimulus.below(8)]);
+      step(stimulus.range(3, 12));
     end
 
     // A stream of lookups around each fill
@@ -960,27 +997,102 @@ module ecmp_tb;
         step();
         if (n == 10) memory.held_key.delete(key_id(held[i]));
       end
-      step(random_range(0, 30));
+      step(stimulus.range(0, 30));
     end
     wait_until_drained(5000);
 
     // Reads in flight at full latency, joined over time
     set_lanes(300, 700);
     for (int n = 0; n < 60; n++) begin
-      send_key(random_below(3), spread[random_below(8)]);
-      step(random_range(2, 14));
+      send_key(stimulus.below(3), spread[stimulus.below(8)]);
+      step(stimulus.range(2, 14));
     end
     wait_until_drained(5000);
 
     // Every slice is cached now
     all = held;
     foreach (spread[i]) all.push_back(spread[i]);
-    for (int n = 0; n < 200; n++) send_key(random_below(3), all[random_below(16)]);
+    for (int n = 0; n < 200; n++) send_key(stimulus.below(3), all[stimulus.below(16)]);
     wait_until_drained(5000);
 
     if (ar_total - reads_before != 16) begin
       fail(cycle, $sformatf("%0d reads for 16 slices, one read per slice expected", ar_total - reads_before));
     end
+    cache_replacement();
+  endtask
+
+  task automatic access_once(key_t key);
+    send_key(stimulus.below(3), key);
+    wait_until_drained(3000);
+  endtask
+
+  task automatic expect_reads(key_t key, int unsigned reads_expected, string step_name);
+    int unsigned count;
+    count = ar_key_count.exists(key_id(key)) ? ar_key_count[key_id(key)] : 0;
+    if (count != reads_expected) begin
+      fail(cycle, $sformatf("%s: group %h slice %0d read %0d times, %0d expected", step_name, key.group,
+                            key.slice, count, reads_expected));
+    end
+  endtask
+
+  // Replacement in one set, observed through the reads it causes
+  task automatic cache_replacement();
+    key_t a;
+    key_t b;
+    key_t c;
+    key_t d;
+    key_t e;
+    key_t f;
+    memory.latency_min = 20;
+    memory.latency_max = 40;
+    invalidate_all();
+    a = stimulus.new_key(3'd0);
+    b = stimulus.same_set_key(a, 8'h08 * stimulus.range(1, 15));
+    do c = stimulus.same_set_key(a, 8'h08 * stimulus.range(16, 31)); while (c.group == b.group);
+    d = stimulus.new_key(3'(a.group[2:0] ^ a.slice[2:0] ^ 3'(stimulus.range(1, 7))));
+    e = stimulus.same_set_key(d, 8'h08 * stimulus.range(1, 15));
+    f = stimulus.same_set_key(d, 8'h08 * stimulus.range(16, 31));
+
+    // Least recently used way replaced, a hit counts as a use
+    access_once(a);
+    access_once(b);
+    access_once(a);
+    access_once(c);
+    expect_reads(b, 1, "second way filled");
+    access_once(a);
+    expect_reads(a, 1, "hit kept after a third slice of the set");
+    access_once(b);
+    expect_reads(b, 2, "least recently used way replaced");
+    access_once(c);
+    expect_reads(c, 2, "least recently used way replaced");
+    access_once(b);
+    expect_reads(b, 2, "most recently filled way kept");
+    access_once(a);
+    expect_reads(a, 2, "least recently used way replaced");
+
+    // A fill takes the way that an invalidate freed, whatever the order of use
+    access_once(d);
+    access_once(e);
+    access_once(d);
+    invalidate_group(d.group);
+    access_once(f);
+    access_once(e);
+    expect_reads(e, 1, "fill into the invalidated way");
+    access_once(f);
+    expect_reads(f, 1, "fill into the invalidated way");
+    access_once(d);
+    expect_reads(d, 2, "invalidated slice read again");
+
+    // An invalidate of another group leaves the cache alone
+    run_command(1'b0, {16'h0, stimulus.fresh_group(3'd0, 1'b0)});
+    access_once(b);
+    access_once(a);
+    access_once(f);
+    access_once(d);
+    expect_reads(b, 2, "slice kept across an invalidate of another group");
+    expect_reads(a, 2, "slice kept across an invalidate of another group");
+    expect_reads(f, 1, "slice kept across an invalidate of another group");
+    expect_reads(d, 2, "slice kept across an invalidate of another group");
   endtask
 
   // Test: a full pending-miss table
@@ -990,44 +1102,71 @@ module ecmp_tb;
     key_t other [$];
     key_t cold [$];
     bit [2:0] bank;
+    int lane;
     set_lanes(0, 800);
-    set_base(13'(random_range(1, 8191)));
-    bank = 3'(random_below(8));
-    hot.push_back(new_key(bank));
-    hot.push_back(new_key(bank));
-    for (int b = 0; b < 8; b++) other.push_back(new_key(3'(b)));
+    set_base(13'(stimulus.range(1, 8191)));
+    bank = 3'd0;
+    hot.push_back(stimulus.new_key(bank));
+    hot.push_back(stimulus.new_key(bank));
+    for (int b = 0; b < 8; b++) other.push_back(stimulus.new_key(3'(b)));
     warm_keys(hot);
     warm_keys(other);
 
+    // Every bank at once, with second requests that join the entries
+    cold.delete();
+    for (int n = 0; n < 56; n++) begin
+      for (int b = 0; b < 8; b++) cold.push_back(stimulus.new_key(3'(b)));
+    end
+    lane = 0;
+    foreach (cold[n]) begin
+      send_key(lane, cold[n]);
+      lane = (lane + 1) % 3;
+      if (n % 3 == 2) begin
+        send_key(lane, cold[n - stimulus.below(3)]);
+        lane = (lane + 1) % 3;
+      end
+      if (n % 16 == 15) begin
+        send_key(lane, other[stimulus.below(8)]);
+        lane = (lane + 1) % 3;
+      end
+    end
+    wait_until_drained(8000);
+    check_single_reads(cold);
+    for (int b = 0; b < 8; b++) begin
+      $display("bank %0d: %0d reads in flight at most", b, bank_reads_peak[b]);
+      bank_reads_peak[b] = 0;
+    end
+
+    // One bank, with hits behind the misses
     for (int round = 0; round < 2; round++) begin
-      longint unsigned reads_before;
-      int lane;
-      reads_before = ar_bank_total[bank];
       cold.delete();
-      for (int n = 0; n < 64; n++) cold.push_back(new_key(bank));
+      for (int n = 0; n < 64; n++) cold.push_back(stimulus.new_key(bank));
       lane = 0;
       foreach (cold[n]) begin
         send_key(lane, cold[n]);
         lane = (lane + 1) % 3;
         if (n % 4 == 3) begin
-          send_key(lane, hot[random_below(2)]);
+          send_key(lane, hot[stimulus.below(2)]);
           lane = (lane + 1) % 3;
         end
         if (n % 8 == 7) begin
-          send_key(lane, other[random_below(8)]);
+          send_key(lane, other[stimulus.below(8)]);
           lane = (lane + 1) % 3;
         end
       end
       wait_until_drained(8000);
-      foreach (cold[n]) begin
-        if (!ar_key_count.exists(key_id(cold[n])) || ar_key_count[key_id(cold[n])] != 1) begin
-          fail(cycle, $sformatf("group %h slice %0d read %0d times, once expected", cold[n].group, cold[n].slice,
-                                ar_key_count.exists(key_id(cold[n])) ? ar_key_count[key_id(cold[n])] : 0));
-        end
-      end
-      $display("bank %0d: %0d reads in flight at most, %0d reads this round", bank, bank_reads_peak[bank],
-               ar_bank_total[bank] - reads_before);
+      check_single_reads(cold);
+      $display("bank %0d: %0d reads in flight at most", bank, bank_reads_peak[bank]);
       set_lanes(100, 600);
+    end
+  endtask
+
+  task automatic check_single_reads(key_t keys [$]);
+    foreach (keys[n]) begin
+      if (!ar_key_count.exists(key_id(keys[n])) || ar_key_count[key_id(keys[n])] != 1) begin
+        fail(cycle, $sformatf("group %h slice %0d read %0d times, once expected", keys[n].group, keys[n].slice,
+                              ar_key_count.exists(key_id(keys[n])) ? ar_key_count[key_id(keys[n])] : 0));
+      end
     end
   endtask
 
@@ -1041,19 +1180,20 @@ module ecmp_tb;
     int unsigned accepted;
     int unsigned quiet;
     set_lanes(0, 700);
-    set_base(13'(random_range(1, 8191)));
-    bank = 3'(random_below(8));
-    hot.push_back(new_key(bank));
-    hot.push_back(new_key(bank));
-    warm_keys(hot);
+    set_base(13'(stimulus.range(1, 8191)));
 
     for (int round = 0; round < 2; round++) begin
-      miss = new_key(bank);
+      bank = round == 0 ? 3'd0 : 3'(stimulus.range(1, 7));
+      hot.delete();
+      hot.push_back(stimulus.new_key(bank));
+      hot.push_back(stimulus.new_key(bank));
+      warm_keys(hot);
+      miss = stimulus.new_key(bank);
       memory.held_key[key_id(miss)] = 1'b1;
       stall_limit = 6000;
       accepted_before = requests_total;
       send_key(0, miss);
-      for (int n = 0; n < 400; n++) send_key(n % 3, hot[random_below(2)]);
+      for (int n = 0; n < 400; n++) send_key(n % 3, hot[stimulus.below(2)]);
 
       // Wait until the lanes have run out of credits
       quiet = 0;
@@ -1064,7 +1204,9 @@ module ecmp_tb;
       accepted = int'(requests_total - accepted_before);
       $display("bank %0d took %0d requests behind a held miss", bank, accepted);
       if (lanes.queued_total() == 0) fail(cycle, "the reorder queue never filled");
-      if (accepted < 128) fail(cycle, $sformatf("only %0d requests taken behind a held miss", accepted));
+      // 128 reorder slots, the bank's 8-entry input queue and the 24-entry
+      // request queue all fill before the credits run out
+      if (accepted < 160) fail(cycle, $sformatf("only %0d requests taken behind a held miss, 160 expected", accepted));
       memory.held_key.delete(key_id(miss));
       wait_until_drained(8000);
       stall_limit = 3000;
@@ -1082,45 +1224,45 @@ module ecmp_tb;
     bit [12:0] first_base;
     bit [12:0] second_base;
     set_lanes(150, 750);
-    first_base = 13'(random_range(1, 8191));
+    first_base = 13'(stimulus.range(1, 8191));
     set_base(first_base);
 
     // Slices that always answer SLVERR
     for (int n = 0; n < 6; n++) begin
-      poisoned.push_back(new_key(3'(random_below(8))));
+      poisoned.push_back(stimulus.new_key(3'(stimulus.below(8))));
       poisoned_address[slice_address(first_base, poisoned[n].group, poisoned[n].slice)] = 1'b1;
     end
-    for (int n = 0; n < 8; n++) keys.push_back(new_key(3'(n)));
+    for (int n = 0; n < 8; n++) keys.push_back(stimulus.new_key(3'(n)));
     for (int n = 0; n < 90; n++) begin
-      if (random_below(2) == 0) send_key(random_below(3), poisoned[random_below(6)]);
-      else send_key(random_below(3), keys[random_below(8)]);
-      step(random_range(0, 20));
+      if (stimulus.below(2) == 0) send_key(stimulus.below(3), poisoned[stimulus.below(6)]);
+      else send_key(stimulus.below(3), keys[stimulus.below(8)]);
+      step(stimulus.range(0, 20));
     end
     wait_until_drained(5000);
 
     // Occasional errors on any read; later reads of the slice succeed
     memory.error_per_mille = 250;
-    for (int n = 0; n < 8; n++) keys.push_back(new_key(3'(n)));
+    for (int n = 0; n < 8; n++) keys.push_back(stimulus.new_key(3'(n)));
     for (int n = 0; n < 120; n++) begin
-      send_key(random_below(3), keys[random_below(keys.size())]);
-      step(random_range(0, 12));
+      send_key(stimulus.below(3), keys[stimulus.below(keys.size())]);
+      step(stimulus.range(0, 12));
     end
     wait_until_drained(5000);
     memory.error_per_mille = 0;
-    for (int n = 0; n < 120; n++) send_key(random_below(3), keys[random_below(keys.size())]);
+    for (int n = 0; n < 120; n++) send_key(stimulus.below(3), keys[stimulus.below(keys.size())]);
     wait_until_drained(5000);
 
     // An error for a read issued before a base change
     for (int round = 0; round < 2; round++) begin
-      target = new_key(3'(random_below(8)));
-      clean = new_key(3'(random_below(8)));
+      target = stimulus.new_key(3'(stimulus.below(8)));
+      clean = stimulus.new_key(3'(stimulus.below(8)));
       poisoned_address[slice_address(model_base, target.group, target.slice)] = 1'b1;
       memory.held_key[key_id(target)] = 1'b1;
       memory.held_key[key_id(clean)] = 1'b1;
       send_key(0, target);
       send_key(1, clean);
       while (!ar_key_count.exists(key_id(target)) || !ar_key_count.exists(key_id(clean))) step();
-      second_base = 13'(random_range(1, 8191));
+      second_base = 13'(stimulus.range(1, 8191));
       set_base(second_base);
       for (int n = 0; n < 6; n++) begin
         send_key(n % 3, target);
@@ -1128,7 +1270,7 @@ module ecmp_tb;
       end
       step(40);
       memory.held_key.delete(key_id(target));
-      step(random_range(0, 5));
+      step(stimulus.range(0, 5));
       memory.held_key.delete(key_id(clean));
       wait_until_drained(5000);
       for (int n = 0; n < 6; n++) begin
@@ -1153,7 +1295,7 @@ module ecmp_tb;
     bit [15:0] walked;
     bit [15:0] second;
     set_lanes(150, 700);
-    set_base(13'(random_range(1, 8191)));
+    set_base(13'(stimulus.range(1, 8191)));
     add_pool(14, 1, 1024, 2);
     add_pool(4, 512, 1024, 128);
     traffic_per_mille = 600;
@@ -1163,20 +1305,20 @@ module ecmp_tb;
     step(600);
     check_registers();
 
-    invalidate_group(pool[random_below(14)].group);
-    step(random_range(50, 300));
+    invalidate_group(pool[stimulus.below(14)].group);
+    step(stimulus.range(50, 300));
     invalidate_all();
-    step(random_range(50, 300));
-    set_base(13'(random_range(1, 8191)));
-    step(random_range(50, 300));
-    invalidate_group(pool[random_below(14)].group);
-    step(random_range(50, 300));
-    change_group(pool[14 + random_below(4)].group);
-    run_command(1'b0, {1'b0, 15'h7FFF, pool[14 + random_below(4)].group});
+    step(stimulus.range(50, 300));
+    set_base(13'(stimulus.range(1, 8191)));
+    step(stimulus.range(50, 300));
+    invalidate_group(pool[stimulus.below(14)].group);
+    step(stimulus.range(50, 300));
+    change_group(pool[14 + stimulus.below(4)].group);
+    run_command(1'b0, {1'b0, 15'h7FFF, pool[14 + stimulus.below(4)].group});
 
     // Writes while busy are refused and change nothing
-    change_group(pool[random_below(14)].group);
-    run_command(1'b0, {16'h0, pool[random_below(14)].group}, 1'b0);
+    change_group(pool[stimulus.below(14)].group);
+    run_command(1'b0, {16'h0, pool[stimulus.below(14)].group}, 1'b0);
     reg_write(ADDRESS_TABLE_BASE, 32'h0000_0ABC, accepted);
     reg_write(ADDRESS_INVALIDATE, 32'h8000_0000, accepted);
     reg_read(ADDRESS_TABLE_BASE, data);
@@ -1187,8 +1329,8 @@ module ecmp_tb;
     // presetn while the core walks, then a write in the first cycle after it.
     // The second group is cached first, so a write acknowledged without its
     // walk leaves stale members behind.
-    walked = pool[random_below(14)].group;
-    do second = pool[random_below(14)].group; while (second == walked);
+    walked = pool[stimulus.below(14)].group;
+    do second = pool[stimulus.below(14)].group; while (second == walked);
     traffic_on = 1'b0;
     send_pool_group(second, 16);
     wait_until_drained(5000);
@@ -1222,6 +1364,34 @@ module ecmp_tb;
     invalidate_group(second);
     step(300);
     check_registers();
+    traffic_on = 1'b0;
+    late_bank_commands();
+  endtask
+
+  // A bank that drains a long fill when a command arrives starts its walk
+  // late. The acknowledge must wait for it, or the bank is still walking when
+  // the next command arrives.
+  task automatic late_bank_commands();
+    key_t slow;
+    key_t target;
+    wait_until_drained(5000);
+    memory.latency_min = 2;
+    memory.latency_max = 6;
+    for (int bank = 0; bank < 8; bank++) begin
+      slow = stimulus.new_key(3'(bank), 8, 1024);
+      target = stimulus.new_key(3'(bank));
+      access_once(target);
+      memory.held_key[key_id(slow)] = 1'b1;
+      for (int n = 0; n < 110; n++) send_key(n % 3, slow);
+      while (lanes.queued_total() != 0 || !ar_key_count.exists(key_id(slow))) step();
+      step(24);
+      memory.held_key.delete(key_id(slow));
+      run_command(1'b0, {16'h0, stimulus.fresh_group(3'd0, 1'b0)});
+      change_group(target.group);
+      run_command(1'b0, {16'h0, target.group});
+      for (int n = 0; n < 6; n++) send_key(n % 3, target);
+      wait_until_drained(5000);
+    end
   endtask
 
   // Test: core reset in mid-traffic
@@ -1231,7 +1401,7 @@ module ecmp_tb;
     bit [15:0] group;
     bit accepted;
     set_lanes(100, 700);
-    set_base(13'(random_range(1, 8191)));
+    set_base(13'(stimulus.range(1, 8191)));
     add_pool(10, 1, 1024, 2);
     add_pool(4, 512, 1024, 128);
     traffic_per_mille = 600;
@@ -1240,7 +1410,7 @@ module ecmp_tb;
 
     // Reads outstanding and an invalidate walking; STATUS read in the first
     // APB cycle after the reset, a request at the first credit
-    group = pool[random_below(10)].group;
+    group = pool[stimulus.below(10)].group;
     change_group(group);
     run_command(1'b0, {16'h0, group}, 1'b0);
     step(60);
@@ -1257,7 +1427,7 @@ module ecmp_tb;
     core_reset_release();
     wait_command_done();
     wait_until_drained(5000);
-    set_base(13'(random_range(1, 8191)));
+    set_base(13'(stimulus.range(1, 8191)));
     set_lanes(100, 700);
     traffic_on = 1'b1;
     step(1200);
@@ -1274,14 +1444,14 @@ module ecmp_tb;
     step(20);
     model_reset_busy = 1'b1;
     reg_read(ADDRESS_STATUS, data);
-    reg_write(ADDRESS_TABLE_BASE, {19'h0, 13'(random_range(1, 8191))}, accepted);
+    reg_write(ADDRESS_TABLE_BASE, {19'h0, 13'(stimulus.range(1, 8191))}, accepted);
     while (reset_low_edges < 48) step();
     model_reset_busy = 1'b0;
     #(core_period_ns * 0.2);
     rst_n = 1'b1;
     fork
       begin
-        reg_write(ADDRESS_TABLE_BASE, {19'h0, 13'(random_range(1, 8191))}, accepted, 1'b1);
+        reg_write(ADDRESS_TABLE_BASE, {19'h0, 13'(stimulus.range(1, 8191))}, accepted, 1'b1);
         if (accepted) begin
           $display("base write in the first cycle after the core reset: accepted");
           wait_command_done();
@@ -1292,7 +1462,7 @@ module ecmp_tb;
       core_reset_release();
     join
     wait_until_drained(5000);
-    set_base(13'(random_range(1, 8191)));
+    set_base(13'(stimulus.range(1, 8191)));
     set_lanes(100, 700);
     traffic_on = 1'b1;
     step(1200);
@@ -1305,7 +1475,7 @@ module ecmp_tb;
     step(3);
     check_enable = 1'b1;
     set_lanes(0, 700);
-    send_key(0, new_key(3'(random_below(8))));
+    send_key(0, stimulus.new_key(3'(stimulus.below(8))));
     step(17);
     sender_rst_n = 1'b1;
     step(90);
@@ -1318,7 +1488,7 @@ module ecmp_tb;
     bit accepted;
     bit [15:0] group;
     set_lanes(100, 700);
-    set_base(13'(random_range(1, 8191)));
+    set_base(13'(stimulus.range(1, 8191)));
     add_pool(10, 1, 1024, 2);
     add_pool(4, 512, 1024, 128);
     traffic_per_mille = 600;
@@ -1331,11 +1501,11 @@ module ecmp_tb;
     reg_read(ADDRESS_STATUS, data);
     step(800);
     wait_apb_idle();
-    invalidate_group(pool[random_below(10)].group);
+    invalidate_group(pool[stimulus.below(10)].group);
     step(300);
 
     // Write in the first cycle after the reset
-    group = pool[random_below(10)].group;
+    group = pool[stimulus.below(10)].group;
     @(posedge pclk);
     #1.1;
     apb_reset_assert();
@@ -1371,24 +1541,51 @@ module ecmp_tb;
     set_lanes(150, 700);
     memory.latency_min = 150;
     memory.latency_max = 260;
-    set_base(13'(random_range(1, 8191)));
+    set_base(13'(stimulus.range(1, 8191)));
 
     for (int round = 0; round < 3; round++) begin
       if (round != 1) begin
         keys.delete();
-        for (int n = 0; n < 16; n++) keys.push_back(new_key(3'(n % 8), 1, 8));
+        for (int n = 0; n < 16; n++) keys.push_back(stimulus.new_key(3'(n % 8), 1, 8));
       end
       for (int n = 0; n < 16; n++) begin
-        hash = key_hash(keys[n]);
+        hash = stimulus.key_hash(keys[n]);
         for (int k = 0; k < 8; k++) begin
           int lane;
-          lane = random_below(3);
+          lane = stimulus.below(3);
           if (k % 3 == 0) lanes.push(lane, keys[n].group, keys[n].size, hash);
-          else lanes.push(lane, keys[n].group, bad_size(), hash);
+          else lanes.push(lane, keys[n].group, stimulus.bad_size(), hash);
         end
       end
       wait_until_drained(5000);
     end
+
+    // Sizes on both sides of every limit, in one flow per group
+    keys.delete();
+    for (int n = 0; n < 6; n++) keys.push_back(stimulus.new_key(3'(stimulus.below(8)), 1, 8));
+    for (int n = 0; n < 84; n++) begin
+      bit [10:0] size;
+      key_t key;
+      key = keys[stimulus.below(6)];
+      case (n % 14)
+        0: size = 11'd1;
+        1: size = 11'd2;
+        2: size = 11'd9;
+        3: size = 11'd512;
+        4: size = 11'd1023;
+        5: size = 11'd1024;
+        6: size = 11'd1025;
+        7: size = 11'd1026;
+        8: size = 11'd1536;
+        9: size = 11'd2046;
+        10: size = 11'd2047;
+        11: size = 11'd0;
+        12: size = 11'd1088;
+        default: size = 11'd1280;
+      endcase
+      lanes.push(stimulus.below(3), key.group, size, stimulus.word());
+    end
+    wait_until_drained(5000);
 
     add_pool(12, 1, 1024, 4);
     bad_per_mille = 300;
@@ -1404,17 +1601,17 @@ module ecmp_tb;
     bit [31:0] flow_hash;
     int unsigned sent_before;
     set_lanes(0, 600);
-    set_base(13'(random_range(1, 8191)));
-    for (int b = 0; b < 8; b++) keys.push_back(new_key(3'(b)));
+    set_base(13'(stimulus.range(1, 8191)));
+    for (int b = 0; b < 8; b++) keys.push_back(stimulus.new_key(3'(b)));
     warm_keys(keys);
 
     // Three lanes to one bank in one cycle
     hold_lanes(1'b1);
     for (int n = 0; n < 150; n++) begin
       int bank;
-      bank = random_below(8);
+      bank = stimulus.below(8);
       for (int lane = 0; lane < 3; lane++) begin
-        if (random_below(10) == 0) send_key(lane, new_key(3'(bank)));
+        if (stimulus.below(10) == 0) send_key(lane, stimulus.new_key(3'(bank)));
         else send_key(lane, keys[bank]);
       end
     end
@@ -1426,8 +1623,8 @@ module ecmp_tb;
       bit accepted;
       wait_apb_idle();
       flow_key = keys[1];
-      flow_hash = key_hash(flow_key);
-      reg_write(ADDRESS_INVALIDATE, {16'h0, fresh_group(3'd0, 1'b0)}, accepted);
+      flow_hash = stimulus.key_hash(flow_key);
+      reg_write(ADDRESS_INVALIDATE, {16'h0, stimulus.fresh_group(3'd0, 1'b0)}, accepted);
       if (!accepted) fail(cycle, "invalidate refused while idle");
       step(40);
       hold_lanes(1'b1);
@@ -1458,8 +1655,8 @@ module ecmp_tb;
     traffic_per_mille = 900;
     for (int phase = 0; phase < 4; phase++) begin
       for (int lane = 0; lane < 3; lane++) begin
-        lanes.set_stall(lane, random_range(0, 400));
-        lanes.set_ready(lane, random_range(100, 900));
+        lanes.set_stall(lane, stimulus.range(0, 400));
+        lanes.set_ready(lane, stimulus.range(100, 900));
       end
       run_traffic(400);
     end
@@ -1470,8 +1667,8 @@ module ecmp_tb;
   task automatic test_fill_burst();
     key_t others [$];
     set_lanes(0, 800);
-    set_base(13'(random_range(1, 8191)));
-    for (int b = 0; b < 8; b++) others.push_back(new_key(3'(b)));
+    set_base(13'(stimulus.range(1, 8191)));
+    for (int b = 0; b < 8; b++) others.push_back(stimulus.new_key(3'(b)));
     warm_keys(others);
     memory.oldest_first = 1'b1;
     memory.latency_min = 2;
@@ -1480,13 +1677,13 @@ module ecmp_tb;
     for (int round = 0; round < 4; round++) begin
       key_t slices [$];
       bit [2:0] bank;
-      bank = 3'(random_below(8));
-      for (int n = 0; n < 5; n++) slices.push_back(new_key(bank));
+      bank = round == 0 ? 3'd0 : 3'(stimulus.below(8));
+      for (int n = 0; n < 5; n++) slices.push_back(stimulus.new_key(bank));
       if (round == 2) begin
         poisoned_address[slice_address(model_base, slices[1].group, slices[1].slice)] = 1'b1;
       end
       if (round == 3) begin
-        for (int n = 1; n < 5; n++) slices[n] = new_key(3'(random_below(8)));
+        for (int n = 1; n < 5; n++) slices[n] = stimulus.new_key(3'(stimulus.below(8)));
       end
       memory.hold = 1'b1;
       memory.gap_per_mille = 0;
@@ -1495,12 +1692,12 @@ module ecmp_tb;
         send_key(n % 3, slices[n]);
         send_key((n + 1) % 3, slices[n]);
       end
-      for (int n = 0; n < 6; n++) send_key(n % 3, others[random_below(8)]);
+      for (int n = 0; n < 6; n++) send_key(n % 3, others[stimulus.below(8)]);
       while (memory.waiting.size() < 5) step();
       step(20);
       memory.hold = 1'b0;
       for (int n = 0; n < 30; n++) begin
-        send_key(random_below(3), random_below(2) == 0 ? slices[random_below(5)] : others[bank]);
+        send_key(stimulus.below(3), stimulus.below(2) == 0 ? slices[stimulus.below(5)] : others[bank]);
         step();
       end
       wait_until_drained(5000);
@@ -1523,24 +1720,24 @@ module ecmp_tb;
     poison_per_mille = 8;
     bad_per_mille = 30;
     repeat_per_mille = 250;
-    set_base(13'(random_range(1, 8191)));
+    set_base(13'(stimulus.range(1, 8191)));
     traffic_on = 1'b1;
     for (int phase = 0; phase < 14; phase++) begin
       for (int lane = 0; lane < 3; lane++) begin
-        lanes.set_stall(lane, random_below(5) == 0 ? 1000 : random_range(0, 500));
-        lanes.set_ready(lane, random_range(200, 1000));
+        lanes.set_stall(lane, stimulus.below(5) == 0 ? 1000 : stimulus.range(0, 500));
+        lanes.set_ready(lane, stimulus.range(200, 1000));
       end
-      traffic_per_mille = random_range(300, 1000);
-      memory.arready_per_mille = random_range(300, 1000);
-      memory.gap_per_mille = random_range(0, 400);
-      phase_cycles = random_range(1200, 2000);
-      case (random_below(5))
-        0: invalidate_group(pool[random_below(pool.size())].group);
+      traffic_per_mille = stimulus.range(300, 1000);
+      memory.arready_per_mille = stimulus.range(300, 1000);
+      memory.gap_per_mille = stimulus.range(0, 400);
+      phase_cycles = stimulus.range(1200, 2000);
+      case (stimulus.below(5))
+        0: invalidate_group(pool[stimulus.below(pool.size())].group);
         1: invalidate_all();
-        2: set_base(13'(random_range(0, 8191)));
+        2: set_base(13'(stimulus.range(0, 8191)));
         3: begin
-          change_group(pool[random_below(pool.size())].group);
-          run_command(1'b0, {1'b0, 15'(next_random(random_state)), pool[random_below(pool.size())].group});
+          change_group(pool[stimulus.below(pool.size())].group);
+          run_command(1'b0, {1'b0, 15'(stimulus.word()), pool[stimulus.below(pool.size())].group});
         end
         default: ;
       endcase
@@ -1569,10 +1766,10 @@ module ecmp_tb;
 
     image_reset();
     reset_all();
-    random_state = mix64({32'(seed), 32'h0EC3_0000} ^ 64'(test_name.len()) ^
-                         (64'(test_name.getc(0)) << 40) ^ (64'(test_name.getc(test_name.len() - 1)) << 48));
-    lanes.seed(random_state);
-    memory.seed(random_state);
+    stimulus = new(mix64({32'(seed), 32'h0EC3_0000} ^ 64'(test_name.len()) ^
+                         (64'(test_name.getc(0)) << 40) ^ (64'(test_name.getc(test_name.len() - 1)) << 48)));
+    lanes.seed({stimulus.word(), stimulus.word()});
+    memory.seed({stimulus.word(), stimulus.word()});
     traffic_on = 1'b0;
     traffic_per_mille = 500;
     bad_per_mille = 0;
