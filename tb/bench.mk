@@ -15,10 +15,6 @@ BENCH_SOURCES  := tb/ecmp_ref_model.sv tb/ecmp_scoreboard.sv tb/ecmp_lane_driver
 
 .PHONY: bench-build bench-run bench-all
 
-# A compiler cache, where installed, saves most of a rebuild after a bench edit
-export OBJCACHE ?= $(shell command -v ccache)
-export CCACHE_DIR ?= $(abspath $(BENCH_DIR))/ccache
-
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 	mkdir -p $(BENCH_OBJ)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ecmp_tb \

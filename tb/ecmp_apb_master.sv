@@ -14,16 +14,17 @@ module ecmp_apb_master (
 );
 
   bit locked;
-  int unsigned wait_states;
 
   // Bus values as they were at the last edge. A task resumed by the edge
   // can run after the design's updates of that edge, so it reads these.
   event sampled;
+  realtime     sampled_ns;
   logic [31:0] sampled_prdata;
   logic        sampled_pready;
   logic        sampled_pslverr;
 
   always @(posedge pclk) begin
+    sampled_ns = $realtime;
     sampled_prdata = prdata;
     sampled_pready = pready;
     sampled_pslverr = pslverr;
@@ -31,8 +32,8 @@ module ecmp_apb_master (
   end
 
   initial begin
+    sampled_ns = 0.0;
     locked = 1'b0;
-    wait_states = 0;
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
@@ -62,7 +63,6 @@ module ecmp_apb_master (
     waits = 0;
     while (!sampled_pready && waits < 100) begin
       waits++;
-      wait_states++;
       @(sampled);
     end
     completed = sampled_pready;

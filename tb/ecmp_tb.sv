@@ -342,7 +342,7 @@ module ecmp_tb;
     if (apb_high_edges >= 4 && !apb_pready) fail(cycle, "apb_pready low out of reset");
   end
 
-  // Sequencing helpers; tests act on the falling edge, away from sampling
+  // Sequencing; tests act on the falling edge, away from sampling
 
   task automatic step(int unsigned count = 1);
     repeat (count) @(negedge clk);
@@ -505,10 +505,11 @@ module ecmp_tb;
   bit model_busy_must;
   bit model_idle_known;
   bit model_command_since_reset;
-  bit model_reset_busy;
   command_t active_command;
   command_t unconfirmed [$];
   int unsigned apb_resets;
+  int unsigned command_write_cycle;
+  int unsigned command_done_cycle;
 
   initial begin
     model_base = 13'd0;
@@ -516,9 +517,10 @@ module ecmp_tb;
     model_busy_must = 1'b0;
     model_idle_known = 1'b0;
     model_command_since_reset = 1'b0;
-    model_reset_busy = 1'b0;
     active_command = '{default: 0};
     apb_resets = 0;
+    command_write_cycle = 0;
+    command_done_cycle = 0;
   end
 
   function automatic void confirm_command(command_t command);
@@ -542,9 +544,9 @@ module ecmp_tb;
     if (!model_command_since_reset && done) fail(cycle, "STATUS.DONE set with no command started since presetn");
     if (model_idle_known && busy) fail(cycle, "STATUS.BUSY rose with no command started");
     if (model_busy_must && !busy && !done) fail(cycle, "STATUS.BUSY fell before DONE");
-    if (model_reset_busy && !busy) fail(cycle, "STATUS.BUSY low while the core is in reset");
     if (done && model_command_since_reset) begin
       if (active_command.valid) begin
+        command_done_cycle = cycle;
         confirm_command(active_command);
         active_command.valid = 1'b0;
         if (unconfirmed.size() == 0) command_end();
@@ -578,8 +580,11 @@ module ecmp_tb;
     endcase
   endfunction
 
+  // A command starts only after the previous one was acknowledged
   function automatic void command_accepted(bit [11:0] address, bit [31:0] data);
     command_t command;
+    if (active_command.valid) confirm_command(active_command);
+    command_write_cycle = cycle;
     command.valid = 1'b1;
     command.change_index = change_count;
     command.group = data[15:0];
@@ -602,6 +607,28 @@ module ecmp_tb;
     model_command_since_reset = 1'b1;
   endfunction
 
+  // The core's busy level reads 1 from its synchronized reset until four
+  // cycles after it. An access is judged only when that holds over the two
+  // pclk periods before the edge that completes it, whatever the depth of
+  // the APB side's synchronizer. Three and five core cycles leave room for
+  // the core's own reset synchronizer.
+  real core_reset_fall_ns;
+  real core_reset_rise_ns;
+
+  initial begin
+    core_reset_fall_ns = 0.0;
+    core_reset_rise_ns = -1.0;
+  end
+
+  always @(negedge rst_n) core_reset_fall_ns = $realtime;
+  always @(posedge rst_n) core_reset_rise_ns = $realtime;
+
+  function automatic bit core_busy_forced(real at_ns);
+    if (at_ns < core_reset_fall_ns + 3.0 * core_period_ns) return 1'b0;
+    if (core_reset_rise_ns < core_reset_fall_ns) return 1'b1;
+    return at_ns <= core_reset_rise_ns + 5.0 * core_period_ns;
+  endfunction
+
   // Register accesses and command sequences run in one server process, so
   // that each call site stays small once the simulator has inlined it
 
@@ -619,6 +646,7 @@ module ecmp_tb;
   bit [11:0] server_address;
   bit [31:0] server_data;
   bit server_start_now;
+  bit server_relaxed;
   bit server_wait_done;
   bit [31:0] server_read_data;
   bit server_accepted;
@@ -632,7 +660,7 @@ module ecmp_tb;
     forever begin
       wait (server_pending);
       case (server_operation)
-        SERVE_ACCESS: serve_access(server_write, server_address, server_data, server_start_now,
+        SERVE_ACCESS: serve_access(server_write, server_address, server_data, server_start_now, server_relaxed,
                                    server_read_data, server_accepted);
         SERVE_WAIT_IDLE: serve_wait_idle();
         SERVE_WAIT_DONE: serve_wait_done();
@@ -642,24 +670,32 @@ module ecmp_tb;
     end
   end
 
+  // A relaxed write may land while BUSY falls, so only the reset rule is
+  // enforced on it
   task automatic serve_access(input bit write, input bit [11:0] address, input bit [31:0] data, input bit start_now,
-                              output bit [31:0] read_data, output bit accepted);
+                              input bit relaxed, output bit [31:0] read_data, output bit accepted);
     bit error;
     bit completed;
     bit command_register;
     bit must_refuse;
     bit must_accept;
+    bit reset_busy;
     int unsigned resets_before;
     resets_before = apb_resets;
     command_register = address == ADDRESS_TABLE_BASE || address == ADDRESS_INVALIDATE;
-    must_refuse = !command_register || model_busy_must || model_reset_busy;
+    must_refuse = !command_register || (model_busy_must && !relaxed);
     must_accept = command_register && model_idle_known && !model_busy_must;
     apb.access(write, address, data, start_now, read_data, error, completed);
     if (!completed) fail(cycle, $sformatf("APB access to %h never completed", address));
+    reset_busy = core_busy_forced(apb.sampled_ns - 4.0 * apb_half_period_ns) && core_busy_forced(apb.sampled_ns);
+    must_refuse |= reset_busy;
     accepted = 1'b0;
     if (!write) begin
       // A read that presetn cut through is not judged
       if (apb_resets == resets_before) check_read(address, read_data, error);
+      if (address == ADDRESS_STATUS && reset_busy && !read_data[0]) begin
+        fail(cycle, "STATUS.BUSY low while the core was in reset or had just left it");
+      end
     end else begin
       if (must_refuse && !error) begin
         fail(cycle, $sformatf("write of %h to %h accepted, PSLVERR expected", data, address));
@@ -678,7 +714,7 @@ module ecmp_tb;
     int polls;
     polls = 0;
     do begin
-      serve_access(1'b0, ADDRESS_STATUS, 32'h0, 1'b0, status, accepted);
+      serve_access(1'b0, ADDRESS_STATUS, 32'h0, 1'b0, 1'b0, status, accepted);
       polls++;
       if (polls > 2000) begin
         abort("STATUS.BUSY stayed high");
@@ -693,7 +729,7 @@ module ecmp_tb;
     int polls;
     polls = 0;
     while (active_command.valid) begin
-      serve_access(1'b0, ADDRESS_STATUS, 32'h0, 1'b0, status, accepted);
+      serve_access(1'b0, ADDRESS_STATUS, 32'h0, 1'b0, 1'b0, status, accepted);
       polls++;
       if (polls > 2000) begin
         abort("command never acknowledged");
@@ -710,7 +746,7 @@ module ecmp_tb;
     attempts = 0;
     do begin
       serve_wait_idle();
-      serve_access(1'b1, address, data, 1'b0, unused, accepted);
+      serve_access(1'b1, address, data, 1'b0, 1'b0, unused, accepted);
       attempts++;
       if (attempts > 20) begin
         abort("command refused 20 times");
@@ -721,7 +757,8 @@ module ecmp_tb;
   endtask
 
   task automatic serve(input serve_t operation, input bit write, input bit [11:0] address, input bit [31:0] data,
-                       input bit start_now, input bit wait_done, output bit [31:0] read_data, output bit accepted);
+                       input bit start_now, input bit wait_done, output bit [31:0] read_data, output bit accepted,
+                       input bit relaxed = 1'b0);
     while (server_lock) wait (!server_lock);
     server_lock = 1'b1;
     server_operation = operation;
@@ -729,6 +766,7 @@ module ecmp_tb;
     server_address = address;
     server_data = data;
     server_start_now = start_now;
+    server_relaxed = relaxed;
     server_wait_done = wait_done;
     server_pending = 1'b1;
     wait (!server_pending);
@@ -746,6 +784,11 @@ module ecmp_tb;
                            input bit start_now = 1'b0);
     bit [31:0] unused;
     serve(SERVE_ACCESS, 1'b1, address, data, start_now, 1'b0, unused, accepted);
+  endtask
+
+  task automatic reg_write_relaxed(input bit [11:0] address, input bit [31:0] data, output bit accepted);
+    bit [31:0] unused;
+    serve(SERVE_ACCESS, 1'b1, address, data, 1'b0, 1'b0, unused, accepted, 1'b1);
   endtask
 
   task automatic wait_apb_idle();
@@ -938,6 +981,7 @@ module ecmp_tb;
     loop_check_first = window_first;
     loop_check_last = window_last;
     loop_check = 1'b1;
+    latency_limit = 15;
     while (cycle < window_first) step();
     reads_before = ar_total;
     $display("FIGURE window_start_ns %0d", longint'($realtime));
@@ -946,6 +990,7 @@ module ecmp_tb;
     if (ar_total != reads_before) fail(cycle, $sformatf("%0d reads during the all-hit window", ar_total - reads_before));
     wait_until_drained(5000);
     loop_check = 1'b0;
+    latency_limit = 0;
     per_kcycle = int'(window_results * 1000 / window_length);
     $display("FIGURE results_per_kcycle %0d", per_kcycle);
     $display("FIGURE hit_latency_cycles %0d", window_max_latency);
@@ -975,10 +1020,7 @@ module ecmp_tb;
     foreach (held[i]) begin
       for (int n = 0; n < 9; n++) send_key(n % 3, held[i]);
     end
-    while (memory.waiting.size() < 8) begin
-      step();
-      if (lanes.queued_total() == 0 && cycle > 100000) abort("held reads never issued");
-    end
+    while (memory.waiting.size() < 8) step();
 
     // Single lookups spread while the reads wait
     set_lanes(150, 750);
@@ -1093,6 +1135,50 @@ module ecmp_tb;
     expect_reads(a, 2, "slice kept across an invalidate of another group");
     expect_reads(f, 1, "slice kept across an invalidate of another group");
     expect_reads(d, 2, "slice kept across an invalidate of another group");
+    hit_meets_fill();
+  endtask
+
+  // A hit on a set lands at a swept distance from a fill of the same set.
+  // Set {a, b} with b used last, c fills it. If a hits before the fill
+  // chooses its way, a counts as the most recent use and b is replaced;
+  // otherwise c replaces a and a's own miss then replaces b. Either way the
+  // set ends as {a, c}.
+  task automatic hit_meets_fill();
+    key_t a;
+    key_t b;
+    key_t c;
+    int unsigned a_reads;
+    memory.latency_min = 2;
+    memory.latency_max = 2;
+    set_lanes(0, 1000);
+    for (int delay = 0; delay < 16; delay++) begin
+      a = stimulus.new_key(3'(delay % 8));
+      b = stimulus.same_set_key(a, 8'h08 * stimulus.range(1, 15));
+      c = stimulus.same_set_key(a, 8'h08 * stimulus.range(16, 31));
+      access_once(a);
+      access_once(b);
+      memory.held_key[key_id(c)] = 1'b1;
+      send_key(0, c);
+      while (!ar_key_count.exists(key_id(c))) step();
+      step(10);
+      if (delay < 12) begin
+        send_key(1, a);
+        step(12 - delay);
+        memory.held_key.delete(key_id(c));
+      end else begin
+        memory.held_key.delete(key_id(c));
+        step(delay - 12);
+        send_key(1, a);
+      end
+      wait_until_drained(3000);
+      a_reads = ar_key_count[key_id(a)];
+      access_once(a);
+      expect_reads(a, a_reads, "hit meeting a fill: way kept");
+      access_once(c);
+      expect_reads(c, 1, "hit meeting a fill: filled slice kept");
+      access_once(b);
+      expect_reads(b, 2, "hit meeting a fill: least recently used way replaced");
+    end
   endtask
 
   // Test: a full pending-miss table
@@ -1313,12 +1399,14 @@ module ecmp_tb;
     step(stimulus.range(50, 300));
     invalidate_group(pool[stimulus.below(14)].group);
     step(stimulus.range(50, 300));
-    change_group(pool[14 + stimulus.below(4)].group);
-    run_command(1'b0, {1'b0, 15'h7FFF, pool[14 + stimulus.below(4)].group});
+    walked = pool[14 + stimulus.below(4)].group;
+    change_group(walked);
+    run_command(1'b0, {1'b0, 15'h7FFF, walked});
 
     // Writes while busy are refused and change nothing
-    change_group(pool[stimulus.below(14)].group);
-    run_command(1'b0, {16'h0, pool[stimulus.below(14)].group}, 1'b0);
+    walked = pool[stimulus.below(14)].group;
+    change_group(walked);
+    run_command(1'b0, {16'h0, walked}, 1'b0);
     reg_write(ADDRESS_TABLE_BASE, 32'h0000_0ABC, accepted);
     reg_write(ADDRESS_INVALIDATE, 32'h8000_0000, accepted);
     reg_read(ADDRESS_TABLE_BASE, data);
@@ -1400,6 +1488,7 @@ module ecmp_tb;
     bit [31:0] data;
     bit [15:0] group;
     bit accepted;
+    bit [22:0] in_flight [$];
     set_lanes(100, 700);
     set_base(13'(stimulus.range(1, 8191)));
     add_pool(10, 1, 1024, 2);
@@ -1416,6 +1505,8 @@ module ecmp_tb;
     step(60);
     traffic_on = 1'b0;
     if (reads_outstanding() == 0) fail(cycle, "no read outstanding at the core reset");
+    in_flight.delete();
+    foreach (reads[id]) in_flight.push_back(reads[id].address[26:4]);
     #(core_period_ns * 0.3);
     core_reset_assert();
     step(12);
@@ -1428,6 +1519,14 @@ module ecmp_tb;
     wait_command_done();
     wait_until_drained(5000);
     set_base(13'(stimulus.range(1, 8191)));
+
+    // The slices whose reads the reset cut off are read again, with the
+    // ARIDs free for reuse
+    foreach (in_flight[i]) begin
+      lanes.push(i % 3, in_flight[i][22:7], 11'd1024,
+                 hash_for_bucket(11'd1024, {in_flight[i][6:0], 3'(stimulus.below(8))}, stimulus.word()));
+    end
+    wait_until_drained(5000);
     set_lanes(100, 700);
     traffic_on = 1'b1;
     step(1200);
@@ -1442,11 +1541,9 @@ module ecmp_tb;
     #(core_period_ns * 0.3);
     core_reset_assert();
     step(20);
-    model_reset_busy = 1'b1;
     reg_read(ADDRESS_STATUS, data);
     reg_write(ADDRESS_TABLE_BASE, {19'h0, 13'(stimulus.range(1, 8191))}, accepted);
     while (reset_low_edges < 48) step();
-    model_reset_busy = 1'b0;
     #(core_period_ns * 0.2);
     rst_n = 1'b1;
     fork
@@ -1467,6 +1564,57 @@ module ecmp_tb;
     traffic_on = 1'b1;
     step(1200);
     traffic_on = 1'b0;
+    reset_across_acknowledge();
+  endtask
+
+  // The core reset is swept across the cycles in which an invalidate's
+  // acknowledge crosses to the APB side, while TABLE_BASE is written on every
+  // access from the reset on. The base write is either refused until the core
+  // has settled or carried out, so reads after its DONE use the new base.
+  task automatic reset_across_acknowledge();
+    int unsigned duration;
+    int unsigned write_cycle;
+    bit accepted;
+    int attempts;
+    wait_until_drained(5000);
+    memory.latency_min = 10;
+    memory.latency_max = 30;
+    set_lanes(0, 900);
+    run_command(1'b0, {16'h0, stimulus.fresh_group(3'd0, 1'b0)});
+    duration = command_done_cycle - command_write_cycle;
+    for (int offset = int'(duration) - 28; offset < int'(duration) + 4; offset++) begin
+      wait_apb_idle();
+      invalidate_group_started(pool[stimulus.below(10)].group);
+      write_cycle = command_write_cycle;
+      for (int n = 0; n < 3; n++) send_from_pool(n);
+      while (cycle < write_cycle + offset) step();
+      #(core_period_ns * 0.3);
+      core_reset_assert();
+      fork
+        begin
+          step(4);
+          #(core_period_ns * 0.2);
+          rst_n = 1'b1;
+          core_reset_release();
+        end
+        begin
+          attempts = 0;
+          do begin
+            reg_write_relaxed(ADDRESS_TABLE_BASE, {19'h0, 13'(stimulus.range(1, 8191))}, accepted);
+            attempts++;
+          end while (!accepted && attempts < 400);
+          if (!accepted) abort("TABLE_BASE refused for 400 writes after a core reset");
+          wait_command_done();
+        end
+      join
+      for (int n = 0; n < 3; n++) send_key(n, stimulus.new_key(3'(stimulus.below(8))));
+      wait_until_drained(5000);
+    end
+  endtask
+
+  task automatic invalidate_group_started(bit [15:0] group);
+    change_group(group);
+    run_command(1'b0, {16'h0, group}, 1'b0);
   endtask
 
   // After rst_n rises: the sender leaves reset 20 cycles later, and a request
@@ -1487,6 +1635,7 @@ module ecmp_tb;
     bit [31:0] data;
     bit accepted;
     bit [15:0] group;
+    bit [15:0] first;
     set_lanes(100, 700);
     set_base(13'(stimulus.range(1, 8191)));
     add_pool(10, 1, 1024, 2);
@@ -1531,6 +1680,33 @@ module ecmp_tb;
     step(40);
     check_registers();
     step(300);
+
+    // A request cut to one pclk cycle by presetn, then a second invalidate
+    // in the first access after it. The second group is cached first.
+    first = pool[stimulus.below(10)].group;
+    do group = pool[stimulus.below(10)].group; while (group == first);
+    traffic_on = 1'b0;
+    send_pool_group(group, 16);
+    wait_until_drained(5000);
+    traffic_on = 1'b1;
+    wait_apb_idle();
+    invalidate_group_started(first);
+    @(posedge pclk);
+    #1.1;
+    apb_reset_assert();
+    change_group(group);
+    repeat (2) @(posedge pclk);
+    #1.3;
+    presetn = 1'b1;
+    reg_write(ADDRESS_INVALIDATE, {16'h0, group}, accepted, 1'b1);
+    if (!accepted) run_command(1'b0, {16'h0, group});
+    else wait_command_done();
+    traffic_on = 1'b0;
+    send_pool_group(group, 16);
+    wait_until_drained(5000);
+    reissue_unconfirmed();
+    traffic_on = 1'b1;
+    step(200);
   endtask
 
   // Test: bad sizes

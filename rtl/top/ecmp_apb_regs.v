@@ -126,6 +126,8 @@ module ecmp_apb_regs (
         end
     end
 
-    assert property (@(posedge pclk) disable iff (!rst_n) !(write && busy));
+    // The write is judged at its setup edge, and busy can rise before its
+    // access edge (a core reset), so the check follows the setup edge.
+    assert property (@(posedge pclk) disable iff (!rst_n) (sample && apb_pwrite && busy) |=> !write);
 
 endmodule
