@@ -265,9 +265,10 @@ counter that its own reset clears to 0, adds one for each edge on which
 one request per cycle while the counter is above 0.
 
 The resolver returns its first credit 64 cycles after its synchronized
-reset ends, which is 66 or 67 cycles after ``rst_n`` rises at the pin, and
-then returns eight credits on each lane, one per cycle. The sender must leave
-reset within 64 cycles of ``rst_n`` rising at the pin. This removes any
+reset ends, so the sender counts it on the 68th rising edge of ``clk``
+after ``rst_n`` rises at the pin. Each lane gets eight credits, one per cycle
+from that edge on. The sender must leave reset within 64 cycles of ``rst_n``
+rising at the pin. This removes any
 dependence on the order in which the two blocks leave reset. Afterwards a
 credit is returned for every request that leaves the request queue, at most
 one per lane per cycle, and credits still owed are returned in later cycles.
@@ -416,7 +417,8 @@ Registers
      - ``INVALIDATE``
      - WO
      - Bit 31 ``ALL``, bits [15:0] ``GROUP``. A write starts an invalidate of
-       one group, or of every group when ``ALL`` is 1. Reads return 0.
+       one group, or of every group when ``ALL`` is 1. A read returns 0 with
+       ``apb_pslverr``.
    * - 0x00C
      - ``STATUS``
      - RO
