@@ -1,0 +1,71 @@
+Sign-off excerpts
+=================
+
+Lines from the sign-off command's reports. No whole sign-off run has been
+made yet, so every verdict is SIGNOFF PARTIAL.
+
+CI from a clean clone, commit ``ba98643``
+-----------------------------------------
+
+``make ci`` from a fresh clone with an empty HOME, exit 0, about 20 minutes.
+
+Bank, lock, design, bench and mutants::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  bench        15 of 15 items passed, 331 s
+    PASS  mutants      2 of 2 items passed, 427 s
+
+Top, lock, design, bench and mutants::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  bench        16 of 16 items passed, 318 s
+    PASS  mutants      2 of 2 items passed, 619 s
+    figures: bench_results_per_kcycle=3000 bench_hit_latency_cycles=15 bench_cycles=4015
+
+Early check of the placed bank (``build/ecmp_bank/4_place.def``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 6 s
+    PASS  exceptions   3 of 3 items passed, 85 s
+    PASS  constrained  19 of 19 items passed, 86 s
+    PASS  sdc          20 of 20 items passed, 86 s
+
+Early check of the synthesized top (``build/ecmp_resolver/1_synth.v``)::
+
+    N/A   placement    a netlist has no taps to judge
+    PASS  constrained  19 of 19 items passed, 55 s
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+    PASS  exceptions   3 of 3 items passed, 55 s
+    PASS  sdc          21 of 21 items passed, 56 s
+
+The first early check of the top failed on the banks' derate, because their
+timing view exists at one corner only::
+
+    FAIL  sdc          19 of 21 items passed, 61 s
+            fail derate/func: u_bank0, u_bank1, u_bank2 and 5 more: derated 5%,
+            with a typical view only (at least 10% each way)
+
+The top's constraints now derate the banks by 10% until per-corner views are
+written.
+
+Function checks after the core-reset sweep, commit ``8f7dbae``
+--------------------------------------------------------------
+
+Rerun from a clean clone after the testbench gained the core-reset sweep::
+
+    ecmp_resolver  PASS  bench    16 of 16 items passed, 97 s
+                   PASS  mutants  2 of 2 items passed, 386 s
+                   note: survivor 18 (all): rtl/bank/ecmp_bank_command.v:33
+    ecmp_bank      PASS  bench    15 of 15 items passed, 95 s
+                   PASS  mutants  2 of 2 items passed, 193 s
+                   note: survivor 25 (all): rtl/bank/ecmp_bank_cache_state.v:50
+                   note: survivor 108 (control): rtl/bank/ecmp_bank_reorder.v:109
+
+Before the bench was fixed, sign-off's bench check failed one run, because a
+lane that the bench held back on purpose tripped its own watchdog::
+
+    FAIL  bench        15 of 16 items passed, 250 s
+            fail run/test=random,seed=1: BENCH FAIL, after: ERROR cycle 28294:
+            watchdog: no transfer for 3000 cycles with 0 requests outstanding and 3 queued
