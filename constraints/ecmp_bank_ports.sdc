@@ -1,9 +1,5 @@
 # Bank partition interface and derates
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
-
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -26,8 +26,17 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 # the RTL only), and the flops that have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
+
 export FLOW_LIBS := $(SS_LIBS)
+export FLOW_LIBS_ss := $(SS_LIBS)
+export FLOW_LIBS_ff := $(FF_LIBS)
+export FLOW_LIBS_tt := $(TT_LIBS)
 export FLOW_DONT_USE := $(DONT_USE)
+
+# Stages from the clock tree on repair at both corners.
+ROUTE_CORNERS := ss ff
 
 # bank parameters
 # Empty keeps the RTL's default, which the top's instances use too.
@@ -38,6 +47,9 @@ ecmp_bank_SOURCES = $(wildcard rtl/common/*.v) $(wildcard rtl/bank/*.v)
 ecmp_bank_PARAMETERS = $(if $(PMT_ENTRIES),PMT_ENTRIES=$(PMT_ENTRIES))
 ecmp_bank_BLACKBOXES =
 ecmp_bank_MACRO_LIBS = $(MACRO_LIBS)
+ecmp_bank_MACRO_LIBS_ss = $(MACRO_LIBS)
+ecmp_bank_MACRO_LIBS_ff = $(MACRO_LIBS)
+ecmp_bank_MACRO_LIBS_tt = $(MACRO_LIBS)
 ecmp_bank_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 ecmp_bank_PICTURE_LAYERS = M4 M5
 ecmp_bank_PICTURE_WIDTH = 500
@@ -47,11 +59,42 @@ ecmp_bank_PICTURE_WIDTH = 500
 ecmp_resolver_SOURCES = $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v)
 ecmp_resolver_PARAMETERS =
 ecmp_resolver_BLACKBOXES =
-ecmp_resolver_MACRO_LIBS = build/ecmp_bank/ecmp_bank.lib
-ecmp_resolver_LEFS = $(TECH_LEF) $(CELL_LEF) build/ecmp_bank/ecmp_bank.lef
+# BANK_VIEWS=early takes the views of the placed bank, so that the top can be
+# synthesized and placed before the bank is routed.
+BANK_VIEWS ?= final
+ifeq ($(BANK_VIEWS),early)
+BANK_LEF := build/ecmp_bank/ecmp_bank.lef
+BANK_LIB_ss := build/ecmp_bank/ecmp_bank.lib
+BANK_LIB_ff := build/ecmp_bank/ecmp_bank.lib
+BANK_LIB_tt := build/ecmp_bank/ecmp_bank.lib
+else
+BANK_LEF := build/ecmp_bank/final/ecmp_bank.lef
+BANK_LIB_ss := build/ecmp_bank/final/ecmp_bank_ss.lib
+BANK_LIB_ff := build/ecmp_bank/final/ecmp_bank_ff.lib
+BANK_LIB_tt := build/ecmp_bank/final/ecmp_bank_tt.lib
+endif
+ecmp_resolver_MACRO_LIBS = $(BANK_LIB_ss)
+ecmp_resolver_MACRO_LIBS_ss = $(BANK_LIB_ss)
+ecmp_resolver_MACRO_LIBS_ff = $(BANK_LIB_ff)
+ecmp_resolver_MACRO_LIBS_tt = $(BANK_LIB_tt)
+ecmp_resolver_LEFS = $(TECH_LEF) $(CELL_LEF) $(BANK_LEF)
 # Cells are drawn only at about 0.25 um a pixel or finer.
 ecmp_resolver_PICTURE_LAYERS =
 ecmp_resolver_PICTURE_WIDTH = 2400
+
+# GDS merge, in KLayout
+GDS_RUN = klayout -zz -r flow/common/gds.py
+
+# layouts merged into each level's GDS; the memories have none in the kit
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+ecmp_bank_GDS = $(KIT_GDS)
+ecmp_bank_GDS_EMPTY = fakeram* fakeregfile*
+ecmp_resolver_GDS = $(KIT_GDS) build/ecmp_bank/final/ecmp_bank.gds
+ecmp_resolver_GDS_EMPTY = fakeram* fakeregfile*
+
+# constraints of the timing views: the flow's, without a driving cell
+bank_VIEW_SDC = constraints/ecmp_bank_view.sdc constraints/ecmp_bank_clock.sdc constraints/ecmp_bank_ports.sdc
+top_VIEW_SDC = constraints/ecmp_resolver.sdc
 
 # level files that the common stage scripts source beyond floorplan.tcl,
 # pins.tcl, layers.tcl, pdn.tcl and place.tcl
@@ -75,7 +118,10 @@ FLOW_COMMON := flow/common/util.tcl
 # One set of stage rules for a level: $(1) target prefix, $(2) level, $(3) its flow folder.
 define level_rules
 $(1)_ENV = FLOW_LEVEL=$(2) FLOW_LEVEL_DIR=$(3) FLOW_BUILD=build/$(2) FLOW_SDC=constraints/$(2).sdc \
-	FLOW_LEFS="$$($(2)_LEFS)" FLOW_MACRO_LIBS="$$($(2)_MACRO_LIBS)"
+	FLOW_LEFS="$$($(2)_LEFS)" FLOW_MACRO_LIBS="$$($(2)_MACRO_LIBS)" \
+	FLOW_MACRO_LIBS_ss="$$($(2)_MACRO_LIBS_ss)" FLOW_MACRO_LIBS_ff="$$($(2)_MACRO_LIBS_ff)" \
+	FLOW_MACRO_LIBS_tt="$$($(2)_MACRO_LIBS_tt)"
+$(1)_ROUTE_ENV = $$($(1)_ENV) FLOW_CORNERS="$$(ROUTE_CORNERS)"
 $(1)_SDC = constraints/$(2).sdc constraints/$(2)_clock.sdc constraints/$(2)_ports.sdc /opt/signoff/sdc.tcl
 
 build/$(2)/sources.f: FORCE
@@ -118,7 +164,43 @@ build/$(2)/4_place.sum: build/$(2)/3_pdn.odb $$(FLOW_COMMON) flow/common/place.t
 build/$(2)/4_place.odb: build/$(2)/4_place.sum
 	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/4_place.log flow/common/place.tcl
 
+build/$(2)/5_cts.sum: build/$(2)/4_place.odb $$(FLOW_COMMON) flow/common/cts.tcl flow/common/padding.tcl \
+		$(3)/cts.tcl $(3)/layers.tcl $$($(1)_SDC) $$($(2)_MACRO_LIBS_ff) FORCE
+	$$(call content_stamp,$$(THREADS) $$(ROUTE_CORNERS))
+
+build/$(2)/5_cts.odb: build/$(2)/5_cts.sum
+	$$($(1)_ROUTE_ENV) $$(PNR_RUN) -log build/$(2)/logs/5_cts.log flow/common/cts.tcl
+
+build/$(2)/6_route.sum: build/$(2)/5_cts.odb $$(FLOW_COMMON) flow/common/route.tcl flow/common/padding.tcl \
+		$(3)/route.tcl $(3)/layers.tcl $$($(1)_SDC) FORCE
+	$$(call content_stamp,$$(THREADS) $$(ROUTE_CORNERS))
+
+build/$(2)/6_route.odb: build/$(2)/6_route.sum
+	$$($(1)_ROUTE_ENV) $$(PNR_RUN) -log build/$(2)/logs/6_route.log flow/common/route.tcl
+
+build/$(2)/final.sum: build/$(2)/6_route.odb $$(FLOW_COMMON) flow/common/final.tcl $$($(1)_SDC) FORCE
+	$$(call content_stamp,$$(THREADS) $$(ROUTE_CORNERS))
+
+build/$(2)/final/$(2).def build/$(2)/final/$(2).v build/$(2)/final/$(2).spef build/$(2)/final/$(2).lef &: build/$(2)/final.sum
+	$$($(1)_ROUTE_ENV) $$(PNR_RUN) -log build/$(2)/logs/7_final.log flow/common/final.tcl
+
+build/$(2)/final/$(2).gds: build/$(2)/final/$(2).def flow/common/gds.py $$($(2)_GDS)
+	$$(GDS_RUN) -rd def_file=$$< -rd out=$$@.tmp -rd lefs="$$($(2)_LEFS)" -rd gds="$$($(2)_GDS)" \
+		-rd empty="$$($(2)_GDS_EMPTY)" > build/$(2)/logs/7_gds.log 2>&1 || { tail -20 build/$(2)/logs/7_gds.log; exit 1; }
+	mv -f $$@.tmp $$@
+
+# one timing view a corner, each in a session of its own
+build/$(2)/final/$(2)_%.lib: build/$(2)/final/$(2).spef flow/common/views.tcl $$($(1)_VIEW_SDC)
+	$$($(1)_ENV) FLOW_VIEW_CORNER=$$* FLOW_VIEW_SDC=$$(firstword $$($(1)_VIEW_SDC)) \
+		$$(PNR_RUN) -log build/$(2)/logs/7_view_$$*.log flow/common/views.tcl
+
+$(1)-final: build/$(2)/final/$(2).def build/$(2)/final/$(2).gds
+$(1)-views: build/$(2)/final/$(2)_ss.lib build/$(2)/final/$(2)_tt.lib build/$(2)/final/$(2)_ff.lib \
+	build/$(2)/final/$(2).lef
+
 $(1)-synth: build/$(2)/1_synth.v
+$(1)-cts: build/$(2)/5_cts.odb
+$(1)-route: build/$(2)/6_route.odb
 $(1)-floorplan: build/$(2)/2_floorplan.odb
 $(1)-pdn: build/$(2)/3_pdn.odb
 $(1)-place: build/$(2)/4_place.odb
@@ -149,7 +231,7 @@ $(1)-picture: build/$(2)/4_place.odb
 	> build/$(2)/logs/picture.log 2>&1 || (tail -20 build/$(2)/logs/picture.log; exit 1)
 	@echo "picture: build/$(2)/4_place.png"
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-check $(1)-check-floorplan $(1)-picture
+.PHONY: $(1)-final $(1)-views $(1)-cts $(1)-route $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-check $(1)-check-floorplan $(1)-picture
 endef
 
 $(eval $(call level_rules,bank,ecmp_bank,flow/bank))

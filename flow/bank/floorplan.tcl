@@ -20,7 +20,7 @@ initialize_floorplan -site asap7sc7p5t \
 # memories
 # The slice column stands on the west edge, mirrored so that its pins on the
 # macros' left edges face east. The tag and reorder column stands on the east
-# edge unflipped, pins facing west, tags on top. Both columns abut vertically.
+# edge unflipped, pins facing west, tags on top.
 set block [ord::get_db_block]
 proc macros_of {master} {
     set found {}
@@ -32,20 +32,28 @@ proc macros_of {master} {
     return [lsort $found]
 }
 
+# The memories' pins are on M4 at the track pitch from their origin, and the
+# macro heights are whole pitches, so the column top snaps down to the 48 nm
+# M4 grid and every pin lands on a track.
+# Stacked memories stand ten tracks apart, because a wire to a pin at the
+# edge of one broke M4 spacing to the other when they abutted.
+set m4_pitch 0.048
+set stack_gap [expr {10 * $m4_pitch}]
 set column_bottom [expr {$core_bottom + 19 * $row_height}]
-set column_top [expr {$column_bottom + 2 * 84.0}]
+set column_top [expr {floor(($column_bottom + 2 * 84.0) / $m4_pitch) * $m4_pitch}]
+set column_bottom [expr {$column_top - 2 * 84.0 - $stack_gap}]
 
-set y $column_top
+set y [expr {$column_top + $stack_gap}]
 foreach name [macros_of fakeram_256x128] {
-    set y [expr {$y - 84.0}]
+    set y [expr {$y - $stack_gap - 84.0}]
     place_macro -macro_name $name -location [list 0 $y] -orientation MY -exact
 }
 
 set east_x [expr {$core_width - 8.36}]
-set y $column_top
+set y [expr {$column_top + $stack_gap}]
 foreach {master height} {fakeram7_256x32 42.0 fakeregfile_128x64 33.6} {
     foreach name [macros_of $master] {
-        set y [expr {$y - $height}]
+        set y [expr {$y - $stack_gap - $height}]
         place_macro -macro_name $name -location [list $east_x $y] -orientation R0 -exact
     }
 }

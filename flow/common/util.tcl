@@ -5,12 +5,24 @@ set level_dir $::env(FLOW_LEVEL_DIR)
 set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 
+# From the clock tree on, the stages load the slow and the fast corner, so
+# that hold is repaired where it is tightest. Earlier stages load SS alone.
 proc read_libraries {} {
     foreach lef $::env(FLOW_LEFS) {
         read_lef $lef
     }
-    foreach lib [concat $::env(FLOW_LIBS) $::env(FLOW_MACRO_LIBS)] {
-        read_liberty $lib
+    set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : ""}]
+    if {$corners eq ""} {
+        foreach lib [concat $::env(FLOW_LIBS) $::env(FLOW_MACRO_LIBS)] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $::env(FLOW_LIBS_$corner) $::env(FLOW_MACRO_LIBS_$corner)] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -54,4 +66,13 @@ proc report_stage {stage} {
     tee -file $summary -append {report_design_area}
     tee -file $paths -quiet {report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1}
     tee -file $paths -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
+}
+
+# Insertion delay and skew of every clock at every corner
+proc report_clock_tree_summary {name} {
+    set reports $::build/reports
+    file mkdir $reports
+    set file $reports/$name.rpt
+    tee -file $file {report_clock_skew -digits 1}
+    tee -file $file -append {report_clock_latency -digits 1}
 }
