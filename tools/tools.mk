@@ -5,8 +5,8 @@ PNR   := laypnr
 SIM   := poppy
 EQUIV := eqcheck
 
-# Runs repeat exactly only at a fixed thread count.
-THREADS ?= 4
+# Runs repeat exactly only at a fixed thread count, so it is pinned.
+override THREADS := 8
 
 # synthesis: tools/synth.tcl reads the SYNTH_* variables from the environment
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
