@@ -11,8 +11,10 @@ override THREADS := 8
 # synthesis: tools/synth.tcl reads the SYNTH_* variables from the environment
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
-# place and route: plain OpenROAD Tcl, sourced by the router
+# place and route: plain OpenROAD Tcl, sourced by the router, with hooks
+# for the steps that need the router's own commands
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+export FLOW_HOOKS := tools/hooks
 
 # simulation
 SIM_RUN = $(SIM) sim
