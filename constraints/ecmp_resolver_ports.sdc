@@ -1,9 +1,5 @@
 # Top interfaces, crossings and derates
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
-
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 set apb_side [at_mean_arrival pclk]
@@ -84,8 +80,5 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The bank's timing view is written at the slow corner only so far, and its
-# memories have only a typical view, so the banks get the 10% derate of a
-# typical-only view.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */ecmp_bank]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */ecmp_bank]
+# The banks' views are written one corner at a time from the routed bank,
+# whose memory delays already carry their own derate, so they get none here.

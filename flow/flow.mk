@@ -94,7 +94,7 @@ ecmp_resolver_GDS_EMPTY = fakeram* fakeregfile*
 
 # constraints of the timing views: the flow's, without a driving cell
 bank_VIEW_SDC = constraints/ecmp_bank_view.sdc constraints/ecmp_bank_clock.sdc constraints/ecmp_bank_ports.sdc
-top_VIEW_SDC = constraints/ecmp_resolver.sdc
+top_VIEW_SDC = constraints/ecmp_resolver_view.sdc constraints/ecmp_resolver_clock.sdc constraints/ecmp_resolver_ports.sdc
 
 # level files that the common stage scripts source beyond floorplan.tcl,
 # pins.tcl, layers.tcl, pdn.tcl and place.tcl
@@ -171,7 +171,7 @@ build/$(2)/5_cts.sum: build/$(2)/4_place.odb $$(FLOW_COMMON) flow/common/cts.tcl
 build/$(2)/5_cts.odb: build/$(2)/5_cts.sum
 	$$($(1)_ROUTE_ENV) $$(PNR_RUN) -log build/$(2)/logs/5_cts.log flow/common/cts.tcl
 
-build/$(2)/6_route.sum: build/$(2)/5_cts.odb $$(FLOW_COMMON) flow/common/route.tcl flow/common/padding.tcl \
+build/$(2)/6_route.sum: build/$(2)/5_cts.odb $$(FLOW_COMMON) flow/common/route.tcl flow/common/padding.tcl $$(FLOW_HOOKS)/clock_net_layers.tcl \
 		$(3)/route.tcl $(3)/layers.tcl $$($(1)_SDC) FORCE
 	$$(call content_stamp,$$(THREADS) $$(ROUTE_CORNERS))
 
@@ -231,7 +231,15 @@ $(1)-picture: build/$(2)/4_place.odb
 	> build/$(2)/logs/picture.log 2>&1 || (tail -20 build/$(2)/logs/picture.log; exit 1)
 	@echo "picture: build/$(2)/4_place.png"
 
-.PHONY: $(1)-final $(1)-views $(1)-cts $(1)-route $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-check $(1)-check-floorplan $(1)-picture
+# picture of the routed level
+$(1)-picture-final: build/$(2)/final/$(2).def
+	$$($(1)_ENV) FLOW_PICTURE_DEF=build/$(2)/final/$(2).def FLOW_PICTURE=build/$(2)/final/$(2).png \
+	FLOW_PICTURE_LAYERS="$$($(2)_PICTURE_LAYERS)" FLOW_PICTURE_WIDTH=$$($(2)_PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl \
+	> build/$(2)/logs/picture_final.log 2>&1 || (tail -20 build/$(2)/logs/picture_final.log; exit 1)
+	@echo "picture: build/$(2)/final/$(2).png"
+
+.PHONY: $(1)-picture-final $(1)-final $(1)-views $(1)-cts $(1)-route $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-check $(1)-check-floorplan $(1)-picture
 endef
 
 $(eval $(call level_rules,bank,ecmp_bank,flow/bank))

@@ -30,8 +30,9 @@ load_ff = 5
 
 [[macro]]
 name = "ecmp_bank"
-lef = "build/ecmp_bank/ecmp_bank.lef"
-lib = { slow = "build/ecmp_bank/ecmp_bank.lib", typical = "build/ecmp_bank/ecmp_bank.lib", fast = "build/ecmp_bank/ecmp_bank.lib" }
+lef = "build/ecmp_bank/final/ecmp_bank.lef"
+gds = "build/ecmp_bank/final/ecmp_bank.gds"
+lib = { slow = "build/ecmp_bank/final/ecmp_bank_ss.lib", typical = "build/ecmp_bank/final/ecmp_bank_tt.lib", fast = "build/ecmp_bank/final/ecmp_bank_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -59,7 +60,7 @@ reason = "both resets are asynchronous at the pins and each meets a two-flop syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.command_request", "u_command_core.acknowledge", "u_command_core.busy"]
+from = ["u_apb_regs.command_request", "u_command_core.command_ack", "u_command_core.command_busy"]
 reason = "the command handshake: request toward the core, acknowledge and busy back to the APB side"
 
 [[crossing]]

@@ -12,6 +12,9 @@ source flow/common/padding.tcl
 set reports $build/reports
 file mkdir $reports
 
+# Clock nets that drive clock cells are held to the clock layers by name.
+source_hook clock_net_layers
+
 # global route
 global_route -verbose -congestion_iterations 50 \
     -congestion_report_file $reports/6_global_route.congestion.rpt

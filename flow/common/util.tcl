@@ -37,7 +37,7 @@ proc open_stage {stage} {
     read_libraries
     read_db $::build/$stage.odb
     read_timing_setup
-    source $::level_dir/layers.tcl
+    uplevel #0 [list source $::level_dir/layers.tcl]
 }
 
 # Supply layer resistances of a level whose grid needs more than the
@@ -75,4 +75,31 @@ proc report_clock_tree_summary {name} {
     set file $reports/$name.rpt
     tee -file $file {report_clock_skew -digits 1}
     tee -file $file -append {report_clock_latency -digits 1}
+}
+
+# Hooks of the tools in use, where a step needs a command of their own
+proc source_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        error "FLOW_HOOKS is not set, so the hook $name cannot run"
+    }
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+}
+
+# Clock nets that drive a buffer, an inverter or a clock gate
+proc clock_cell_nets {} {
+    set clock_cells {}
+    foreach cell [get_lib_cells -quiet -filter "is_buffer == 1 || is_inverter == 1 || is_clock_gate == 1" */*] {
+        dict set clock_cells [get_name $cell] 1
+    }
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [dict exists $clock_cells [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
 }

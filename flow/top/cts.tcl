@@ -1,0 +1,11 @@
+# Top clock tree settings
+# The banks' views give their clock insertion delay, which the tree counts
+# when it balances the banks' clock pins against the top's registers.
+
+set cts_root_buffer BUFx24_ASAP7_75t_R
+set cts_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set cts_options {}
+
+# repair margins, in ps
+set cts_setup_margin 10
+set cts_hold_margin 15

@@ -1,0 +1,13 @@
+# Top routing settings
+
+# The router keeps a quarter of every layer's capacity for detailed routing.
+# M7 is reserved in part already by the obstructions over its free groups.
+set_global_routing_layer_adjustment M2-M7 0.25
+set route_top_layer M7
+
+# repair margins on global routes, in ps
+set route_setup_margin 5
+set route_hold_margin 10
+
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
