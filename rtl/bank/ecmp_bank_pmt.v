@@ -243,15 +243,25 @@ module ecmp_bank_pmt #(
         end
     end
 
+    // The checks start at the first reset, since the state before it is unknown.
+`ifndef SYNTHESIS
+    reg checks_on = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // checks
-    assert property (@(posedge clk) disable iff (!rst_n) allocate |-> free != {N{1'b0}});
-    assert property (@(posedge clk) disable iff (!rst_n) append |-> !hit);
-    assert property (@(posedge clk) disable iff (!rst_n) !(miss_credit && miss_credits == 2'd2 && !issue));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) allocate |-> free != {N{1'b0}});
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) append |-> !hit);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(miss_credit && miss_credits == 2'd2 && !issue));
 
     generate
         for (i = 0; i < N; i = i + 1) begin : g_unique
             for (j = i + 1; j < N; j = j + 1) begin : g_pair
-                assert property (@(posedge clk) disable iff (!rst_n) !(live[i] && live[j] && entry_key[i] == entry_key[j]));
+                assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(live[i] && live[j] && entry_key[i] == entry_key[j]));
             end
         end
     endgenerate

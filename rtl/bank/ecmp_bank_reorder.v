@@ -111,11 +111,21 @@ module ecmp_bank_reorder (
         end
     end
 
+    // The checks start at the first reset, since the state before it is unknown.
+`ifndef SYNTHESIS
+    reg checks_on = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // checks
-    assert property (@(posedge clk) disable iff (!rst_n) credits <= 4'd8);
-    assert property (@(posedge clk) disable iff (!rst_n) !(res_credit && credits == 4'd8 && !send));
-    assert property (@(posedge clk) disable iff (!rst_n) send |-> credits != 4'd0);
-    assert property (@(posedge clk) disable iff (!rst_n) allocate |-> room);
-    assert property (@(posedge clk) disable iff (!rst_n) result_write |-> !done[result_slot]);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) credits <= 4'd8);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(res_credit && credits == 4'd8 && !send));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) send |-> credits != 4'd0);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) allocate |-> room);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) result_write |-> !done[result_slot]);
 
 endmodule

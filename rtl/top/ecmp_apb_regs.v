@@ -126,8 +126,18 @@ module ecmp_apb_regs (
         end
     end
 
+    // The checks start at the first reset, since the state before it is unknown.
+`ifndef SYNTHESIS
+    reg checks_on = 1'b0;
+    always @(posedge pclk) begin
+        if (!rst_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // The write is judged at its setup edge, and busy can rise before its
     // access edge (a core reset), so the check follows the setup edge.
-    assert property (@(posedge pclk) disable iff (!rst_n) (sample && apb_pwrite && busy) |=> !write);
+    assert property (@(posedge pclk) disable iff (!rst_n || !checks_on) (sample && apb_pwrite && busy) |=> !write);
 
 endmodule

@@ -87,10 +87,20 @@ module ecmp_distributor (
                 request_column[3*b +: 3] <= column;
             end
 
-            assert property (@(posedge clk) disable iff (!rst_n) credit[4*b +: 4] <= 4'd8);
-            assert property (@(posedge clk) disable iff (!rst_n)
+            // The checks start at the first reset, since the state before it is unknown.
+`ifndef SYNTHESIS
+            reg checks_on = 1'b0;
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    checks_on <= 1'b1;
+                end
+            end
+`endif
+
+            assert property (@(posedge clk) disable iff (!rst_n || !checks_on) credit[4*b +: 4] <= 4'd8);
+            assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                 !(select_next[3*b+1] && bank0[b]) && !(select_next[3*b+2] && (bank0[b] || bank1[b])));
-            assert property (@(posedge clk) disable iff (!rst_n) !(sent[b] && credit[4*b +: 4] == 4'd0));
+            assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(sent[b] && credit[4*b +: 4] == 4'd0));
         end
     endgenerate
 

@@ -76,6 +76,16 @@ module ecmp_merge #(
         end
     endgenerate
 
+    // The checks start at the first reset, since the state before it is unknown.
+`ifndef SYNTHESIS
+    reg checks_on = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Result lanes. A lane word is {bank one-hot, result}.
     generate
         for (l = 0; l < 3; l = l + 1) begin : g_lane
@@ -104,9 +114,9 @@ module ecmp_merge #(
             assign pin_grant[8*l +: 8] = {8{lane_free[l] & res_valid[l]}} & lane_out_word[42*l+34 +: 8] & head_valid;
             assign available[l] = lane_free[l] & !(|pin_grant[8*l +: 8]);
 
-            assert property (@(posedge clk) disable iff (!rst_n)
+            assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                 res_valid[l] && !res_ready[l] |=> res_valid[l] && $stable(res_data[34*l +: 34]));
-            assert property (@(posedge clk) disable iff (!rst_n) !(lane_in_valid[l] && !lane_free[l]));
+            assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(lane_in_valid[l] && !lane_free[l]));
         end
     endgenerate
 
@@ -213,7 +223,7 @@ module ecmp_merge #(
 
             assign lane_in_word[42*l +: 42] = {grant[8*l +: 8], lane_result};
 
-            assert property (@(posedge clk) disable iff (!rst_n)
+            assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                 (grant[8*l +: 8] & (grant[8*l +: 8] - 8'd1)) == 8'd0);
         end
     endgenerate
@@ -236,11 +246,11 @@ module ecmp_merge #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) held == held_any);
-    assert property (@(posedge clk) disable iff (!rst_n) pop == (grant[7:0] | grant[15:8] | grant[23:16]));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) held == held_any);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) pop == (grant[7:0] | grant[15:8] | grant[23:16]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         ((grant[7:0] & grant[15:8]) | (grant[7:0] & grant[23:16]) | (grant[15:8] & grant[23:16])) == 8'd0);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         ((lane_held[7:0] & lane_held[15:8]) | (lane_held[7:0] & lane_held[23:16]) |
          (lane_held[15:8] & lane_held[23:16])) == 8'd0);
 

@@ -86,6 +86,16 @@ module ecmp_request_queue (
         end
     end
 
+    // The checks start at the first reset, since the state before it is unknown.
+`ifndef SYNTHESIS
+    reg checks_on = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Entries, one clock gate each
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
@@ -119,7 +129,7 @@ module ecmp_request_queue (
                                           advance[0] ? read_pointer[(e+DEPTH-1)%DEPTH] :
                                           read_pointer[e];
 
-            assert property (@(posedge clk) disable iff (!rst_n)
+            assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                 read_pointer[e] == (read_row[e/3] & read_column[e%3]));
         end
     endgenerate
@@ -221,8 +231,8 @@ module ecmp_request_queue (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, count} + {4'b0000, in_count}) <= 6'd24);
-    assert property (@(posedge clk) disable iff (!rst_n) (advance & ~slot_valid) == 3'b000);
-    assert property (@(posedge clk) disable iff (!rst_n) (advance[2] <= advance[1]) && (advance[1] <= advance[0]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) ({1'b0, count} + {4'b0000, in_count}) <= 6'd24);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (advance & ~slot_valid) == 3'b000);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (advance[2] <= advance[1]) && (advance[1] <= advance[0]));
 
 endmodule

@@ -51,6 +51,16 @@ module ecmp_skid_buffer #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(take && skid_valid));
+    // The checks start at the first reset, since the state before it is unknown.
+`ifndef SYNTHESIS
+    reg checks_on = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(take && skid_valid));
 
 endmodule
