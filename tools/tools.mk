@@ -18,6 +18,8 @@ export FLOW_HOOKS := tools/hooks
 
 # simulation
 SIM_RUN = $(SIM) sim
+# $(1) file list, $(2) top module
+sim_files = $(SIM_RUN) -f $(1) --top $(2)
 
 # equivalence: reference from the RTL, job file and proof (tools/equiv.sh)
 EQUIV_RUN = bash tools/equiv.sh
