@@ -7,6 +7,7 @@ JOBS ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include scripts/targets.mk
+include tb/scan/scan.mk tb/reset/reset.mk
 include tb/bench.mk
 include model/model.mk
 
