@@ -8,4 +8,4 @@ set cts_options {}
 
 # repair margins, in ps
 set cts_setup_margin 10
-set cts_hold_margin 15
+set cts_hold_margin 20

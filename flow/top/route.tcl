@@ -7,7 +7,7 @@ set route_top_layer M7
 
 # repair margins on global routes, in ps
 set route_setup_margin 5
-set route_hold_margin 10
+set route_hold_margin 30
 
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
     DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
