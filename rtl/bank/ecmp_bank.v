@@ -424,14 +424,12 @@ module ecmp_bank #(
     );
 
     // The checks start at the first reset, since the state before it is unknown.
-`ifndef SYNTHESIS
     reg checks_on = 1'b0;
     always @(posedge clk) begin
         if (!bank_rst_n) begin
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // one result write per cycle, and a fill never installs a key cached in the other way
     assert property (@(posedge clk) disable iff (!bank_rst_n || !checks_on) !(s3_write && answer_write));

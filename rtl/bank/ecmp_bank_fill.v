@@ -181,14 +181,12 @@ module ecmp_bank_fill (
     assign answer_member = drain_error ? 16'd0 : member;
 
     // The checks start at the first reset, since the state before it is unknown.
-`ifndef SYNTHESIS
     reg checks_on = 1'b0;
     always @(posedge clk) begin
         if (!rst_n) begin
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // the top sends a fill only with a credit
     assert property (@(posedge clk) disable iff (!rst_n || !checks_on) fill_valid |-> !buffer_valid);

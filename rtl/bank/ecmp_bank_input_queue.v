@@ -134,14 +134,12 @@ module ecmp_bank_input_queue (
     end
 
     // The checks start at the first reset, since the state before it is unknown.
-`ifndef SYNTHESIS
     reg checks_on = 1'b0;
     always @(posedge clk) begin
         if (!rst_n) begin
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // the top sends only with a credit
     assert property (@(posedge clk) disable iff (!rst_n || !checks_on) req_valid |-> !(stored == 3'd7 && head_loaded));

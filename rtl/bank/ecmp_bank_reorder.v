@@ -112,14 +112,12 @@ module ecmp_bank_reorder (
     end
 
     // The checks start at the first reset, since the state before it is unknown.
-`ifndef SYNTHESIS
     reg checks_on = 1'b0;
     always @(posedge clk) begin
         if (!rst_n) begin
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // checks
     assert property (@(posedge clk) disable iff (!rst_n || !checks_on) credits <= 4'd8);

@@ -127,14 +127,12 @@ module ecmp_apb_regs (
     end
 
     // The checks start at the first reset, since the state before it is unknown.
-`ifndef SYNTHESIS
     reg checks_on = 1'b0;
     always @(posedge pclk) begin
         if (!rst_n) begin
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // The write is judged at its setup edge, and busy can rise before its
     // access edge (a core reset), so the check follows the setup edge.

@@ -290,14 +290,12 @@ module ecmp_bank_port #(
     );
 
     // The checks start at the first reset, since the state before it is unknown.
-`ifndef SYNTHESIS
     reg checks_on = 1'b0;
     always @(posedge clk) begin
         if (!rst_n) begin
             checks_on <= 1'b1;
         end
     end
-`endif
 
     assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         bus_valid |-> (bus_column != 3'b000) && ((bus_column & (bus_column - 3'd1)) == 3'b000));

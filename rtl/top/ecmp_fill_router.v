@@ -77,14 +77,12 @@ module ecmp_fill_router (
     end
 
     // The checks start at the first reset, since the state before it is unknown.
-`ifndef SYNTHESIS
     reg checks_on = 1'b0;
     always @(posedge clk) begin
         if (!rst_n) begin
             checks_on <= 1'b1;
         end
     end
-`endif
 
     assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (credit & bank_fill_credit) == 8'd0);
 

@@ -111,14 +111,12 @@ module ecmp_miss_stage #(
     end
 
     // The checks start at the first reset, since the state before it is unknown.
-`ifndef SYNTHESIS
     reg checks_on = 1'b0;
     always @(posedge clk) begin
         if (!rst_n) begin
             checks_on <= 1'b1;
         end
     end
-`endif
 
     assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(miss_valid && buffer_count == 2'd2));
     assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(take_up && take_local));

@@ -87,14 +87,12 @@ module ecmp_request_queue (
     end
 
     // The checks start at the first reset, since the state before it is unknown.
-`ifndef SYNTHESIS
     reg checks_on = 1'b0;
     always @(posedge clk) begin
         if (!rst_n) begin
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // Entries, one clock gate each
     generate
