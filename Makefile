@@ -19,7 +19,10 @@ help:
 	@echo "make bench-all       all testbench runs in Verilator"
 	@echo "make model           protocol models (outside CI)"
 	@echo "make bank-place      bank flow through placement (also bank-synth, bank-floorplan, bank-pdn)"
-	@echo "make top-place       top flow through placement"
+	@echo "make bank-final      bank to routing, extraction and GDS (also bank-cts, bank-route, bank-views)"
+	@echo "make top-final       top to routing, extraction and GDS, on the routed bank's views"
+	@echo "make handoff         hand-off views of both levels in build/handoff"
+	@echo "make signoff         both levels from their sources to GDS, sign-off and the project's own checks"
 	@echo "make ci              what CI runs"
 
 # RTL lint
@@ -40,9 +43,37 @@ ci-early: build/ecmp_bank/4_place.def build/ecmp_resolver/1_synth.v
 
 build/ecmp_bank/4_place.def: build/ecmp_bank/4_place.odb
 
-ci-flow: bank-place bank-check bank-check-floorplan bank-check-bad bank-equiv bank-abstract top-synth
+# The bank goes on to its routed views, which the top's synthesis reads.
+ci-flow: bank-place bank-check bank-check-floorplan bank-check-bad bank-equiv bank-views top-synth
 
 ci: ci-function ci-flow ci-early
 	@echo "ci: every step passed"
 
 .PHONY: help lint ci ci-function ci-early ci-flow
+
+# hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+HANDOFF := build/handoff
+handoff: bank-final bank-views top-final top-views
+	@for level in ecmp_bank ecmp_resolver; do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    cp build/$$level/final/$$level.{gds,lef,v,spef,sdc} build/$$level/final/$${level}_{ss,tt,ff}.lib $(HANDOFF)/$$level/; \
+	done
+	@ls -l $(HANDOFF)/*
+
+# The full run: both levels from their sources to GDS, sign-off of the bank
+# and then the top, and the project's own checks. It goes on past a failure
+# and lists every one at the end.
+SIGNOFF_OUT := build/signoff
+signoff:
+	@failed=""; \
+	$(MAKE) bank-final bank-views bank-picture-final || failed="$$failed bank-layout"; \
+	$(MAKE) top-final top-views top-picture-final || failed="$$failed top-layout"; \
+	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ecmp_bank || failed="$$failed signoff-ecmp_bank"; \
+	$(SIGNOFF) run signoff/ecmp_resolver.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ecmp_resolver || failed="$$failed signoff-ecmp_resolver"; \
+	for check in bank-scan-sim top-scan-sim reset-sim layout-targets; do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check ran; see each sign-off verdict above"
+
+.PHONY: handoff signoff
