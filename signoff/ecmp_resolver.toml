@@ -70,10 +70,15 @@ reason = "command words are held while the request is high and copied once the s
 
 [[allow]]
 what = "constant_output"
-names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
-reason = "every read is one 16-byte INCR beat, so these fields are fixed"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]"]
+reason = "every read is one 16-byte INCR beat of a 16-byte aligned slice, so these fields and the low address bits are fixed"
 
 [[allow]]
 what = "unread_input"
 names = ["req_hash", "m_axi_rlast"]
 reason = "the bucket uses only hash bits 31 to 16, and every response is a single beat"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "the command and TABLE_BASE registers take write data bits 15 to 0, and bit 31 selects an invalidate of all groups"
