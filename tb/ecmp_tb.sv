@@ -1139,46 +1139,72 @@ module ecmp_tb;
   endtask
 
   // A hit on a set lands at a swept distance from a fill of the same set.
-  // Set {a, b} with b used last, c fills it. If a hits before the fill
-  // chooses its way, a counts as the most recent use and b is replaced;
-  // otherwise c replaces a and a's own miss then replaces b. Either way the
-  // set ends as {a, c}.
+  // The set holds {a, b} (a in way 0, b in way 1) and c fills it. The slice
+  // that hits is a, with b used last, or b, with a used last. If the hit
+  // lands no later than the tag read that chooses the fill's way, it counts
+  // as the most recent use and the other slice is replaced. Otherwise c
+  // replaces the hitting slice, whose own miss then replaces the other.
+  // Either way the set ends with the hitting slice and c.
   task automatic hit_meets_fill();
+    int unsigned gap;
+    memory.latency_min = 2;
+    memory.latency_max = 2;
+    gap = memory.gap_per_mille;
+    memory.gap_per_mille = 0;
+    set_lanes(0, 1000);
+    for (int delay = 0; delay < 16; delay++) hit_meets_fill_once(1'b0, 3'(delay % 8), delay);
+
+    // With no gaps on the R channel, delay 9 puts the hit in the tag read
+    // cycle in every bank. Each bank gets a cycle either side as well.
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int delay = 8; delay <= 10; delay++) hit_meets_fill_once(1'b1, 3'(bank), delay);
+    end
+    memory.gap_per_mille = gap;
+  endtask
+
+  // The hit is sent 12 - delay cycles before c's read is let go, or
+  // delay - 12 cycles after it
+  task automatic hit_meets_fill_once(bit way, bit [2:0] bank, int delay);
     key_t a;
     key_t b;
     key_t c;
-    int unsigned a_reads;
-    memory.latency_min = 2;
-    memory.latency_max = 2;
-    set_lanes(0, 1000);
-    for (int delay = 0; delay < 16; delay++) begin
-      a = stimulus.new_key(3'(delay % 8));
-      b = stimulus.same_set_key(a, 8'h08 * stimulus.range(1, 15));
-      c = stimulus.same_set_key(a, 8'h08 * stimulus.range(16, 31));
+    key_t hitting;
+    key_t replaced;
+    int unsigned hit_reads;
+    a = stimulus.new_key(bank);
+    b = stimulus.same_set_key(a, 8'h08 * stimulus.range(1, 15));
+    c = stimulus.same_set_key(a, 8'h08 * stimulus.range(16, 31));
+    access_once(a);
+    access_once(b);
+    if (way == 0) begin
+      hitting = a;
+      replaced = b;
+    end else begin
       access_once(a);
-      access_once(b);
-      memory.held_key[key_id(c)] = 1'b1;
-      send_key(0, c);
-      while (!ar_key_count.exists(key_id(c))) step();
-      step(10);
-      if (delay < 12) begin
-        send_key(1, a);
-        step(12 - delay);
-        memory.held_key.delete(key_id(c));
-      end else begin
-        memory.held_key.delete(key_id(c));
-        step(delay - 12);
-        send_key(1, a);
-      end
-      wait_until_drained(3000);
-      a_reads = ar_key_count[key_id(a)];
-      access_once(a);
-      expect_reads(a, a_reads, "hit meeting a fill: way kept");
-      access_once(c);
-      expect_reads(c, 1, "hit meeting a fill: filled slice kept");
-      access_once(b);
-      expect_reads(b, 2, "hit meeting a fill: least recently used way replaced");
+      hitting = b;
+      replaced = a;
     end
+    memory.held_key[key_id(c)] = 1'b1;
+    send_key(0, c);
+    while (!ar_key_count.exists(key_id(c))) step();
+    step(10);
+    if (delay < 12) begin
+      send_key(1, hitting);
+      step(12 - delay);
+      memory.held_key.delete(key_id(c));
+    end else begin
+      memory.held_key.delete(key_id(c));
+      step(delay - 12);
+      send_key(1, hitting);
+    end
+    wait_until_drained(3000);
+    hit_reads = ar_key_count[key_id(hitting)];
+    access_once(hitting);
+    expect_reads(hitting, hit_reads, $sformatf("hit in way %0d meeting a fill: way kept", way));
+    access_once(c);
+    expect_reads(c, 1, $sformatf("hit in way %0d meeting a fill: filled slice kept", way));
+    access_once(replaced);
+    expect_reads(replaced, 2, $sformatf("hit in way %0d meeting a fill: least recently used way replaced", way));
   endtask
 
   // Test: a full pending-miss table
@@ -1454,6 +1480,7 @@ module ecmp_tb;
     check_registers();
     traffic_on = 1'b0;
     late_bank_commands();
+    requests_through_walk();
   endtask
 
   // A bank that drains a long fill when a command arrives starts its walk
@@ -1480,6 +1507,37 @@ module ecmp_tb;
       for (int n = 0; n < 6; n++) send_key(n % 3, target);
       wait_until_drained(5000);
     end
+  endtask
+
+  // A request that waits in its bank through a group walk enters stage 1 in
+  // the inv_done cycle at the earliest, so it finds its slice invalidated and
+  // reads it again. The ordering promise alone would also allow the old
+  // members, so this holds the bank to its own rule. Each bank gets one slice
+  // of the group in set 255, the last set walked.
+  task automatic requests_through_walk();
+    bit [15:0] group;
+    bit [7:0] fold;
+    key_t key;
+    key_t keys [$];
+    wait_until_drained(5000);
+    do begin
+      group = stimulus.fresh_group(3'd0, 1'b0);
+      fold = group[7:0] ^ group[15:8];
+    end while (fold[3:0] != 4'hF);
+    for (int bank = 0; bank < 8; bank++) begin
+      key.group = group;
+      key.size = 11'd1024;
+      key.slice = {~fold[7:4], 3'(bank) ^ group[2:0]};
+      keys.push_back(key);
+    end
+    warm_keys(keys);
+    change_group(group);
+    run_command(1'b0, {16'h0, group}, 1'b0);
+    step(30);
+    foreach (keys[i]) send_key(i % 3, keys[i]);
+    wait_command_done();
+    wait_until_drained(5000);
+    foreach (keys[i]) expect_reads(keys[i], 2, "slice requested during the walk of its group");
   endtask
 
   // Test: core reset in mid-traffic
