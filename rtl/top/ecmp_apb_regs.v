@@ -126,11 +126,18 @@ module ecmp_apb_regs (
         end
     end
 
-    // The checks start at the first reset, since the state before it is unknown.
-    reg checks_on = 1'b0;
+    // The checks start after three cycles of reset, since the state before a
+    // reset is unknown and a short low can come out of random start values
+    // after the two stages of its synchronizer.
+    reg [1:0] reset_cycles = 2'd0;
+    reg       checks_on = 1'b0;
     always @(posedge pclk) begin
-        if (!rst_n) begin
+        if (rst_n) begin
+            reset_cycles <= 2'd0;
+        end else if (reset_cycles == 2'd2) begin
             checks_on <= 1'b1;
+        end else begin
+            reset_cycles <= reset_cycles + 2'd1;
         end
     end
 

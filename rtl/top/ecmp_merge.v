@@ -76,11 +76,18 @@ module ecmp_merge #(
         end
     endgenerate
 
-    // The checks start at the first reset, since the state before it is unknown.
-    reg checks_on = 1'b0;
+    // The checks start after eight cycles of reset, since the state before a
+    // reset is unknown and a short low can come out of random start values
+    // after a reset that is still on its way down the pipeline.
+    reg [2:0] reset_cycles = 3'd0;
+    reg       checks_on = 1'b0;
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (rst_n) begin
+            reset_cycles <= 3'd0;
+        end else if (reset_cycles == 3'd7) begin
             checks_on <= 1'b1;
+        end else begin
+            reset_cycles <= reset_cycles + 3'd1;
         end
     end
 
