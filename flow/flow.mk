@@ -51,8 +51,8 @@ ecmp_bank_MACRO_LIBS_ss = $(MACRO_LIBS)
 ecmp_bank_MACRO_LIBS_ff = $(MACRO_LIBS)
 ecmp_bank_MACRO_LIBS_tt = $(MACRO_LIBS)
 ecmp_bank_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
-ecmp_bank_PICTURE_LAYERS = M4 M5
-ecmp_bank_PICTURE_WIDTH = 500
+ecmp_bank_PICTURE_LAYERS = M5
+ecmp_bank_PICTURE_WIDTH = 400
 
 # The top sees the bank as a black box through its Liberty view, and places
 # it by its abstract, both from the placed bank.
@@ -80,7 +80,7 @@ ecmp_resolver_MACRO_LIBS_tt = $(BANK_LIB_tt)
 ecmp_resolver_LEFS = $(TECH_LEF) $(CELL_LEF) $(BANK_LEF)
 # Cells are drawn only at about 0.25 um a pixel or finer.
 ecmp_resolver_PICTURE_LAYERS =
-ecmp_resolver_PICTURE_WIDTH = 2400
+ecmp_resolver_PICTURE_WIDTH = 1200
 
 # GDS merge, in KLayout
 GDS_RUN = klayout -zz -r flow/common/gds.py
@@ -178,7 +178,14 @@ build/$(2)/6_route.sum: build/$(2)/5_cts.odb $$(FLOW_COMMON) flow/common/route.t
 build/$(2)/6_route.odb: build/$(2)/6_route.sum
 	$$($(1)_ROUTE_ENV) $$(PNR_RUN) -log build/$(2)/logs/6_route.log flow/common/route.tcl
 
-build/$(2)/final.sum: build/$(2)/6_route.odb $$(FLOW_COMMON) flow/common/final.tcl $$($(1)_SDC) FORCE
+build/$(2)/6_eco.sum: build/$(2)/6_route.odb $$(FLOW_COMMON) flow/common/eco.tcl flow/common/padding.tcl \
+		$(3)/route.tcl $(3)/layers.tcl $$($(1)_SDC) FORCE
+	$$(call content_stamp,$$(THREADS) $$(ROUTE_CORNERS))
+
+build/$(2)/6_eco.odb: build/$(2)/6_eco.sum
+	$$($(1)_ROUTE_ENV) $$(PNR_RUN) -log build/$(2)/logs/6_eco.log flow/common/eco.tcl
+
+build/$(2)/final.sum: build/$(2)/6_eco.odb $$(FLOW_COMMON) flow/common/final.tcl $$($(1)_SDC) FORCE
 	$$(call content_stamp,$$(THREADS) $$(ROUTE_CORNERS))
 
 build/$(2)/final/$(2).def build/$(2)/final/$(2).v build/$(2)/final/$(2).spef build/$(2)/final/$(2).lef &: build/$(2)/final.sum
@@ -201,6 +208,7 @@ $(1)-views: build/$(2)/final/$(2)_ss.lib build/$(2)/final/$(2)_tt.lib build/$(2)
 $(1)-synth: build/$(2)/1_synth.v
 $(1)-cts: build/$(2)/5_cts.odb
 $(1)-route: build/$(2)/6_route.odb
+$(1)-eco: build/$(2)/6_eco.odb
 $(1)-floorplan: build/$(2)/2_floorplan.odb
 $(1)-pdn: build/$(2)/3_pdn.odb
 $(1)-place: build/$(2)/4_place.odb
@@ -239,7 +247,13 @@ $(1)-picture-final: build/$(2)/final/$(2).def
 	> build/$(2)/logs/picture_final.log 2>&1 || (tail -20 build/$(2)/logs/picture_final.log; exit 1)
 	@echo "picture: build/$(2)/final/$(2).png"
 
-.PHONY: $(1)-picture-final $(1)-final $(1)-views $(1)-cts $(1)-route $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-check $(1)-check-floorplan $(1)-picture
+# congestion picture: the cells over capacity after repair on global routes
+$(1)-congestion-picture: build/$(2)/final/$(2).def
+	python3 flow/common/congestion_picture.py build/$(2)/final/$(2).def \
+		build/$(2)/reports/6_global_route_repaired.congestion.rpt build/$(2)/final/$(2)_congestion.png \
+		$$($(2)_PICTURE_WIDTH) $$(filter-out $$(CELL_LEF) $$(TECH_LEF),$$($(2)_LEFS))
+
+.PHONY: $(1)-congestion-picture $(1)-picture-final $(1)-final $(1)-views $(1)-cts $(1)-route $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-check $(1)-check-floorplan $(1)-picture
 endef
 
 $(eval $(call level_rules,bank,ecmp_bank,flow/bank))

@@ -5,7 +5,7 @@ source flow/common/util.tcl
 # Port delays count from the tree's mean arrival, which the constraints
 # find only with this set.
 set ::clock_tree_built 1
-open_stage 6_route
+open_stage 6_eco
 set_propagated_clock [all_clocks]
 
 set final $build/final

@@ -6,7 +6,7 @@ source flow/common/util.tcl
 set corner $::env(FLOW_VIEW_CORNER)
 set ::env(FLOW_CORNERS) $corner
 read_libraries
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 source $platform/setRC.tcl
 read_sdc $::env(FLOW_VIEW_SDC)
 set_propagated_clock [all_clocks]
