@@ -2,9 +2,9 @@
 
 # A quarter of the M7 tracks over the whole outline, banks included, stays free
 # for the chip's own routing: groups of 4 adjacent tracks repeat every 16
-# tracks (1.024 um). Each group gets one obstruction that covers exactly the
-# wires of its tracks and counts as a minimum-width wire, so the tracks beside
-# it stay usable.
+# tracks (1.024 um). Each reserved track gets an obstruction of exactly its
+# wire. One obstruction over a whole group reads as wide metal to sign-off's
+# spacing rules, which then refused wires on the tracks beside the group.
 set reserved_group 4
 set reserved_period 16
 
@@ -21,19 +21,16 @@ set notch_bottom [expr {round($notch_y * $dbu)}]
 set reserved_count 0
 set group_count 0
 for {set first 0} {$first + $reserved_group <= [llength $tracks]} {incr first $reserved_period} {
-    set left [expr {[lindex $tracks $first] - $half_width}]
-    set right [expr {[lindex $tracks [expr {$first + $reserved_group - 1}]] + $half_width}]
+    for {set track $first} {$track < $first + $reserved_group} {incr track} {
+        set left [expr {[lindex $tracks $track] - $half_width}]
+        set right [expr {[lindex $tracks $track] + $half_width}]
 
-    # Over the notch a group stops at the notch's lower edge, and a group
-    # astride the notch's west edge is cut in two there.
-    set pieces [list \
-        [list $left [expr {min($right, $notch_left)}] [$die_box yMax]] \
-        [list [expr {max($left, $notch_left)}] $right $notch_bottom]]
-    foreach piece $pieces {
-        lassign $piece x0 x1 top
-        if {$x1 <= $x0} continue
-        set obstruction [odb::dbObstruction_create $block $m7 $x0 [$die_box yMin] $x1 $top]
-        $obstruction setEffectiveWidth [$m7 getWidth]
+        # Over the notch a track stops at the notch's lower edge.
+        set top [expr {$left >= $notch_left ? $notch_bottom : [$die_box yMax]}]
+        if {$right > $notch_left && $left < $notch_left} {
+            error "reserved M7 track at [expr {double($left) / $dbu}] um straddles the notch's west edge"
+        }
+        odb::dbObstruction_create $block $m7 $left [$die_box yMin] $right $top
     }
     incr reserved_count $reserved_group
     incr group_count
