@@ -36,7 +36,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $rebuffered ports given a buffer again"
 
+# Hold first, then setup, which also resizes the hold cells that came to
+# drive a late net.
 repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 global_route -end_incremental
 

@@ -12,5 +12,6 @@ set route_hold_margin 30
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
     DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
-# ECO on extracted parasitics: hold margin at both corners, in ps
+# ECO on extracted parasitics: margins at both corners, in ps
 set eco_hold_margin 20
+set eco_setup_margin 0
