@@ -34,8 +34,8 @@ lint:
 
 # Sign-off checks that CI runs on each level
 ci-function:
-	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/bank_function
-	$(SIGNOFF) run signoff/ecmp_resolver.toml -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bank_function
+	$(SIGNOFF) run signoff/ecmp_resolver.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
 
 ci-early: build/ecmp_bank/4_place.def build/ecmp_resolver/1_synth.v
 	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) --early build/ecmp_bank/4_place.def --out $(CI_OUT)/bank_early
