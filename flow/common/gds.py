@@ -42,5 +42,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
 
-top.write(out)
+# No time stamps, so that the same layout always gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+top.write(out, save)
 print("gds: wrote " + out)
