@@ -137,8 +137,10 @@ First review of the plan
        so insertion delay is not charged. Kept from the case: bank insertion
        near 120 ps, the clock pin at the hub's east side, and port registers
        held near their mean.
-     - Clock tree runs of both levels (not run yet): bank insertion measured
-       before the top's tree, the flat skew script, sign-off's clock check
+     - Clock tree runs of both levels: bank insertion 263 to 277 ps at SS,
+       above the 120 ps kept from the case; flat skew 77.5 ps at SS
+       (``make skew``); sign-off's clock check passes at both levels
+       (*Top: first clock tree, routing and sign-off*)
    * - 12
      - The latency table ended one edge before the transfer (12 shown, 13 by
        its own definition).

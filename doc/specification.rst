@@ -632,6 +632,12 @@ Below the slice column, 19 rows of 0.27 um (5.13 um) along the south pin edge
 hold the interface logic, which makes 642 rows, and one margin row at each end
 keeps the edge rails inside the die. The bank is therefore 644 rows or
 173.88 um high, within the 174 um that the outline leaves above the strip.
+Two details of the routed bank take a little of those 19 rows. The memories'
+pins lie on the 48 nm M4 grid only when a memory's origin does, so both
+columns hang from a top edge snapped down to that grid (173.376 um). Stacked
+memories stand ten M4 tracks (0.48 um) apart, because a wire to a pin at the
+edge of one memory broke M4 spacing to its abutting neighbour. The slice
+column then starts at 4.896 um, about 17 rows above the core's edge.
 Every memory of the kit has its pins on its west edge (M4)
 in its normal orientation, so the west column is mirrored (MY) and the east
 column is not (R0). Both columns then face the logic between them. The
@@ -831,8 +837,14 @@ reached. The top's tree runs in the channels on M5 to M7 and balances the
 banks' clock pins, counting each bank's own insertion delay, against the top's
 registers.
 
-Each bank's insertion delay is held near 120 ps and measured before the top's
-tree is built. Core skew must stay within 100 ps across both levels. We budget
+Each bank's insertion delay was planned near 120 ps and is measured before
+the top's tree is built. The routed bank's tree has five to six levels of
+BUFx12f to BUFx24 over 4,877 sinks and an insertion delay of 263 to 277 ps
+at SS (about 125 ps at FF), so the plan's figure is met at FF only. The top's
+tree then brings its own registers to about 500 to 545 ps at SS, and the 5%
+derates on that depth cost the port paths about 50 ps of window between
+setup and hold (*Top: first clock tree, routing and sign-off*). Core skew
+must stay within 100 ps across both levels. We budget
 40 ps for the spread of arrivals inside a bank and 60 ps for the top's spread
 at the bank pins (after the bank's insertion is counted) and at its own
 registers, which add up to the 100 ps in the worst case. The flat skew script
@@ -912,32 +924,46 @@ cycle more than the pipeline model between the decision on a buffered response
 and its install, the preread (see Fill). It chooses the way in that cycle, so
 a hit and an install never write the LRU bits in the same cycle.
 
-Status of the figures
----------------------
+RTL freeze
+----------
 
-The first synthesis of both levels, the first placement of the bank and of the
-top, and the top's first global route have been run. Clock trees, detailed
-routing and sign-off have not. Every timing figure rests on the memories'
-typical-only views, so it is an estimate, and it stays one after sign-off
-too. The stage 2 budget above is from the plan, not from a run.
+The RTL of both levels is frozen from the commit that adds this section.
+A later change to it needs a reason from a report, a review or a failing
+test, named in its commit. The outline is frozen with it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 22 34
+   :widths: 34 66
 
-   * - Figure
+   * - Item
      - Value
-     - Run
-   * - Bank, placed, after setup repair in the place stage: setup WNS and
-       hold WNS at the slow corner
-     - +48.9 ps, +27.6 ps
-     - *Bank: first synthesis and placement*
-   * - Top, placed: setup WNS at the slow corner
-     - +27.0 ps
-     - *Top: first placements and global route*
-   * - Top, global route: setup WNS at the slow corner
-     - +22.0 ps
-     - *Top: first placements and global route*
-   * - Top, global route: overflow
-     - 409 tracks on 401 gcell edges, none short of tracks
-     - *Top: first placements and global route*
+   * - Bounding box
+     - 576 x 384 um (3:2), origin at the south-west corner
+   * - L
+     - the box less the notch from (384, 192) to (576, 384) um, 184,320 um2
+   * - Bank
+     - 80.73 x 173.88 um, 1,495 sites by 644 rows
+   * - Banks
+     - lower-left corners as in Tiles and rows, all R0
+
+The numbers follow from the bank and the channels. At 54% utilization the
+bank's 3,480 um2 of cells and 4,073 um2 of memories need 13,987 um2 of core,
+which over its 173.34 um of rows gives 1,495 sites, or 80.73 um (see Bank).
+Stood on the 18 um strip, a bank of 173.88 um ends at 191.88 um, under the
+notch's south edge, so the tile side s is 192 um and the box is 3s x 2s. The
+upper row stands 12 um above the lower, at 203.88 um, and ends at 377.76 um,
+inside the 384 um. Four banks and three gaps of 11.862 um take 358.5 um of
+the 384 um of two tiles, so no channel between partitions is wider than
+12 um (11.862 um between the banks of a row, 12.0 um between the rows). The
+routed layouts keep this outline (*Bank: first clock tree, routing and
+sign-off* and *Top: first clock tree, routing and sign-off*).
+
+Status of the figures
+---------------------
+
+Both levels have been built to routed databases and GDS, and each has had a
+whole sign-off run (*Bank: first clock tree, routing and sign-off* and *Top:
+first clock tree, routing and sign-off*). Every timing figure rests on the
+memories' typical-only views, so it is an estimate, and it stays one after
+sign-off too. The stage 2 budget above is from the plan, not from a run.
+The earlier figures of the first placements are kept in the run table.
