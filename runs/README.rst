@@ -1,10 +1,13 @@
 Runs
 ====
 
-One row for each layout run that decided something. All runs at 4 threads,
-SS libraries, 5% derates, 27 ps setup uncertainty and ideal clocks. Slack
-rests on the memories' typical-only views, so every figure is an estimate. No
-run has reached detailed routing yet, so there is no DRC count.
+One row for each layout run that decided something. Placement runs were made
+at 4 threads with SS libraries and ideal clocks; the routed runs at 8
+threads, repairing at SS and FF, with propagated clocks. All with 5% derates
+and 27 ps setup uncertainty. Slack rests on the memories' typical-only views,
+so every figure is an estimate. Routed rows give the flow's own figures after
+extraction (hold at FF), and the DRC column the router's count at the end of
+detailed routing; sign-off's figures are in the records.
 
 .. list-table::
    :header-rows: 1
@@ -90,11 +93,37 @@ run has reached detailed routing yet, so there is no DRC count.
      - 409 tracks on 401 edges, none short
      - not run
      - 576 x 384 um L
+   * - bank, ``786fe5b``
+     - routed, extracted
+     - +37.7
+     - 0
+     - +12.4
+     - 1 gcell
+     - 0
+     - 80.73 x 173.88 um, 56%
+   * - bank, ``0a90aef``
+     - routed after ECO, extracted
+     - +37.8
+     - 0
+     - +17.3
+     - 1 gcell
+     - 0
+     - 80.73 x 173.88 um, 56%
+   * - top, ``4c1536c``
+     - routed, extracted
+     - +8.3
+     - 0
+     - +9.7
+     - 380 tracks on 252 gcells
+     - 0
+     - 576 x 384 um L, 54%
 
 Records:
 
 * *Bank: first synthesis and placement*
 * *Top: first placements and global route*
+* *Bank: first clock tree, routing and sign-off*
+* *Top: first clock tree, routing and sign-off*
 
 The top's utilization counts its own cells and the eight banks over the
 L-shaped core. Trial runs of the top made from scratch scripts before the
