@@ -1,8 +1,44 @@
 Sign-off excerpts
 =================
 
-Lines from the sign-off command's reports. No whole sign-off run has been
-made yet, so every verdict is SIGNOFF PARTIAL.
+Lines from the sign-off command's reports. Whole runs of each level are in
+the run records (*Bank: first clock tree, routing and sign-off* and *Top:
+first clock tree, routing and sign-off*); the runs below are CI's.
+
+CI from a clean clone, commit ``74dd42e``
+-----------------------------------------
+
+``.ci/run`` from a fresh clone with an empty HOME and ``JOBS=4``, beside a
+whole sign-off run of the bank: exit 0 in 22 minutes. The clone had no lock
+folder beside it, so lock printed N/A there.
+
+Bank, design, bench, mutants and coverage::
+
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        15 of 15 items passed, 265 s
+    PASS  coverage     3 of 3 items passed, 266 s
+    PASS  mutants      2 of 2 items passed, 389 s
+
+Top, design, bench, mutants and coverage::
+
+    PASS  design       14 of 14 items passed, 14 s
+    PASS  coverage     3 of 3 items passed, 191 s
+    PASS  bench        16 of 16 items passed, 192 s
+    PASS  mutants      2 of 2 items passed, 577 s
+    figures: bench_window_start_ns=695 bench_window_end_ns=3394 bench_results_per_kcycle=3000 bench_hit_latency_cycles=15 bench_cycles=4037
+
+Early check of the placed bank and of the synthesized top (on the routed
+bank's views)::
+
+    PASS  placement    2 of 2 items passed, 8 s
+    PASS  exceptions   3 of 3 items passed, 148 s
+    PASS  constrained  19 of 19 items passed, 148 s
+    PASS  sdc          20 of 20 items passed, 149 s
+
+    PASS  constrained  19 of 19 items passed, 77 s
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+    PASS  exceptions   3 of 3 items passed, 77 s
+    PASS  sdc          21 of 21 items passed, 78 s
 
 CI from a clean clone, commit ``ba98643``
 -----------------------------------------
