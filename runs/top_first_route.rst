@@ -187,3 +187,33 @@ The project's own checks on this layout (``make layout-targets``,
    * - scan shift, reset
      - every chain flushed at both levels; no control output unknown after
        reset
+
+Sign-off, second run
+--------------------
+
+``signoff run signoff/ecmp_resolver.toml -j 14 --record`` at commit
+``74dd42e``, after the bank's passing run on the same bank GDS::
+
+    PASS  crossings    5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.002544 ns (at least 0), m_axi_rdata[110] to
+                 u_fill_router.u_beat.skid_data[110]$_DFFE_PP_/D; 9 of 20050 endpoints miss, by 0.01372 ns in all
+            fail hold/shift/FF: (the same)
+
+Worst setup path at SS, +9.4 ps: ``res_ready[1]`` (405 ps of input delay,
+counted from the reference register's 555.7 ps of clock) to
+``u_merge.g_lane[1].u_lane.out_data[30]``. Worst hold path at FF, -2.5 ps:
+``m_axi_rdata[110]`` through its port buffer and three BUFx2 hold cells
+(about 11 ps each at FF) and an AO32 to ``u_fill_router.u_beat.skid_data[110]``,
+against a reference register at 271.7 ps. One more hold cell on each of the
+nine inputs would close them, and the setup side of these paths has room at
+SS; the flow's own extraction read them about 10 ps better, which is why the
+ECO stage left them.
