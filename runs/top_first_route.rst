@@ -213,7 +213,9 @@ counted from the reference register's 555.7 ps of clock) to
 ``u_merge.g_lane[1].u_lane.out_data[30]``. Worst hold path at FF, -2.5 ps:
 ``m_axi_rdata[110]`` through its port buffer and three BUFx2 hold cells
 (about 11 ps each at FF) and an AO32 to ``u_fill_router.u_beat.skid_data[110]``,
-against a reference register at 271.7 ps. One more hold cell on each of the
-nine inputs would close them, and the setup side of these paths has room at
-SS; the flow's own extraction read them about 10 ps better, which is why the
-ECO stage left them.
+against a reference register at 271.7 ps. The same inputs are near the
+setup limit too: ``m_axi_rdata[42]`` to ``skid_data[42]`` has +12.8 ps at SS,
+where one BUFx2 hold cell costs about 40 ps (11 ps at FF). One more hold cell
+would break setup, so the fix needs finer delay (a smaller step, or a
+shorter clock to the reference) and the sign-off extraction, which reads
+these paths about 10 ps worse in hold than the flow's own.
