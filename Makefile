@@ -62,18 +62,21 @@ handoff: bank-final bank-views top-final top-views
 
 # The full run: both levels from their sources to GDS, sign-off of the bank
 # and then the top, and the project's own checks. It goes on past a failure
-# and lists every one at the end.
+# and lists every one at the end. Only the lines that call make name it, so
+# that make -n runs no sign-off.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FAILED := build/signoff_failed.txt
 signoff:
-	@failed=""; \
-	$(MAKE) bank-final bank-views bank-picture-final || failed="$$failed bank-layout"; \
-	$(MAKE) top-final top-views top-picture-final || failed="$$failed top-layout"; \
-	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ecmp_bank || failed="$$failed signoff-ecmp_bank"; \
-	$(SIGNOFF) run signoff/ecmp_resolver.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ecmp_resolver || failed="$$failed signoff-ecmp_resolver"; \
-	for check in bank-scan-sim top-scan-sim reset-sim layout-targets; do \
-	    $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level and check ran; see each sign-off verdict above"
+	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) bank-final bank-views bank-picture-final || echo bank-layout >> $(SIGNOFF_FAILED)
+	$(MAKE) top-final top-views top-picture-final || echo top-layout >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ecmp_bank || echo signoff-ecmp_bank >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ecmp_resolver.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ecmp_resolver || echo signoff-ecmp_resolver >> $(SIGNOFF_FAILED)
+	$(MAKE) bank-scan-sim || echo bank-scan-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) top-scan-sim || echo top-scan-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) reset-sim || echo reset-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) layout-targets || echo layout-targets >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "make signoff: every level and check ran; see each sign-off verdict above"
 
 .PHONY: handoff signoff
