@@ -87,7 +87,7 @@ Failures on the way
 Sign-off
 --------
 
-Two whole runs of ``signoff run signoff/ecmp_bank.toml --record`` passed.
+Three whole runs of ``signoff run signoff/ecmp_bank.toml --record`` passed.
 The first was made on the layout before the ECO stage existed, at commit
 ``24c61b7`` with the testbench changes of ``0f3def8`` in the working tree
 (setup +48.7 ps at SS, hold +10.7 ps at FF). The second, on the layout that
@@ -125,7 +125,9 @@ make builds now (ECO stage included), at commit ``74dd42e``, took
      - 258 rules of the kit's deck on its sampled windows, no marker beyond
        a stock block's classes
 
-The figures are in ``runs/signoff.csv``. Not checked here: antennas (the kit
+A third run on the same GDS and RTL, made after the bank's report folder had
+been emptied by mistake (see the top's record), passed with the same
+figures. They are in ``runs/signoff.csv``. Not checked here: antennas (the kit
 has no antenna rules), and the memories' insides, which are black boxes with
 no layout in GDS and LVS. The ECO stage left the bank's DEF unchanged when it
 gained its setup repair (nothing to repair at +37.8 ps), and the GDS is now

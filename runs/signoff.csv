@@ -16,3 +16,21 @@ ecmp_bank,setup_slack_ns,0.044337
 ecmp_bank,synth_cells,19596
 ecmp_bank,timed_endpoints,20526
 ecmp_bank,wire_length_um,171298
+ecmp_resolver,bench_cycles,4037
+ecmp_resolver,bench_hit_latency_cycles,15
+ecmp_resolver,bench_results_per_kcycle,3000
+ecmp_resolver,bench_window_end_ns,3394
+ecmp_resolver,bench_window_start_ns,695
+ecmp_resolver,cell_area_um2,6522.87
+ecmp_resolver,core_area_um2,219067
+ecmp_resolver,die_area_um2,221184
+ecmp_resolver,excepted_endpoints,140
+ecmp_resolver,exceptions,10
+ecmp_resolver,hold_slack_ns,-0.002544
+ecmp_resolver,max_delays_ns,15.9
+ecmp_resolver,period_ns,0.9
+ecmp_resolver,power_mw,28.7025
+ecmp_resolver,setup_slack_ns,0.009354
+ecmp_resolver,synth_cells,21062
+ecmp_resolver,timed_endpoints,40522
+ecmp_resolver,wire_length_um,558838

@@ -192,7 +192,8 @@ Sign-off, second run
 --------------------
 
 ``signoff run signoff/ecmp_resolver.toml -j 14 --record`` at commit
-``74dd42e``, after the bank's passing run on the same bank GDS::
+``74dd42e``, after the bank's passing run on the same bank GDS, took
+76 minutes, about 50 of them in DRC on 453 of the die's 2,262 windows::
 
     PASS  crossings    5 of 5 items passed
     PASS  equiv        6 of 6 items passed
@@ -202,11 +203,44 @@ Sign-off, second run
     PASS  lvs          7 of 7 items passed
     PASS  ir           2 of 2 items passed
     PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 453 of the die's 2262 windows; --seed draws others
+            note: 325151 markers lie in 15 rules that stock blocks break too, and are not judged
     PASS  mutants      2 of 2 items passed
     FAIL  slack        34 of 36 items passed
             fail hold/func/FF: -0.002544 ns (at least 0), m_axi_rdata[110] to
                  u_fill_router.u_beat.skid_data[110]$_DFFE_PP_/D; 9 of 20050 endpoints miss, by 0.01372 ns in all
             fail hold/shift/FF: (the same)
+    FAIL  levels       0 of 1 items passed
+            fail ecmp_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL ecmp_resolver (not signed off): 27 passed; failed: slack, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Sign-off's figure
+   * - setup, SS
+     - +9.4 ps, ``res_ready[1]`` to ``u_merge.g_lane[1].u_lane.out_data[30]``
+   * - hold, FF
+     - -2.5 ps on 9 AXI read-data inputs (open)
+   * - port register skew
+     - 21.7 ps from the mean at SS (limit 45 ps), 657 port registers on
+       ``clk``; 0.9 ps on ``pclk``
+   * - IR drop
+     - VDD 0.51%, VSS 0.52% (limit 1%), in the south strip
+   * - power, workload at TT
+     - 28.7 mW for the top's own cells; the banks add their own
+   * - bench goals
+     - 3,000 results per 1,000 cycles, hit latency 15 cycles
+
+The levels failure is the flow's own doing, not the layout's: while this run
+was going, ``make -n signoff`` was used to look at the new target, and make
+ran its single recipe line, which started a run of the bank and emptied the
+bank's report folder before it was stopped. The bank's run was made again on
+the same GDS, and ``signoff run signoff/ecmp_resolver.toml --only levels``
+then gave ``PASS  levels  1 of 1 items passed``. The recipe now has a line a step, so make -n starts no
+sign-off run.
 
 Worst setup path at SS, +9.4 ps: ``res_ready[1]`` (405 ps of input delay,
 counted from the reference register's 555.7 ps of clock) to
