@@ -57,6 +57,7 @@ handoff: bank-final bank-views top-final top-views
 	@for level in ecmp_bank ecmp_resolver; do \
 	    mkdir -p $(HANDOFF)/$$level; \
 	    cp build/$$level/final/$$level.{gds,lef,v,spef,sdc} build/$$level/final/$${level}_{ss,tt,ff}.lib $(HANDOFF)/$$level/; \
+	    cp constraints/$${level}_{func,shift,clock,ports}.sdc $(HANDOFF)/$$level/; \
 	done
 	@ls -l $(HANDOFF)/*
 

@@ -247,7 +247,9 @@ constrained and timed. Capture at speed is not characterized.
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed databases of both levels. The
+``make handoff`` builds the views from the routed databases of both levels
+and gathers them in ``build/handoff``, one folder a level, with the
+Liberty views of the bank and the top at SS, TT and FF. The
 tool that runs each step is listed in the README of the ``tools`` directory.
 
 .. list-table::
@@ -259,8 +261,10 @@ tool that runs each step is listed in the README of the ``tools`` directory.
    * - GDS
      - The merged layout of ``ecmp_resolver`` with the eight banks.
    * - LEF
-     - The abstract of ``ecmp_resolver``: outline, pins, supply pins on M9,
-       and obstructions that leave the reserved M7 groups open.
+     - The abstract of ``ecmp_resolver``: outline, pins, supply pins, and
+       obstructions over every layer that the top uses. The reserved M7
+       groups are not yet cut out of the M7 obstruction, so the chip's
+       router must take them from the outline's track pattern for now.
    * - Liberty
      - The timing model of ``ecmp_resolver`` at the slow, typical and fast
        corners, with the clock arrival at the port registers.
@@ -270,7 +274,8 @@ tool that runs each step is listed in the README of the ``tools`` directory.
    * - SPEF
      - The extracted parasitics of each level.
    * - SDC
-     - The constraints of the functional and shift modes.
+     - The constraints of the routed level as the flow last read them, and
+       the functional and shift constraints from ``constraints/``.
 
 The signed-off databases of both levels and the report on the three
 manufacturability rules go with the views. The README states whether the
