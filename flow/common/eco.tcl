@@ -2,9 +2,7 @@
 # database with extracted parasitics, then routed again where touched
 source flow/common/util.tcl
 
-set ::clock_tree_built 1
-open_stage 6_route
-set_propagated_clock [all_clocks]
+open_routed_stage 6_route
 source $level_dir/route.tcl
 source flow/common/padding.tcl
 

@@ -2,11 +2,7 @@
 # (DEF, netlist, SPEF and SDC) of a routed level
 source flow/common/util.tcl
 
-# Port delays count from the tree's mean arrival, which the constraints
-# find only with this set.
-set ::clock_tree_built 1
-open_stage 6_eco
-set_propagated_clock [all_clocks]
+open_routed_stage 6_eco
 
 set final $build/final
 file mkdir $final

@@ -1,11 +1,7 @@
 # Routing stage: global route, repair on its parasitics, detailed route and fill
 source flow/common/util.tcl
 
-# Port delays count from the tree's mean arrival, which the constraints
-# find only with this set.
-set ::clock_tree_built 1
-open_stage 5_cts
-set_propagated_clock [all_clocks]
+open_routed_stage 5_cts
 source $level_dir/route.tcl
 source flow/common/padding.tcl
 

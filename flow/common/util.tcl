@@ -40,6 +40,14 @@ proc open_stage {stage} {
     uplevel #0 [list source $::level_dir/layers.tcl]
 }
 
+# A stage behind the clock tree. Port delays count from the tree's mean
+# arrival, which the constraints find only with clock_tree_built set.
+proc open_routed_stage {stage} {
+    set ::clock_tree_built 1
+    open_stage $stage
+    set_propagated_clock [all_clocks]
+}
+
 # Supply layer resistances of a level whose grid needs more than the
 # platform's, for every step that analyses the grid
 proc source_supply_rc {} {

@@ -8,8 +8,6 @@ set ::env(FLOW_CORNERS) $corner
 read_libraries
 read_db $build/6_eco.odb
 source $platform/setRC.tcl
-read_sdc $::env(FLOW_VIEW_SDC)
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_VIEW_SDC)
 set_propagated_clock [all_clocks]
