@@ -7,7 +7,8 @@ threads, repairing at SS and FF, with propagated clocks. All with 5% derates
 and 27 ps setup uncertainty. Slack rests on the memories' typical-only views,
 so every figure is an estimate. Routed rows give the flow's own figures after
 extraction (hold at FF), and the DRC column the router's count at the end of
-detailed routing; sign-off's figures are in the records.
+detailed routing; sign-off's figures are in the records, or in brackets where a
+whole sign-off run was made of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +118,30 @@ detailed routing; sign-off's figures are in the records.
      - 380 tracks on 252 gcells
      - 0
      - 576 x 384 um L, 54%
+   * - top, ``74dd42e``
+     - routed after ECO, extracted
+     - -0.0 (sign-off +9.4)
+     - 0
+     - +8.7 (sign-off -2.5)
+     - 458 tracks on 427 gcells
+     - 0
+     - 576 x 384 um L, 54%
+   * - top, trial on ``74dd42e``'s route
+     - ECO with 25 ps hold margin
+     - -1.4
+     - -1.4
+     - +2.8
+     - same route
+     - 0
+     - not kept
+   * - top, trial on ``74dd42e``'s route
+     - ECO with clock buffers on 132 early port registers
+     - -10.4
+     - -12.9
+     - +4.0
+     - same route
+     - 0
+     - not kept
 
 Records:
 
