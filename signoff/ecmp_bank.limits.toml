@@ -26,3 +26,8 @@ uncertainty_ns = [0.010, 0.027]
 fakeram_256x128 = 3.0
 fakeram7_256x32 = 1.5
 fakeregfile_128x64 = 1.5
+
+# Outline at RTL freeze: 80.73 x 173.88 um, the bank that 54% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 14040

@@ -81,3 +81,8 @@ min = 2970
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 15
+
+# Outline at RTL freeze: the 576 x 384 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 221184
