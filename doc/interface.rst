@@ -186,8 +186,10 @@ Only the read channels exist. Every request is a single 16-byte beat.
      - out
      - 1
      - Read data ready, driven from a register. Low while the core is in
-       reset, and low while the beat held in the resolver's R input stage
-       waits for a free fill buffer in its bank.
+       reset, and low while the resolver's R queue is full or about to be
+       full, for example while the beat at its head waits for a free fill
+       buffer in its bank. It can also fall for a single cycle while beats
+       flow.
    * - ``m_axi_rdata``
      - in
      - 128
@@ -356,8 +358,8 @@ per bank is outstanding, except for the refetch case below. When the data
 returns, the slice is installed and every waiting request gets its result.
 
 Each bank has one fill buffer. A beat whose bank has no free fill buffer
-waits in the resolver's R input stage, and ``m_axi_rready`` stays low until
-it can move on. Responses for different entries may return in any order.
+waits in the resolver's R queue, and ``m_axi_rready`` stays low until the
+queue has room again. Responses for different entries may return in any order.
 
 * An error response installs nothing. Every request waiting on that entry
   gets status 2, and the next request for the slice misses and reads it

@@ -164,6 +164,9 @@ bound and fails, so the handshake depends on it.
 Sizes: one slice in two bases, one PMT entry, at most three requests, two
 table changes, one ``rst_n`` and one ``presetn`` per round.
 
+The resolver's R pin register and 3-entry R queue are one beat slot here.
+With one read in flight, their depth changes no order of events.
+
 Left out: more than one read in flight per bank (so the fill credit of this
 model cannot be exceeded), other banks' beats blocking the R channel, the
 AR chains and their credits, the request and result paths of the top, the

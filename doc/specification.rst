@@ -302,14 +302,28 @@ A bank can lose its token cycle when its stage accepts only every other cycle
 PMT and stops taking requests, and the distributor then stops at its next
 request, which stops new misses in the other banks.
 
-A read response enters an input register with a skid entry, and
-``m_axi_rready`` comes from a register. When the response at the head of the
-skid is for a bank with no fill credit, the R channel is held until the bank
-returns its credit. AR and R are both registered at the boundary, because
-495 ps each way leaves no room for logic between pin and register. In
-general every top output and every bank output comes straight from a
-flip-flop, and ``res_ready``, ``m_axi_arready`` and ``m_axi_rready`` reach
-only registers.
+Every R input (``m_axi_rvalid``, ``m_axi_rdata``, ``m_axi_rid`` and
+``m_axi_rresp``) is captured in a plain register at the pins, with no enable
+and no mux in front, because the memory controller is across the die and its
+495 ps input budget leaves no room for logic between pin and register. A beat
+taken in cycle t stands in the pin register in cycle t+1 and is written into
+a 3-entry R queue at the end of that cycle. ``m_axi_rready`` comes from a
+register that counts ahead. It is set for the next cycle only while the
+queue, after this cycle's write and read, holds fewer than 3 beats less the
+one that a high ``m_axi_rready`` may take in this cycle. So the beat in the
+pin register always finds a free entry, and a steady stream of beats moves at
+one per cycle. When the beat at the head of the queue is for a bank with no
+fill credit, the queue fills and ``m_axi_rready`` falls until the bank
+returns its credit. The pin register adds one cycle to every miss.
+
+On the AR side every output comes from the AR output register, which has a
+skid entry, so the read request chains see a registered ready. AXI keeps
+``m_axi_arvalid`` and the address steady until the cycle in which
+``m_axi_arready`` is high and drops or replaces them on the next edge, so
+``m_axi_arready`` must reach the output register's load enables in the same
+cycle. It reaches these registers and nothing else. In general every top
+output and every bank output comes straight from a flip-flop, and
+``res_ready``, ``m_axi_arready`` and ``m_axi_rready`` reach only registers.
 
 APB and commands
 ~~~~~~~~~~~~~~~~
