@@ -12,10 +12,8 @@ set_propagated_clock [all_clocks]
 # The port delays count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again with the tree built.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
 estimate_parasitics -placement
+read_port_budgets
 report_clock_tree_summary 5_cts_tree
 
 # Setup first, then hold at both corners with a margin for routing.

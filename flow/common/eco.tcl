@@ -9,7 +9,7 @@ source flow/common/padding.tcl
 # parasitics of the routed level at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_route.spef
-read_spef $build/6_route.spef
+read_parasitics $build/6_route.spef
 
 remove_fillers
 global_route -start_incremental

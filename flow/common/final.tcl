@@ -7,20 +7,20 @@ open_routed_stage 6_eco
 set final $build/final
 file mkdir $final
 
-# extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/$level.spef
-
-# Extraction in the session annotates one corner alone, so the timing below
-# reads the SPEF back for both.
-read_spef $final/$level.spef
-report_stage 7_final
-report_clock_tree_summary 7_final_tree
-
 # views
+# Extraction drops the router's patches, so the layout is written first.
 # Fill and tap cells have no function, so the netlist leaves them out.
 write_def $final/$level.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $final/$level.v
+
+# extraction
+# Extraction in the session annotates one corner alone, so the timing below
+# reads the SPEF back for each.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/$level.spef
+read_parasitics $final/$level.spef
+report_stage 7_final
+report_clock_tree_summary 7_final_tree
 write_sdc -no_timestamp $final/$level.sdc
 
 # abstract for the level above

@@ -18,6 +18,7 @@ global_route -verbose -congestion_iterations 50 \
 # repair on the global routes
 # Repaired cells are legalized and their nets routed again incrementally.
 estimate_parasitics -global_routing
+read_port_budgets
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin

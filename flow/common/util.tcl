@@ -48,6 +48,29 @@ proc open_routed_stage {stage} {
     set_propagated_clock [all_clocks]
 }
 
+# Port budgets count from the register nearest the mean clock arrival, and
+# that register is chosen with the parasitics in use when the constraints are
+# read. Read before extraction, they left the fast corner's port hold 4 to
+# 8 ps better than sign-off's, so they are read again whenever the parasitics
+# change.
+proc read_port_budgets {} {
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# Extracted parasitics at every corner in the session, then the budgets
+proc read_parasitics {spef} {
+    set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : ""}]
+    if {$corners eq ""} {
+        read_spef $spef
+    } else {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    }
+    read_port_budgets
+}
+
 # Supply layer resistances of a level whose grid needs more than the
 # platform's, for every step that analyses the grid
 proc source_supply_rc {} {

@@ -8,9 +8,8 @@ set ::env(FLOW_CORNERS) $corner
 read_libraries
 read_db $build/6_eco.odb
 source $platform/setRC.tcl
+read_spef $build/final/$level.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_VIEW_SDC)
 set_propagated_clock [all_clocks]
-
-read_spef $build/final/$level.spef
 write_timing_model -library_name ${level}_$corner -corner $corner $build/final/${level}_$corner.lib
