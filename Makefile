@@ -70,7 +70,7 @@ SIGNOFF_FAILED := build/signoff_failed.txt
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) bank-final bank-views bank-picture-final || echo bank-layout >> $(SIGNOFF_FAILED)
-	$(MAKE) top-final top-views top-picture-final || echo top-layout >> $(SIGNOFF_FAILED)
+	$(MAKE) top-final top-views top-picture-routed || echo top-layout >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ecmp_bank || echo signoff-ecmp_bank >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/ecmp_resolver.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ecmp_resolver || echo signoff-ecmp_resolver >> $(SIGNOFF_FAILED)
 	$(MAKE) bank-scan-sim || echo bank-scan-sim >> $(SIGNOFF_FAILED)

@@ -247,13 +247,20 @@ $(1)-picture-final: build/$(2)/final/$(2).def
 	> build/$(2)/logs/picture_final.log 2>&1 || (tail -20 build/$(2)/logs/picture_final.log; exit 1)
 	@echo "picture: build/$(2)/final/$(2).png"
 
+# picture of the routed level: cell density, wiring and the clock trunk
+$(1)-picture-routed: build/$(2)/final/$(2).def flow/common/picture_routed.py
+	python3 flow/common/picture_routed.py build/$(2)/final/$(2).def build/$(2)/final/$(2)_routed.png \
+		$$($(2)_PICTURE_WIDTH) $$($(2)_LEFS) > build/$(2)/logs/picture_routed.log 2>&1 \
+		|| (tail -20 build/$(2)/logs/picture_routed.log; exit 1)
+	@echo "picture: build/$(2)/final/$(2)_routed.png"
+
 # congestion picture: the cells over capacity after repair on global routes
 $(1)-congestion-picture: build/$(2)/final/$(2).def
 	python3 flow/common/congestion_picture.py build/$(2)/final/$(2).def \
 		build/$(2)/reports/6_global_route_repaired.congestion.rpt build/$(2)/final/$(2)_congestion.png \
 		$$($(2)_PICTURE_WIDTH) $$(filter-out $$(CELL_LEF) $$(TECH_LEF),$$($(2)_LEFS))
 
-.PHONY: $(1)-congestion-picture $(1)-picture-final $(1)-final $(1)-views $(1)-cts $(1)-route $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-check $(1)-check-floorplan $(1)-picture
+.PHONY: $(1)-congestion-picture $(1)-picture-routed $(1)-picture-final $(1)-final $(1)-views $(1)-cts $(1)-route $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-check $(1)-check-floorplan $(1)-picture
 endef
 
 $(eval $(call level_rules,bank,ecmp_bank,flow/bank))
