@@ -7,6 +7,7 @@ JOBS ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include scripts/targets.mk
+include scripts/abstract.mk
 include tb/scan/scan.mk tb/reset/reset.mk
 include tb/bench.mk
 include model/model.mk
@@ -22,6 +23,7 @@ help:
 	@echo "make bank-final      bank to routing, extraction and GDS (also bank-cts, bank-route, bank-views)"
 	@echo "make top-final       top to routing, extraction and GDS, on the routed bank's views"
 	@echo "make handoff         hand-off views of both levels in build/handoff"
+	@echo "make abstract-check  the top's abstract for the chip, with the reserved M7 groups open, and its check"
 	@echo "make signoff         both levels from their sources to GDS, sign-off and the project's own checks"
 	@echo "make ci              what CI runs"
 
@@ -44,7 +46,7 @@ ci-early: build/ecmp_bank/4_place.def build/ecmp_resolver/1_synth.v
 build/ecmp_bank/4_place.def: build/ecmp_bank/4_place.odb
 
 # The bank goes on to its routed views, which the top's synthesis reads.
-ci-flow: bank-place bank-check bank-check-floorplan bank-check-bad bank-equiv bank-views top-synth
+ci-flow: bank-place bank-check bank-check-floorplan bank-check-bad bank-equiv bank-views top-synth abstract-check-bad
 
 ci: ci-function ci-flow ci-early
 	@echo "ci: every step passed"
@@ -77,6 +79,7 @@ signoff:
 	$(MAKE) top-scan-sim || echo top-scan-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) reset-sim || echo reset-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) layout-targets || echo layout-targets >> $(SIGNOFF_FAILED)
+	$(MAKE) abstract-check || echo abstract-check >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff: every level and check ran; see each sign-off verdict above"
 
