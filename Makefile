@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/targets.mk
 include scripts/abstract.mk
+include scripts/handoff.mk
 include tb/scan/scan.mk tb/reset/reset.mk
 include tb/bench.mk
 include model/model.mk
@@ -46,7 +47,7 @@ ci-early: build/ecmp_bank/4_place.def build/ecmp_resolver/1_synth.v
 build/ecmp_bank/4_place.def: build/ecmp_bank/4_place.odb
 
 # The bank goes on to its routed views, which the top's synthesis reads.
-ci-flow: bank-place bank-check bank-check-floorplan bank-check-bad bank-equiv bank-views top-synth abstract-check-bad
+ci-flow: bank-place bank-check bank-check-floorplan bank-check-bad bank-equiv bank-views top-synth abstract-check-bad handoff-sdc-check-bad
 
 ci: ci-function ci-flow ci-early
 	@echo "ci: every step passed"
@@ -55,11 +56,11 @@ ci: ci-function ci-flow ci-early
 
 # hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
 HANDOFF := build/handoff
-handoff: bank-final bank-views top-final top-views
+handoff: bank-final bank-views top-final top-views handoff-sdc-check
 	@for level in ecmp_bank ecmp_resolver; do \
 	    mkdir -p $(HANDOFF)/$$level; \
-	    cp build/$$level/final/$$level.{gds,lef,v,spef,sdc} build/$$level/final/$${level}_{ss,tt,ff}.lib $(HANDOFF)/$$level/; \
-	    cp constraints/$${level}_{func,shift,clock,ports}.sdc $(HANDOFF)/$$level/; \
+	    cp build/$$level/final/$$level.{gds,lef,v,spef} build/$$level/final/$${level}_{ss,tt,ff}.lib $(HANDOFF)/$$level/; \
+	    cp $(HANDOFF_SDC_OUT)/$$level/*.sdc $(HANDOFF)/$$level/; \
 	done
 	@ls -l $(HANDOFF)/*
 
