@@ -15,8 +15,9 @@ set apb_budget 2000
 # have to work at the 10 ns shift period.
 set test_budget 100
 set apb_test_budget 2500
-source [file join [file dirname [info script]] ecmp_resolver_ports.sdc]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+
+source [file join [file dirname [info script]] ecmp_resolver_ports.sdc]

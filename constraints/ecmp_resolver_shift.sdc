@@ -13,8 +13,9 @@ set axi_budget 4000
 set apb_budget 4000
 set test_budget 4000
 set apb_test_budget 4000
-source [file join [file dirname [info script]] ecmp_resolver_ports.sdc]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+
+source [file join [file dirname [info script]] ecmp_resolver_ports.sdc]
