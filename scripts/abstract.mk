@@ -1,6 +1,6 @@
-# The top's abstract for the chip, with the reserved M7 groups left open, and
-# its check. The check prints a PASS or FAIL line for each rule and exits 1 on
-# any failure. Logs go to build/abstract.
+# The top's abstract for the chip, with the reserved M7 groups left open and
+# every layer kept out of the notch, and its check. The check prints a PASS or
+# FAIL line for each rule and exits 1 on any failure. Logs go to build/abstract.
 
 ifndef SS_LIBS
 include flow/flow.mk
@@ -37,12 +37,15 @@ abstract-check: $(ABSTRACT_CHIP_LEF)
 	@$(call abstract_check,ecmp_resolver,$(ABSTRACT_CHIP_LEF),$(ABSTRACT_DEF)) exit $$code
 
 # Every rule must fail on the broken case in tests/cases, whose abstract blocks
-# a group, leaves a track open and reaches over the notch, and whose DEF has
-# metal beside the groups and a blockage off them. The check must also refuse
-# an abstract without an M7 obstruction and a missing one. The broken abstract
-# rewritten by the script must then pass the abstract's own rules.
+# a group, leaves a track open, reaches over the notch on M6, M7 and M8 and
+# gives the whole box as its outline ahead of the other layers, and whose DEF
+# has metal beside the groups and a blockage off them. The check must also
+# refuse an abstract without an M7 obstruction, a missing one and a pin in the
+# notch, which the script must refuse too. The broken abstract rewritten by the
+# script must then pass the abstract's own rules.
 ABSTRACT_BAD := $(ABSTRACT_OUT)/bad
-ABSTRACT_BAD_RULES := blocked open outline pattern clearance
+ABSTRACT_BAD_RULES := blocked open outline notch overlap pattern clearance
+ABSTRACT_OWN_RULES := blocked open outline notch overlap
 abstract_case := tests/cases/abstract_blocked
 
 abstract-check-bad: override ABSTRACT_OUT := $(ABSTRACT_BAD)
@@ -58,10 +61,18 @@ abstract-check-bad:
 	@$(call abstract_check,missing,$(ABSTRACT_BAD)/missing.lef,$(abstract_case).def) \
 		if [ $$code -ne 1 ] || ! grep -q "^FAIL inputs: .*cannot be read" $(ABSTRACT_BAD)/missing.log; then \
 		echo "no failure on a missing abstract"; exit 1; fi
+	@$(call abstract_check,notch_pin,tests/cases/abstract_notch_pin.lef,$(abstract_case).def) \
+		if [ $$code -ne 1 ] || ! grep -q "^FAIL notch: .* pin b " $(ABSTRACT_BAD)/notch_pin.log; then \
+		echo "no failure on a pin in the notch"; exit 1; fi
+	@if python3 flow/top/abstract_tracks.py --lef tests/cases/abstract_notch_pin.lef --def $(abstract_case).def \
+		$(abstract_rules) --out $(ABSTRACT_BAD)/notch_pin.lef > $(ABSTRACT_BAD)/notch_pin_rewrite.log 2>&1 \
+		|| ! grep -q "pin shape .* reaches outside the die" $(ABSTRACT_BAD)/notch_pin_rewrite.log; then \
+		echo "the script rewrote an abstract with a pin in the notch"; exit 1; fi
+	@grep abstract_tracks: $(ABSTRACT_BAD)/notch_pin_rewrite.log
 	@python3 flow/top/abstract_tracks.py --lef $(abstract_case).lef --def $(abstract_case).def $(abstract_rules) \
 		--out $(ABSTRACT_BAD)/rewritten.lef > $(ABSTRACT_BAD)/rewrite.log || { cat $(ABSTRACT_BAD)/rewrite.log; exit 1; }
 	@$(call abstract_check,rewritten,$(ABSTRACT_BAD)/rewritten.lef,$(abstract_case).def) \
-		for rule in blocked open outline; do \
+		for rule in $(ABSTRACT_OWN_RULES); do \
 		grep -q "^PASS $$rule:" $(ABSTRACT_BAD)/rewritten.log || { echo "the rewritten case still fails $$rule"; exit 1; }; done
 	@echo "the abstract check refused every broken input, rule by rule"
 

@@ -90,11 +90,13 @@ def lef_blocks(tokens, where):
 
 def read_tech(path, layer_name):
     tokens = lef_tokens(read_text(path))
-    tech = {"vias": {}, "layer": None, "routing": set()}
+    tech = {"vias": {}, "layer": None, "routing": set(), "overlap": None}
     for kind, name, body in lef_blocks(tokens, path):
         if kind == "LAYER":
             if ["TYPE", "ROUTING"] in statements(body):
                 tech["routing"].add(name)
+            if ["TYPE", "OVERLAP"] in statements(body):
+                tech["overlap"] = name
             if name == layer_name:
                 tech["layer"] = layer_rules(body, f"{path}: layer {name}")
         elif kind == "VIA":
@@ -153,10 +155,12 @@ def lef_via(body, where):
 
 
 def geometry(tokens, index, layer_name, where):
-    """Shapes on one layer from a PORT or OBS body, up to its END."""
+    """Shapes from a PORT or OBS body, up to its END: those on one layer with their
+    options, every rectangle with its layer, and the order of the layers."""
     shapes = []
+    every = []
+    layers = []
     issues = []
-    layer_seen = False
     current = None
     options = {}
     while index < len(tokens) and tokens[index] != "END":
@@ -167,26 +171,28 @@ def geometry(tokens, index, layer_name, where):
         word = statement[0]
         if word == "LAYER":
             current = statement[1]
+            layers.append(current)
             options = {}
             for position in range(2, len(statement) - 1):
                 if statement[position] in ("SPACING", "DESIGNRULEWIDTH"):
                     options[statement[position]] = number(statement[position + 1], where)
-            if current == layer_name:
-                layer_seen = True
-        elif word == "RECT" and current == layer_name:
+        elif word == "RECT" and current is not None:
             values = statement[3:] if statement[1] == "MASK" else statement[1:]
             if len(values) != 4:
                 issues.append(f"{where}: RECT {' '.join(statement[1:])} not read")
             else:
                 x1, y1, x2, y2 = (number(value, where) for value in values)
-                shapes.append({"box": (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)),
-                               "drw": options.get("DESIGNRULEWIDTH"), "min_spacing": options.get("SPACING")})
-        elif word == "VIA" or current == layer_name and word not in ("WIDTH", "CLASS"):
+                box = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+                every.append((current, box))
+                if current == layer_name:
+                    shapes.append({"box": box, "drw": options.get("DESIGNRULEWIDTH"),
+                                   "min_spacing": options.get("SPACING")})
+        elif word not in ("WIDTH", "CLASS"):
             issues.append(f"{where}: {' '.join(statement)} on {current} not read")
         index = end + 1
     if index >= len(tokens):
         raise InputError(f"{where}: no END")
-    return shapes, issues, layer_seen, index + 1
+    return shapes, every, layers, issues, index + 1
 
 
 def read_abstract(path, layer_name, macro_name):
@@ -198,7 +204,8 @@ def read_abstract(path, layer_name, macro_name):
         raise InputError(f"{path}: {len(macros)} macros named {macro_name or 'in the file'}, one expected")
     name, body = macros[0]
     where = f"{path}: {name}"
-    abstract = {"name": name, "obs": [], "pins": [], "issues": [], "obs_layer": False, "origin": (0.0, 0.0)}
+    abstract = {"name": name, "obs": [], "pins": [], "issues": [], "obs_layers": [], "shapes": [],
+                "origin": (0.0, 0.0)}
     index = 0
     while index < len(body):
         word = body[index]
@@ -208,8 +215,10 @@ def read_abstract(path, layer_name, macro_name):
             position = index + 2
             while position < end:
                 if body[position] == "PORT":
-                    shapes, issues, _, position = geometry(body, position + 1, layer_name, f"{where}: pin {pin}")
+                    shapes, every, _, issues, position = geometry(body, position + 1, layer_name,
+                                                                  f"{where}: pin {pin}")
                     abstract["pins"] += [dict(shape, pin=pin) for shape in shapes]
+                    abstract["shapes"] += [(layer, box, f"pin {pin}") for layer, box in every]
                     abstract["issues"] += issues
                 else:
                     while position < end and body[position] != ";":
@@ -217,10 +226,11 @@ def read_abstract(path, layer_name, macro_name):
                     position += 1
             index = end + 2
         elif word == "OBS":
-            shapes, issues, seen, index = geometry(body, index + 1, layer_name, f"{where}: OBS")
+            shapes, every, layers, issues, index = geometry(body, index + 1, layer_name, f"{where}: OBS")
             abstract["obs"] += shapes
+            abstract["shapes"] += [(layer, box, "obstruction") for layer, box in every]
+            abstract["obs_layers"] += layers
             abstract["issues"] += issues
-            abstract["obs_layer"] |= seen
         elif word == "DENSITY":
             index = body.index("END", index) + 1
         else:
@@ -576,6 +586,17 @@ def overlaps_die(slabs, box):
                for left, right, intervals in slabs)
 
 
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    ys = sorted({y for box in boxes for y in (box[1], box[3])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if any(box[0] <= left and right <= box[2] and box[1] <= bottom and top <= box[3] for box in boxes):
+                area += (right - left) * (top - bottom)
+    return area
+
+
 def spacing_for(rules, width):
     """Spacing to a shape of this width, for a long parallel run."""
     if rules["spacing_table"]:
@@ -688,7 +709,7 @@ def run(arguments):
     if issues:
         more = f" and {len(issues) - 1} more" if len(issues) > 1 else ""
         raise InputError(f"{level}: {issues[0]}{more}")
-    if not abstract["obs_layer"] or not abstract["obs"]:
+    if layer not in abstract["obs_layers"] or not abstract["obs"]:
         raise InputError(f"{arguments.lef}: {level} has no {layer} obstruction")
     grids = [grid for grid in design["tracks"] if grid[0] == "X"]
     if len(grids) != 1:
@@ -793,6 +814,40 @@ def run(arguments):
                f"such as {' '.join(microns(v, dbu) for v in outside[0])}")
     else:
         report(True, "outline", f"{level}: {len(boxes)} {layer} obstructions inside the die")
+
+    # pins and obstructions of every layer inside the outline
+    every = [(name, tuple(to_dbu(value) for value in box), kind) for name, box, kind in abstract["shapes"]]
+    outside = [shape for shape in every if not inside_die(slabs, shape[1])]
+    if outside:
+        name, box, kind = outside[0]
+        layers = sorted({name for name, _, _ in outside})
+        report(False, "notch", f"{level}: {len(outside)} of {len(every)} shapes reach outside the die, on "
+               f"{', '.join(layers)}, such as the {name} {kind} {' '.join(microns(v, dbu) for v in box)}")
+    else:
+        report(True, "notch", f"{level}: {len(every)} pin and obstruction shapes on "
+               f"{len({name for name, _, _ in every})} layers inside the die")
+
+    # The outline goes on the overlap layer, last in OBS. A reader whose
+    # technology lacks that layer drops the OBS shapes that follow it.
+    overlap = tech["overlap"] or "OVERLAP"
+    if tech["overlap"] is None:
+        print(f"note: the technology LEF declares no overlap layer, so the outline is looked for on {overlap}, "
+              f"which the chip's technology LEF must declare")
+    outline = [box for name, box, kind in every if name == overlap and kind == "obstruction"]
+    die_area = sum((right - left) * (top - bottom) for left, right, intervals in slabs for bottom, top in intervals)
+    if not outline:
+        report(False, "overlap", f"{level}: no {overlap} obstruction, so a placer takes the whole "
+               f"{microns(size[0], dbu)} x {microns(size[1], dbu)} um box")
+    else:
+        problems = []
+        if abstract["obs_layers"][-1] != overlap or abstract["obs_layers"].count(overlap) > 1:
+            problems.append(f"{overlap} is not the last layer in OBS, so a reader without it drops the layers "
+                            f"that follow")
+        if union_area(outline) != die_area or not all(inside_die(slabs, box) for box in outline):
+            problems.append(f"its shapes cover {union_area(outline) / dbu ** 2:.3f} um2, not exactly the die's "
+                            f"{die_area / dbu ** 2:.3f} um2")
+        report(not problems, "overlap", f"{level}: " + (", and ".join(problems) if problems else
+               f"{len(outline)} {overlap} rectangles cover exactly the die, last in OBS"))
 
     # the flow's routing blockages on exactly the reserved tracks
     inner = [box for box in design["blockages"] if overlaps_die(slabs, box)]

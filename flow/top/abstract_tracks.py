@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Top abstract for the chip: the M7 obstruction opened over the reserved track groups."""
+"""Top abstract for the chip: the M7 obstruction opened over the reserved track groups, and every
+obstruction kept inside the die's outline."""
 
 import argparse
 import os
@@ -40,6 +41,15 @@ def layer_rules(path, layer):
     if rules["DIRECTION"] != "VERTICAL":
         fail(f"{path}: layer {layer} is {rules['DIRECTION']}; the groups are columns of vertical tracks")
     return {key: value if key == "DIRECTION" else float(value) for key, value in rules.items()}
+
+
+def overlap_layer(path):
+    """The technology's overlap layer, or the customary name where it declares none."""
+    text = re.sub(r"#[^\n]*", "", "\n".join(read_lines(path)))
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S):
+        if re.search(r"^\s*TYPE\s+OVERLAP\s*;", body, re.M):
+            return name, True
+    return "OVERLAP", False
 
 
 def def_header(path, layer):
@@ -107,6 +117,33 @@ def obstruction(slabs, openings):
     return boxes
 
 
+def inside(slabs, box):
+    x1, y1, x2, y2 = box
+    if x1 < slabs[0][0] or x2 > slabs[-1][1]:
+        return False
+    return all(any(bottom <= y1 and y2 <= top for bottom, top in intervals)
+               for left, right, intervals in slabs if left < x2 and right > x1)
+
+
+def clip(slabs, box):
+    """The parts of a rectangle inside the outline, joined across slabs where they line up."""
+    x1, y1, x2, y2 = box
+    pieces = []
+    for left, right, intervals in slabs:
+        if not (left < x2 and right > x1):
+            continue
+        for bottom, top in intervals:
+            if bottom < y2 and top > y1:
+                piece = [max(x1, left), max(y1, bottom), min(x2, right), min(y2, top)]
+                joined = next((other for other in pieces if other[2] == piece[0] and
+                               (other[1], other[3]) == (piece[1], piece[3])), None)
+                if joined:
+                    joined[2] = piece[2]
+                else:
+                    pieces.append(piece)
+    return [tuple(piece) for piece in pieces]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract written by the router")
@@ -148,22 +185,76 @@ def main():
         end = next(index for index in range(start, len(lines)) if lines[index].strip() == "END")
     except StopIteration:
         fail(f"{arguments.lef}: {name} has no OBS section")
+    slabs = die_slabs(points)
+    overlap, declared = overlap_layer(arguments.tech)
 
-    # the layer's statements in OBS, which must be plain rectangles
+    def rectangle(line, where):
+        match = re.fullmatch(r"(\s*RECT\s+(?:MASK\s+\d+\s+)?)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*", line)
+        if not match:
+            fail(f"{arguments.lef}: '{line.strip()}' {where} is not a plain rectangle")
+        try:
+            values = [float(value) * dbu for value in match.group(2, 3, 4, 5)]
+        except ValueError:
+            fail(f"{arguments.lef}: '{line.strip()}' {where} is not a plain rectangle")
+        if any(abs(value - round(value)) > 1e-6 for value in values):
+            fail(f"{arguments.lef}: '{line.strip()}' {where} is off the {1 / dbu} um grid")
+        x1, y1, x2, y2 = (round(value) for value in values)
+        return match.group(1), (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+    # pins stay as written, so they must already lie inside the outline
+    for index in range(macros[0], start):
+        words = lines[index].split() or [""]
+        if words[0] in ("POLYGON", "VIA"):
+            fail(f"{arguments.lef}: '{lines[index].strip()}' in a pin is not read")
+        if words[0] == "RECT":
+            _, box = rectangle(lines[index], "in a pin")
+            if not inside(slabs, box):
+                fail(f"{arguments.lef}: pin shape '{lines[index].strip()}' reaches outside the die")
+
+    digits = len(str(dbu)) - 1
+
+    def microns(value):
+        return f"{value / dbu:.{digits}f}".rstrip("0").rstrip(".") or "0"
+
+    # OBS: the layer rewritten, other layers clipped to the outline, any
+    # overlap shapes dropped for our own
     keep = []
     layer_line = None
     current = None
+    layer_at = None
+    empty = set()
+    clipped = set()
     for index in range(start + 1, end):
-        words = lines[index].split() or [""]
+        line = lines[index]
+        words = line.split() or [""]
         if words[0] == "LAYER":
             current = words[1]
             if current == layer and layer_line is None:
                 layer_line = len(keep)
                 keep.append(None)
-        if current != layer:
-            keep.append(lines[index])
-        elif words[0] not in ("LAYER", "RECT", "") or words[-1] not in (";", ""):
-            fail(f"{arguments.lef}: '{lines[index].strip()}' in the {layer} obstruction")
+            elif current not in (layer, overlap):
+                layer_at = len(keep)
+                empty.add(layer_at)
+                keep.append(line)
+        elif current == layer:
+            if words[0] not in ("RECT", "") or words[-1] not in (";", ""):
+                fail(f"{arguments.lef}: '{line.strip()}' in the {layer} obstruction")
+        elif current == overlap:
+            continue
+        elif words == [""]:
+            keep.append(line)
+        elif current is None or words[0] != "RECT":
+            fail(f"{arguments.lef}: '{line.strip()}' in the obstruction is not read")
+        else:
+            prefix, box = rectangle(line, f"on {current}")
+            pieces = clip(slabs, box)
+            if pieces == [box]:
+                keep.append(line)
+            else:
+                clipped.add(current)
+                keep += [prefix + " ".join(microns(value) for value in piece) + " ;" for piece in pieces]
+            if pieces:
+                empty.discard(layer_at)
     if layer_line is None:
         fail(f"{arguments.lef}: {name} has no {layer} obstruction to rewrite")
 
@@ -172,16 +263,22 @@ def main():
     # more than the one-wire margin beside each group, and it keeps off the outer
     # tracks of every group. The top's own metal beside the groups is single-width
     # wires, and its straps stand further off, as the abstract check confirms.
-    digits = len(str(dbu)) - 1
-
-    def microns(value):
-        return f"{value / dbu:.{digits}f}".rstrip("0").rstrip(".") or "0"
-
     block = [f"    LAYER {layer} DESIGNRULEWIDTH {microns(width)} ;"]
     block += [f"     RECT  {' '.join(microns(value) for value in box)} ;" for box in boxes]
+    keep = [line for position, line in enumerate(keep) if position not in empty]
+    layer_line = keep.index(None)
     keep[layer_line:layer_line + 1] = block
 
-    text = [f"# {layer} obstruction rewritten by flow/top/abstract_tracks.py to open the reserved track groups"]
+    # The overlap shapes go last. A reader whose technology has no overlap
+    # layer (the kit's own LEF leaves it commented out) drops everything after
+    # it in OBS, and OpenROAD does so with only a warning.
+    outline = clip(slabs, (slabs[0][0], min(y for _, _, spans in slabs for y, _ in spans),
+                           slabs[-1][1], max(y for _, _, spans in slabs for _, y in spans)))
+    keep.append(f"    LAYER {overlap} ;")
+    keep += [f"     RECT  {' '.join(microns(value) for value in box)} ;" for box in outline]
+
+    text = [f"# {layer} obstruction rewritten by flow/top/abstract_tracks.py to open the reserved track groups, "
+            f"and every obstruction clipped to the die"]
     text += lines[:start + 1] + keep + lines[end:]
     content = "\n".join(text) + "\n"
     if not (os.path.isfile(arguments.out) and open(arguments.out).read() == content):
@@ -190,6 +287,9 @@ def main():
         os.replace(arguments.out + ".new", arguments.out)
     print(f"{name}: {layer} obstruction of {len(boxes)} rectangles, open over {len(openings)} groups of "
           f"{arguments.group} tracks ({microns(openings[0][1] - openings[0][0])} um each): {arguments.out}")
+    print(f"{name}: obstructions clipped to the die on {', '.join(sorted(clipped)) or 'no layer'}; "
+          f"outline of {len(outline)} rectangles on {overlap}" +
+          ("" if declared else ", which the technology LEF does not declare"))
 
 
 if __name__ == "__main__":

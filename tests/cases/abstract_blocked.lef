@@ -1,4 +1,5 @@
-# Obstructed reserved group, open used track and M7 over the notch
+# Obstructed reserved group, open used track, M6, M7 and M8 over the notch, and an
+# outline of the whole box on OVERLAP ahead of the other layers
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -27,6 +28,8 @@ MACRO abstract_case
     END
   END b
   OBS
+    LAYER OVERLAP ;
+     RECT  0 0 4.096 2.048 ;
     LAYER M6 ;
      RECT  0 0 4.096 2.048 ;
     LAYER M7 DESIGNRULEWIDTH 0.032 ;
