@@ -22,6 +22,10 @@ MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
+# LVT buffers for the clock trees only; synthesis and repair keep to RVT
+LVT_CELL_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+LVT_SS_LIBS := $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+
 # The stock bars of the kit, scan flops and clock gates (placed by the flow or
 # the RTL only), and the flops that have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
@@ -29,11 +33,14 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
 
-export FLOW_LIBS := $(SS_LIBS)
-export FLOW_LIBS_ss := $(SS_LIBS)
-export FLOW_LIBS_ff := $(FF_LIBS)
-export FLOW_LIBS_tt := $(TT_LIBS)
-export FLOW_DONT_USE := $(DONT_USE)
+export FLOW_LIBS := $(SS_LIBS) $(LVT_SS_LIBS)
+export FLOW_LIBS_ss := $(SS_LIBS) $(LVT_SS_LIBS)
+export FLOW_LIBS_ff := $(FF_LIBS) $(subst _SS_,_FF_,$(LVT_SS_LIBS))
+export FLOW_LIBS_tt := $(TT_LIBS) $(subst _SS_,_TT_,$(LVT_SS_LIBS))
+
+# The layout stages also bar every LVT cell. The clock tree stage frees the
+# tree's own cells while the tree is built (cts_tree_only_cells).
+export FLOW_DONT_USE := $(DONT_USE) *_ASAP7_75t_L
 
 # Stages from the clock tree on repair at both corners.
 ROUTE_CORNERS := ss ff
@@ -50,7 +57,7 @@ ecmp_bank_MACRO_LIBS = $(MACRO_LIBS)
 ecmp_bank_MACRO_LIBS_ss = $(MACRO_LIBS)
 ecmp_bank_MACRO_LIBS_ff = $(MACRO_LIBS)
 ecmp_bank_MACRO_LIBS_tt = $(MACRO_LIBS)
-ecmp_bank_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+ecmp_bank_LEFS = $(TECH_LEF) $(CELL_LEF) $(LVT_CELL_LEF) $(MACRO_LEFS)
 ecmp_bank_PICTURE_LAYERS = M5
 ecmp_bank_PICTURE_WIDTH = 400
 
@@ -77,7 +84,7 @@ ecmp_resolver_MACRO_LIBS = $(BANK_LIB_ss)
 ecmp_resolver_MACRO_LIBS_ss = $(BANK_LIB_ss)
 ecmp_resolver_MACRO_LIBS_ff = $(BANK_LIB_ff)
 ecmp_resolver_MACRO_LIBS_tt = $(BANK_LIB_tt)
-ecmp_resolver_LEFS = $(TECH_LEF) $(CELL_LEF) $(BANK_LEF)
+ecmp_resolver_LEFS = $(TECH_LEF) $(CELL_LEF) $(LVT_CELL_LEF) $(BANK_LEF)
 # Cells are drawn only at about 0.25 um a pixel or finer.
 ecmp_resolver_PICTURE_LAYERS =
 ecmp_resolver_PICTURE_WIDTH = 1200
@@ -86,7 +93,7 @@ ecmp_resolver_PICTURE_WIDTH = 1200
 GDS_RUN = klayout -zz -r flow/common/gds.py
 
 # layouts merged into each level's GDS; the memories have none in the kit
-KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 ecmp_bank_GDS = $(KIT_GDS)
 ecmp_bank_GDS_EMPTY = fakeram* fakeregfile*
 ecmp_resolver_GDS = $(KIT_GDS) build/ecmp_bank/final/ecmp_bank.gds

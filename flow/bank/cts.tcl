@@ -1,10 +1,12 @@
 # Bank clock tree settings
 
-# Strong buffers keep the tree shallow: about 260 ps of insertion at SS with
-# these, against about 280 ps with BUFx4 to BUFx12.
-set cts_root_buffer BUFx24_ASAP7_75t_R
-set cts_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# LVT buffers take about 50 ps off the insertion delay at SS. With the clock
+# gates free as well, the tree sizes the RTL's ICGx1 gates up and every sink
+# sits five cells from the port, against six. Both stay barred from repair.
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set cts_options {}
+set cts_tree_only_cells {*_ASAP7_75t_L ICG*_ASAP7_75t_R}
 
 # repair margins, in ps
 set cts_setup_margin 10

@@ -5,8 +5,12 @@ open_stage 4_place
 source $level_dir/cts.tcl
 source flow/common/padding.tcl
 
+# The tree builder refuses a dont_use cell in its lists, so the cells that
+# only the tree may use are freed while it runs and barred again after it.
 estimate_parasitics -placement
+unset_dont_use $cts_tree_only_cells
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options
+set_dont_use $cts_tree_only_cells
 set_propagated_clock [all_clocks]
 
 # The port delays count from the registers' mean clock arrival, which exists
