@@ -7,11 +7,14 @@ set route_top_layer M7
 
 # repair margins on global routes, in ps
 set route_setup_margin 5
-set route_hold_margin 30
+set route_hold_margin 15
 
+# The clock trees' LVT cells need fill of their own implant beside them.
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ECO on extracted parasitics: margins at both corners, in ps
-set eco_hold_margin 20
+set eco_hold_margin 10
 set eco_setup_margin 0
