@@ -70,12 +70,15 @@ handoff: bank-final bank-views top-final top-views handoff-sdc-check
 # that make -n runs no sign-off.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FAILED := build/signoff_failed.txt
+# The run renews runs/signoff.csv, which is then committed with its figures.
+# SIGNOFF_RECORD= compares them with the recorded ones instead.
+SIGNOFF_RECORD ?= --record
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) bank-final bank-views bank-picture-final || echo bank-layout >> $(SIGNOFF_FAILED)
 	$(MAKE) top-final top-views top-picture-routed || echo top-layout >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ecmp_bank || echo signoff-ecmp_bank >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/ecmp_resolver.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ecmp_resolver || echo signoff-ecmp_resolver >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ecmp_bank || echo signoff-ecmp_bank >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ecmp_resolver.toml -j $(JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ecmp_resolver || echo signoff-ecmp_resolver >> $(SIGNOFF_FAILED)
 	$(MAKE) bank-scan-sim || echo bank-scan-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) top-scan-sim || echo top-scan-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) reset-sim || echo reset-sim >> $(SIGNOFF_FAILED)
