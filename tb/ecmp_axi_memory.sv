@@ -46,10 +46,24 @@ module ecmp_axi_memory (
   bit hold;
   bit oldest_first;
   bit held_key [bit [22:0]];
+  bit [22:0] answer_order [$];
+  int unsigned answer_pause [$];
 
-  // Statistics
+  // Protocol faults for the bench's bad cases, chosen by +memory_fault. The
+  // fault unstable changes RDATA while RREADY is low, duplicate sends a taken
+  // beat again and drop loses a beat. Each acts once, after the test arms it.
+  string fault;
+  bit fault_armed;
+
+  // Statistics. A refusal is a cycle with RVALID high and RREADY low, and a
+  // dip is a refusal of one cycle between two transfers.
   int unsigned beats_sent;
   int unsigned beats_refused;
+  int unsigned refusal_run;
+  int unsigned longest_refusal;
+  int unsigned dips;
+  bit refusal_after_transfer;
+  bit last_transfer;
 
   logic        arready_q;
   logic        rvalid_q;
@@ -72,8 +86,15 @@ module ecmp_axi_memory (
     error_per_mille = 0;
     hold = 1'b0;
     oldest_first = 1'b0;
+    if (!$value$plusargs("memory_fault=%s", fault)) fault = "";
+    fault_armed = 1'b0;
     beats_sent = 0;
     beats_refused = 0;
+    refusal_run = 0;
+    longest_refusal = 0;
+    dips = 0;
+    refusal_after_transfer = 1'b0;
+    last_transfer = 1'b0;
     arready_q = 1'b1;
     rvalid_q = 1'b0;
     ar_waiting = 1'b0;
@@ -101,6 +122,19 @@ module ecmp_axi_memory (
     choice = -1;
     eligible = 0;
     if (hold) return -1;
+
+    // A given order of slices goes first, each beat after its pause
+    if (answer_order.size() != 0) begin
+      if (answer_pause[0] != 0) begin
+        answer_pause[0]--;
+        return -1;
+      end
+      foreach (waiting[i]) begin
+        if (waiting[i].due <= cycle && waiting[i].address[26:4] == answer_order[0]) return i;
+      end
+      return -1;
+    end
+
     foreach (waiting[i]) begin
       if (waiting[i].due <= cycle && !held_key.exists(waiting[i].address[26:4])) begin
         eligible++;
@@ -118,9 +152,13 @@ module ecmp_axi_memory (
     cycle++;
     if (!rst_n) begin
       waiting.delete();
+      answer_order.delete();
+      answer_pause.delete();
       arready_q <= 1'b1;
       rvalid_q <= 1'b0;
       ar_waiting = 1'b0;
+      refusal_run = 0;
+      last_transfer = 1'b0;
     end else begin
       bit slot_free;
       int choice;
@@ -162,13 +200,40 @@ module ecmp_axi_memory (
         record_r(cycle, rid, rresp);
         beats_sent++;
         slot_free = 1'b1;
+        if (refusal_run == 1 && refusal_after_transfer) dips++;
+        refusal_run = 0;
+        last_transfer = 1'b1;
       end else if (rvalid_q) begin
         beats_refused++;
+        if (refusal_run == 0) refusal_after_transfer = last_transfer;
+        refusal_run++;
+        if (refusal_run > longest_refusal) longest_refusal = refusal_run;
+        last_transfer = 1'b0;
+        if (fault_armed && fault == "unstable") begin
+          rdata <= rdata ^ 128'd1;
+          fault_armed = 1'b0;
+        end
+      end else begin
+        last_transfer = 1'b0;
+      end
+
+      if (slot_free && last_transfer && fault_armed && fault == "duplicate") begin
+        slot_free = 1'b0;
+        fault_armed = 1'b0;
       end
 
       if (slot_free) begin
         choice = -1;
         if (chance() >= gap_per_mille) choice = pick();
+        if (choice >= 0 && answer_order.size() != 0) begin
+          void'(answer_order.pop_front());
+          void'(answer_pause.pop_front());
+        end
+        if (choice >= 0 && fault_armed && fault == "drop") begin
+          waiting.delete(choice);
+          fault_armed = 1'b0;
+          choice = -1;
+        end
         if (choice >= 0) begin
           rvalid_q <= 1'b1;
           rid <= waiting[choice].id;

@@ -76,6 +76,12 @@ package ecmp_scoreboard_pkg;
   int unsigned window_max_latency;
   int unsigned latency_limit;
 
+  // Edge of the latest transfer of each kind, for misses sent one at a time
+  int unsigned last_request_cycle;
+  int unsigned last_ar_cycle;
+  int unsigned last_r_cycle;
+  int unsigned last_result_cycle;
+
   function automatic void reset_all();
     error_count = 0;
     error_limit = 20;
@@ -111,6 +117,10 @@ package ecmp_scoreboard_pkg;
     window_results = 0;
     window_max_latency = 0;
     latency_limit = 0;
+    last_request_cycle = 0;
+    last_ar_cycle = 0;
+    last_r_cycle = 0;
+    last_result_cycle = 0;
   endfunction
 
   // Everything in flight is lost on a core reset
@@ -165,6 +175,7 @@ package ecmp_scoreboard_pkg;
     request.first_epoch = confirmed_epoch;
     request.bank_idle = !bank_order.exists(int'(request.look.bank)) || bank_order[int'(request.look.bank)].size() == 0;
     requests[tag] = request;
+    last_request_cycle = now;
     bank_order[int'(request.look.bank)].push_back(tag);
     if (!request.look.bad) key_waiting[slice_key(group, request.look.slice)]++;
     requests_total++;
@@ -217,6 +228,7 @@ package ecmp_scoreboard_pkg;
     member = data[15:0];
     results_total++;
     status_count[status]++;
+    last_result_cycle = now;
     if (!requests.exists(tag)) begin
       fail(now, $sformatf("lane %0d result %h carries tag %h of no outstanding request", lane, data, tag));
       return;
@@ -289,6 +301,7 @@ package ecmp_scoreboard_pkg;
     bit [2:0] bank;
     read_t read;
     ar_total++;
+    last_ar_cycle = now;
     key = address[26:4];
     bank = key_bank(key);
     ar_bank_total[bank]++;
@@ -330,6 +343,7 @@ package ecmp_scoreboard_pkg;
   function automatic void record_r(int unsigned now, bit [8:0] id, bit [1:0] response);
     read_t read;
     bit [22:0] key;
+    last_r_cycle = now;
     if (!reads.exists(int'(id))) begin
       fail(now, $sformatf("R beat with RID %h for no outstanding read", id));
       return;

@@ -214,6 +214,8 @@ module ecmp_tb;
   int unsigned loop_check_first;
   int unsigned loop_check_last;
   bit idle_check;
+  bit r_offered;
+  logic [138:0] r_offered_beat;
 
   initial begin
     cycle = 0;
@@ -231,6 +233,8 @@ module ecmp_tb;
     loop_check_first = 0;
     loop_check_last = 0;
     idle_check = 1'b0;
+    r_offered = 1'b0;
+    r_offered_beat = '0;
     for (int lane = 0; lane < 3; lane++) credit_burst_count[lane] = 8;
     for (int k = 0; k < 8; k++) valid_history[k] = 3'b000;
   end
@@ -295,6 +299,19 @@ module ecmp_tb;
     if (check_enable && (m_axi_arlen != 8'd0 || m_axi_arsize != 3'd4 || m_axi_arburst != 2'd1)) begin
       fail(cycle, $sformatf("ARLEN %0d ARSIZE %0d ARBURST %0d", m_axi_arlen, m_axi_arsize, m_axi_arburst));
     end
+
+    // A read beat stays on the pins, unchanged, until RREADY takes it
+    if (check_enable && r_offered) begin
+      if (!m_axi_rvalid) begin
+        fail(cycle, $sformatf("RVALID fell before RREADY, RID %h", r_offered_beat[138:130]));
+      end else if ({m_axi_rid, m_axi_rresp, m_axi_rdata} != r_offered_beat) begin
+        fail(cycle, $sformatf("R beat changed before RREADY: RID %h RRESP %0d RDATA %h to RID %h RRESP %0d RDATA %h",
+                              r_offered_beat[138:130], r_offered_beat[129:128], r_offered_beat[127:0],
+                              m_axi_rid, m_axi_rresp, m_axi_rdata));
+      end
+    end
+    r_offered = check_enable && m_axi_rvalid && !m_axi_rready;
+    r_offered_beat = {m_axi_rid, m_axi_rresp, m_axi_rdata};
 
     // Quiet ports at the end of a run
     if (idle_check) begin
@@ -1896,6 +1913,93 @@ module ecmp_tb;
     end
   endtask
 
+  // Test: latency of misses sent one at a time
+
+  // Misses are sent one at a time, spread over every bank and lane, with
+  // ARREADY, RREADY and res_ready left high. We count the edges from the
+  // request to its AR transfer, and from its R beat to its result.
+  task automatic measure_miss_latency(int unsigned count);
+    key_t key;
+    longint unsigned reads_before;
+    longint unsigned results_before;
+    int unsigned to_ar;
+    int unsigned to_result;
+    int unsigned to_ar_min;
+    int unsigned to_ar_max;
+    int unsigned to_result_min;
+    int unsigned to_result_max;
+    int unsigned to_ar_limit;
+    int unsigned to_result_limit;
+    int unsigned arready_saved;
+    int unsigned gap_saved;
+    int unsigned bank_to_ar_min [8];
+    int unsigned bank_to_ar_max [8];
+    if (!$value$plusargs("miss_ar_cycles_max=%d", to_ar_limit)) to_ar_limit = 18;
+    if (!$value$plusargs("r_result_cycles_max=%d", to_result_limit)) to_result_limit = 15;
+    arready_saved = memory.arready_per_mille;
+    gap_saved = memory.gap_per_mille;
+    memory.arready_per_mille = 1000;
+    memory.gap_per_mille = 0;
+    set_lanes(0, 1000);
+    wait_until_drained(5000);
+    step(20);
+
+    to_ar_min = 32'hFFFF_FFFF;
+    to_ar_max = 0;
+    to_result_min = 32'hFFFF_FFFF;
+    to_result_max = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_to_ar_min[bank] = 32'hFFFF_FFFF;
+      bank_to_ar_max[bank] = 0;
+    end
+    for (int n = 0; n < int'(count); n++) begin
+      memory.latency_min = stimulus.range(2, 40);
+      memory.latency_max = memory.latency_min;
+      key = stimulus.new_key(3'(n % 8));
+      reads_before = ar_total;
+      results_before = results_total;
+      send_key(n % 3, key);
+      wait_until_drained(3000);
+      if (ar_total != reads_before + 1 || results_total != results_before + 1) begin
+        fail(cycle, $sformatf("isolated miss %0d gave %0d reads and %0d results, one each expected", n,
+                              ar_total - reads_before, results_total - results_before));
+      end
+      to_ar = last_ar_cycle - last_request_cycle;
+      to_result = last_result_cycle - last_r_cycle;
+      if (to_ar < to_ar_min) to_ar_min = to_ar;
+      if (to_ar > to_ar_max) to_ar_max = to_ar;
+      if (to_result < to_result_min) to_result_min = to_result;
+      if (to_result > to_result_max) to_result_max = to_result;
+      if (to_ar < bank_to_ar_min[n % 8]) bank_to_ar_min[n % 8] = to_ar;
+      if (to_ar > bank_to_ar_max[n % 8]) bank_to_ar_max[n % 8] = to_ar;
+      step(stimulus.range(8, 24));
+    end
+
+    for (int bank = 0; bank < 8; bank++) begin
+      $display("bank %0d: %0d to %0d cycles from request to AR", bank, bank_to_ar_min[bank], bank_to_ar_max[bank]);
+    end
+
+    $display("FIGURE miss_ar_cycles_min %0d", to_ar_min);
+    $display("FIGURE miss_ar_cycles_max %0d", to_ar_max);
+    $display("FIGURE r_result_cycles_min %0d", to_result_min);
+    $display("FIGURE r_result_cycles_max %0d", to_result_max);
+    if (to_ar_max > to_ar_limit) begin
+      fail(cycle, $sformatf("a miss took %0d cycles from its request to its AR, at most %0d expected", to_ar_max,
+                            to_ar_limit));
+    end
+    if (to_result_max > to_result_limit) begin
+      fail(cycle, $sformatf("a miss took %0d cycles from its R beat to its result, at most %0d expected",
+                            to_result_max, to_result_limit));
+    end
+    memory.arready_per_mille = arready_saved;
+    memory.gap_per_mille = gap_saved;
+  endtask
+
+  task automatic test_miss_latency();
+    set_base(13'(stimulus.range(1, 8191)));
+    measure_miss_latency(48);
+  endtask
+
   // Test: fills on consecutive beats
 
   task automatic test_fill_burst();
@@ -1938,6 +2042,112 @@ module ecmp_tb;
       memory.gap_per_mille = 100;
       $display("fill burst round %0d: %0d beats held back by m_axi_rready so far", round, memory.beats_refused);
     end
+    r_channel_pressure();
+    measure_miss_latency(24);
+  endtask
+
+  // The reads of keys are held until all are out and then answered on
+  // consecutive cycles, in the order of keys. The first key gets extra
+  // waiters, which keep its bank's fill buffer busy, and the beat numbered
+  // pause_at follows the one before it after pause idle cycles.
+  task automatic beats_back_to_back(key_t keys [$], int unsigned extra_waiters, int pause_at = -1,
+                                    int unsigned pause = 0);
+    wait_until_drained(5000);
+    memory.hold = 1'b1;
+    memory.gap_per_mille = 0;
+    memory.latency_min = 2;
+    memory.latency_max = 2;
+    foreach (keys[i]) begin
+      memory.answer_order.push_back(key_id(keys[i]));
+      memory.answer_pause.push_back(i == pause_at ? pause : 0);
+      send_key(i % 3, keys[i]);
+    end
+    for (int n = 0; n < int'(extra_waiters); n++) send_key(n % 3, keys[0]);
+    while (memory.waiting.size() < keys.size()) step();
+    step(20);
+    memory.hold = 1'b0;
+    wait_until_drained(5000);
+    if (memory.answer_order.size() != 0) fail(cycle, "reads left unanswered in a burst of beats");
+    memory.answer_order.delete();
+    memory.answer_pause.delete();
+  endtask
+
+  // Backpressure on the R channel
+  task automatic r_channel_pressure();
+    key_t keys [$];
+    bit [2:0] first;
+    bit [2:0] busy;
+    int unsigned sent_before;
+    int unsigned refused_before;
+    int unsigned dips_before;
+    int unsigned stall_minimum;
+    int unsigned dips_minimum;
+    if (!$value$plusargs("r_stall_cycles_min=%d", stall_minimum)) stall_minimum = 12;
+    if (!$value$plusargs("r_dips_min=%d", dips_minimum)) dips_minimum = 1;
+    set_lanes(0, 1000);
+    sent_before = memory.beats_sent;
+
+    // Idle banks take a stream of beats at one per cycle
+    first = 3'(stimulus.below(8));
+    for (int n = 0; n < 8; n++) keys.push_back(stimulus.new_key(first + 3'(3 * n)));
+    refused_before = memory.beats_refused;
+    beats_back_to_back(keys, 0);
+    if (memory.beats_refused != refused_before) begin
+      fail(cycle, $sformatf("m_axi_rready held back a beat for %0d cycles in a stream to eight idle banks",
+                            memory.beats_refused - refused_before));
+    end
+
+    // Each bank returns every period beats, some while its fill buffer is
+    // still busy with the last one
+    dips_before = memory.dips;
+    for (int period = 2; period <= 7; period++) begin
+      keys.delete();
+      first = 3'(stimulus.below(8));
+      for (int n = 0; n < 16; n++) keys.push_back(stimulus.new_key(first + 3'(n % period)));
+      beats_back_to_back(keys, 0);
+    end
+
+    // Every bank twice, with a swept pause between the two rounds, so that
+    // some head beat waits a single cycle for its bank
+    for (int pause = 0; pause <= 4; pause++) begin
+      keys.delete();
+      first = 3'(stimulus.below(8));
+      for (int n = 0; n < 16; n++) keys.push_back(stimulus.new_key(first + 3'(3 * n)));
+      beats_back_to_back(keys, 0, 8, pause);
+    end
+    if (memory.dips - dips_before < dips_minimum) begin
+      fail(cycle, $sformatf("m_axi_rready fell for a single cycle between two beats %0d times, %0d or more expected",
+                            memory.dips - dips_before, dips_minimum));
+    end
+
+    // A fill that answers many waiters keeps the next beat of its bank at
+    // the head, and the queue fills behind it. The second round has an
+    // error beat in the queue and slow receivers.
+    memory.longest_refusal = 0;
+    memory.fault_armed = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      keys.delete();
+      busy = 3'(stimulus.below(8));
+      keys.push_back(stimulus.new_key(busy));
+      keys.push_back(stimulus.new_key(busy));
+      for (int n = 1; n < 8; n++) keys.push_back(stimulus.new_key(busy + 3'(n)));
+      keys.push_back(stimulus.new_key(busy));
+      for (int n = 1; n < 8; n++) keys.push_back(stimulus.new_key(busy + 3'(n)));
+      if (round == 1) begin
+        poisoned_address[slice_address(model_base, keys[3].group, keys[3].slice)] = 1'b1;
+        set_lanes(0, 400);
+      end
+      beats_back_to_back(keys, 24);
+    end
+    memory.fault_armed = 1'b0;
+    if (memory.longest_refusal < stall_minimum) begin
+      fail(cycle, $sformatf("m_axi_rready was low for at most %0d cycles in a row behind a busy bank, %0d or more expected",
+                            memory.longest_refusal, stall_minimum));
+    end
+    $display("R channel: %0d beats, %0d cycles held back, at most %0d in a row, %0d one-cycle dips",
+             memory.beats_sent - sent_before, memory.beats_refused - refused_before, memory.longest_refusal,
+             memory.dips - dips_before);
+    memory.gap_per_mille = 100;
   endtask
 
   // Test: long random mix
@@ -2038,6 +2248,7 @@ module ecmp_tb;
       "bad_size":     test_bad_size();
       "order":        test_order();
       "fill_burst":   test_fill_burst();
+      "miss_latency": test_miss_latency();
       "random":       test_random();
       default:        abort($sformatf("unknown test %s", test_name));
     endcase
