@@ -347,6 +347,14 @@ that transfers its result. A hit whose bank holds no older unanswered request
 returns in at most 15 cycles. A request waits for every older request of its
 bank, including misses.
 
+A miss whose bank holds no older unanswered request reaches the AR channel
+14 to 18 cycles after its request is transferred, depending on the bank's
+place on its read request chain (banks 0 and 4 are the nearest). Its result
+is transferred 15 cycles after the edge that transfers its R beat, when
+``m_axi_arready``, ``m_axi_rready`` and ``res_ready`` do not hold it. With
+the memory's latency near 400 ns (360 cycles), a miss takes about 390
+cycles in all.
+
 Cache, misses and fills
 -----------------------
 

@@ -314,7 +314,8 @@ one that a high ``m_axi_rready`` may take in this cycle. So the beat in the
 pin register always finds a free entry, and a steady stream of beats moves at
 one per cycle. When the beat at the head of the queue is for a bank with no
 fill credit, the queue fills and ``m_axi_rready`` falls until the bank
-returns its credit. The pin register adds one cycle to every miss.
+returns its credit. The pin register adds one cycle to every miss, whose
+latency is given in *Interface specification*, section Throughput and latency.
 
 On the AR side every output comes from the AR output register, which has a
 skid entry, so the read request chains see a registered ready. AXI keeps
