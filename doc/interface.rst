@@ -352,7 +352,7 @@ A miss whose bank holds no older unanswered request reaches the AR channel
 place on its read request chain (banks 0 and 4 are the nearest). Its result
 is transferred 15 cycles after the edge that transfers its R beat, when
 ``m_axi_arready``, ``m_axi_rready`` and ``res_ready`` do not hold it. With
-the memory's latency near 400 ns (360 cycles), a miss takes about 390
+the memory's latency near 400 ns (444 cycles), a miss takes about 475
 cycles in all.
 
 Cache, misses and fills
