@@ -852,18 +852,21 @@ reached. The top's tree runs in the channels on M5 to M7 and balances the
 banks' clock pins, counting each bank's own insertion delay, against the top's
 registers.
 
-Each bank's insertion delay was planned near 120 ps and is measured before
-the top's tree is built. The routed bank's tree has five to six levels of
-BUFx12f to BUFx24 over 4,877 sinks and an insertion delay of 263 to 277 ps
-at SS (about 125 ps at FF), so the plan's figure is met at FF only. The top's
-tree then brings its own registers to about 500 to 545 ps at SS, and the 5%
-derates on that depth cost the port paths about 50 ps of window between
-setup and hold (*Top: first clock tree, routing and sign-off*). Core skew
-must stay within 100 ps across both levels. We budget
-40 ps for the spread of arrivals inside a bank and 60 ps for the top's spread
-at the bank pins (after the bank's insertion is counted) and at its own
-registers, which add up to the 100 ps in the worst case. The flat skew script
-checks the sum through the hierarchy.
+Each bank's insertion delay was planned near 120 ps and is measured before the
+top's tree is built. Both trees are built from LVT buffers (BUFx12f to
+BUFx24), the only LVT cells in the design apart from the fill beside them, and
+the tree builder sizes the RTL's clock gates instead of buffering behind them.
+The routed bank's tree has five levels over 4,877 sinks and an insertion delay
+of about 190 to 205 ps at SS (117 to 128 ps at FF), so the plan's figure is
+met at FF only. With RVT buffers it had six levels and 263 to 277 ps. The
+top's tree then brings its own registers to a mean of about 376 ps at SS, and
+the 5% derates on that depth cost the port paths about 38 ps of window between
+setup and hold (run record *Closure of both levels*). Core skew must stay
+within 100 ps across both levels. We budget 40 ps for the spread of arrivals
+inside a bank and 60 ps for the top's spread at the bank pins (after the
+bank's insertion is counted) and at its own registers, which add up to the 100
+ps in the worst case. The flat skew script checks the sum through the
+hierarchy.
 
 Port budgets count from the mean clock arrival at the port registers
 (*Integration notes*, section Port timing). Sign-off holds every register on a

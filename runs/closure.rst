@@ -1,0 +1,154 @@
+Closure of both levels
+======================
+
+This record covers the changes that took the top from its second whole
+sign-off run (``74dd42e``, hold missed at FF) to timing closure, one class of
+violation at a time. Trial layouts were built in a separate checkout at the
+commit named in each table, at 8 threads, and judged by sign-off's slack,
+electrical and clock checks (``--only slack,electrical,clocks``). The full
+run that signs the design off is recorded in *Full sign-off run* below.
+
+Port paths of the AXI read channel
+----------------------------------
+
+Sign-off at ``74dd42e`` missed hold at FF by 2.5 ps on nine ``m_axi_rdata``
+inputs, all into the R skid entry ``u_fill_router.u_beat.skid_data``. The
+same inputs had only +12.8 ps of setup at SS. Reading the path at SS showed
+where the delay went: the port buffer, an AO32 mux in front of the skid entry
+(its load enable), three BUFx2 hold cells of about 40 ps each, and the
+register's setup time. The mux sat there because the skid entry loads only
+while it is empty, and every hold cell then cost setup on a path that already
+carried logic.
+
+We changed the RTL after freeze for this reason. Every R input now loads a
+plain register at the pins, with no enable and no mux, and the beats go on
+into a 3-entry queue. ``m_axi_rready`` comes from a register that counts the
+beat still in the pin register, so a stream still moves one beat a cycle. A
+miss takes one cycle more (15 cycles from R beat to result, 14 before; the
+testbench's ``miss_latency`` run). The AR side already launched every output
+from a register, and ``m_axi_arready`` must reach the AR register's load
+enables in the same cycle, because AXI drops or replaces ARVALID on the edge
+after the handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layout
+     - Setup at SS
+     - Hold at FF
+     - Worst hold endpoint
+   * - ``74dd42e``, skid entry at the pins (whole run)
+     - +9.4 ps
+     - -2.5 ps
+     - ``u_fill_router.u_beat.skid_data[110]``
+   * - ``7cc644e``, pin registers, margins 30/20 ps
+     - +3.2 ps
+     - +26.6 ps
+     - ``g_lane[0].u_bucket.out_payload[18]``
+   * - same, top hold margins 15/10 ps
+     - +11.6 ps
+     - +15.0 ps
+     - ``u_port0.word_n[59]``
+
+With the pin registers, hold at the AXI inputs no longer binds. The first
+trial then showed the next limit: ``res_ready[2]`` into
+``u_merge.g_lane[2].u_lane.out_data[31]`` met setup by 3.2 ps through two
+hold cells that the flow's 30 ps (global route) and 20 ps (ECO) hold margins
+had placed. Those margins had been set while the flow read hold about 10 ps
+better than sign-off (next section). With the correlation mended, 15 and
+10 ps leave +15.0 ps of hold at sign-off, and the lane paths gained 8 ps.
+
+Correlation of the flow's timing with sign-off's
+-------------------------------------------------
+
+At ``74dd42e`` the flow's final report gave +8.7 ps of hold at FF where
+sign-off gave -2.5 ps. The port budgets count from the register nearest the
+mean clock arrival (``at_mean_arrival``), and that register is chosen when
+the constraints are read. The flow read them when it opened a stage, before
+the extracted parasitics, and kept the choice. On the routed top of
+``74dd42e`` the hold slack of ``m_axi_rdata[110]`` read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Session
+     - Hold at FF
+   * - SS and FF loaded, constraints read before the SPEF (the flow)
+     - +9.4 ps
+   * - SS and FF loaded, constraints read again after the SPEF
+     - +1.4 ps
+   * - FF alone, constraints before the SPEF
+     - -3.8 ps
+   * - FF alone, constraints after the SPEF
+     - +0.1 ps
+   * - FF alone, constraints after sign-off's own SPEF
+     - -3.1 ps
+   * - sign-off
+     - -2.5 ps
+
+Every stage from the clock tree on now reads the constraints again after its
+parasitics change (``read_port_budgets`` and ``read_parasitics`` in the
+flow's common procedures), and reads the SPEF for each corner by name. The
+final stage also writes the DEF before extraction, which drops the router's
+patches. The rest of the gap, about 3 ps, is in the parasitics: the router's
+extraction gave a byte-identical SPEF with and without the kit's via
+resistances set on the cut layers, which sign-off sets, so it appears to
+leave them out. We did not find a way to make it use them, so that gap stays
+and is covered by the ECO's 10 ps margin.
+
+LVT clock trees
+---------------
+
+The bank's tree had six levels of RVT BUFx12f to BUFx24 and an insertion
+delay of 263 to 277 ps at SS, against the plan's 120 ps. At the top the
+banks' insertion and the top's own tree added up to about 500 ps at SS, on
+which the 5% early and late derates cost the port paths about 50 ps of
+window. No tree setting took a level out (cluster size and diameter, buffer
+distance, slew and load targets, other buffer lists). LVT buffers did, with
+the RTL's clock gates left free to the tree builder, which sizes them up
+instead of buffering behind them. LVT cells are barred from every repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Bank, routed
+     - Levels
+     - Insertion SS
+     - Insertion FF
+     - Spread SS
+   * - RVT buffers (present bank before the change)
+     - 6
+     - 250.5 to 270.9 ps
+     - 141.3 to 152.8 ps
+     - 20.4 ps
+   * - LVT buffers, gates sized by the tree
+     - 5
+     - 189.9 to 205.4 ps
+     - 117.3 to 127.5 ps
+     - 15.5 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off checks, commit ``1bf6ae6``
+     - Bank
+     - Top
+   * - Setup at SS, hold at FF
+     - +45.1 ps, +16.5 ps
+     - +38.0 ps, +15.0 ps
+   * - Mean clock arrival at SS, TT, FF
+     - 188.4, 143.3, 118.2 ps
+     - 376.0, 290.6, 242.4 ps
+   * - Clock skew, port skew
+     - 13.5 ps, 5.9 ps
+     - 48.1 ps, 21.4 ps
+
+The plan's 120 ps is now met at FF and missed at SS by about 70 ps. LVT
+buffers leak about ten times what RVT ones do, about 2 uW a bank at TT. Flat
+timing of this layout (``make layout-targets``) meets setup by 36.7 ps at SS
+and hold by 15.6 ps at FF, with 44.3 ps of core skew at SS. The SLVT share
+stays 0%.
