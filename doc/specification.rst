@@ -864,8 +864,8 @@ the 5% derates on that depth cost the port paths about 38 ps of window between
 setup and hold (run record *Closure of both levels*). Core skew must stay
 within 100 ps across both levels. We budget 40 ps for the spread of arrivals
 inside a bank and 60 ps for the top's spread at the bank pins (after the
-bank's insertion is counted) and at its own registers, which add up to the 100
-ps in the worst case. The flat skew script checks the sum through the
+bank's insertion is counted) and at its own registers, which add up to the
+100 ps in the worst case. The flat skew script checks the sum through the
 hierarchy.
 
 Port budgets count from the mean clock arrival at the port registers
