@@ -1,10 +1,11 @@
 # Channel usage after global routing
 
-# The south strip runs under the lower row of banks, and the middle channel
-# lies between the rows. Each is cut across just inside the west edge of every
-# bank that it serves, and the horizontal global routes through the cut are
-# set against the free tracks of M2, M4 and M6 there, less the 0.25 that the
-# router holds back. A cut above 80% is flagged.
+# The south strip runs under the lower row of banks, the middle channel lies
+# between the rows, and the north strip runs above the upper row. Each is cut
+# across just inside the west edge of every bank along it, and the horizontal
+# global routes through the cut are set against the free tracks of M2, M4 and
+# M6 there, less the 0.25 that the router holds back. A cut above 80% is
+# flagged.
 set segments_file $build/4_global_route.segments
 write_global_route_segments $segments_file
 
@@ -33,15 +34,31 @@ foreach box $banks {
     }
 }
 set lower_top 0
+set lower_left [[lindex $lower 0] xMin]
 foreach box $lower {
     set lower_top [expr {max($lower_top, [$box yMax])}]
+    set lower_left [expr {min($lower_left, [$box xMin])}]
 }
 set channels {}
 foreach box [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $lower] {
     lappend channels [list "south strip" [expr {[$box xMin] + $dbu}] [[$block getDieArea] yMin] [$box yMin]]
 }
+# The middle channel is open to the hub west of the lower row. An upper bank
+# that reaches over the lower row's west edge is cut just inside that edge
+# instead, at the channel's mouth, where every wire to the banks beyond passes.
 foreach box [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $upper] {
-    lappend channels [list "middle channel" [expr {[$box xMin] + $dbu}] $lower_top [$box yMin]]
+    set left [$box xMin]
+    if {$left < $lower_left && [$box xMax] > $lower_left} {
+        set left $lower_left
+    }
+    lappend channels [list "middle channel" [expr {$left + $dbu}] $lower_top [$box yMin]]
+}
+set upper_top 0
+foreach box $upper {
+    set upper_top [expr {max($upper_top, [$box yMax])}]
+}
+foreach box [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $upper] {
+    lappend channels [list "north strip" [expr {[$box xMin] + $dbu}] $upper_top [[$block getDieArea] yMax]]
 }
 
 # free tracks at a cut: tracks in the band that no supply wire of the layer
