@@ -56,12 +56,15 @@ ci: ci-function ci-flow ci-early
 
 # hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
 HANDOFF := build/handoff
-handoff: bank-final bank-views top-final top-views handoff-sdc-check
+# The top's abstract is the chip's, with the reserved M7 groups open.
+handoff: bank-final bank-views top-final top-views handoff-sdc-check abstract-check
 	@for level in ecmp_bank ecmp_resolver; do \
 	    mkdir -p $(HANDOFF)/$$level; \
-	    cp build/$$level/final/$$level.{gds,lef,v,spef} build/$$level/final/$${level}_{ss,tt,ff}.lib $(HANDOFF)/$$level/; \
+	    cp build/$$level/final/$$level.{gds,v,spef} build/$$level/final/$${level}_{ss,tt,ff}.lib $(HANDOFF)/$$level/; \
 	    cp $(HANDOFF_SDC_OUT)/$$level/*.sdc $(HANDOFF)/$$level/; \
 	done
+	cp build/ecmp_bank/final/ecmp_bank.lef $(HANDOFF)/ecmp_bank/
+	cp $(ABSTRACT_CHIP_LEF) $(HANDOFF)/ecmp_resolver/ecmp_resolver.lef
 	@ls -l $(HANDOFF)/*
 
 # The full run: both levels from their sources to GDS, sign-off of the bank

@@ -11,6 +11,9 @@ ABSTRACT_LEVEL ?= build/ecmp_resolver/final
 ABSTRACT_LEF ?= $(ABSTRACT_LEVEL)/ecmp_resolver.lef
 ABSTRACT_DEF ?= $(ABSTRACT_LEVEL)/ecmp_resolver.def
 ABSTRACT_CHIP_LEF ?= $(ABSTRACT_LEVEL)/ecmp_resolver_chip.lef
+# The bump layer above M9, on which the top draws nothing, stays free for the
+# chip's bumps over the top's M9 supply pins.
+ABSTRACT_FREE_LAYERS := Pad
 
 # The groups are read from the top's floorplan script, which reserves them.
 # An empty value makes both scripts stop with an error.
@@ -30,7 +33,8 @@ abstract_check = python3 scripts/check_abstract.py --lef $(2) --def $(3) $(abstr
 $(ABSTRACT_CHIP_LEF): FORCE
 	@for file in $(ABSTRACT_LEF) $(ABSTRACT_DEF); do \
 		test -f $$file || { echo "no $$file: the top has no final views"; exit 1; }; done
-	python3 flow/top/abstract_tracks.py --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) $(abstract_rules) --out $@
+	python3 flow/top/abstract_tracks.py --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) $(abstract_rules) \
+		--free $(ABSTRACT_FREE_LAYERS) --out $@
 
 abstract-check: $(ABSTRACT_CHIP_LEF)
 	@mkdir -p $(ABSTRACT_OUT)

@@ -152,6 +152,8 @@ def main():
     parser.add_argument("--layer", required=True)
     parser.add_argument("--group", required=True, type=int, help="adjacent reserved tracks in a group")
     parser.add_argument("--period", required=True, type=int, help="tracks from one group to the next")
+    parser.add_argument("--free", nargs="*", default=[],
+                        help="layers that the block draws nothing on, left free for the chip")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     layer = arguments.layer
@@ -229,6 +231,8 @@ def main():
         words = line.split() or [""]
         if words[0] == "LAYER":
             current = words[1]
+            if current in arguments.free:
+                continue
             if current == layer and layer_line is None:
                 layer_line = len(keep)
                 keep.append(None)
@@ -239,7 +243,7 @@ def main():
         elif current == layer:
             if words[0] not in ("RECT", "") or words[-1] not in (";", ""):
                 fail(f"{arguments.lef}: '{line.strip()}' in the {layer} obstruction")
-        elif current == overlap:
+        elif current == overlap or current in arguments.free:
             continue
         elif words == [""]:
             keep.append(line)
