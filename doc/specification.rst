@@ -856,17 +856,18 @@ Each bank's insertion delay was planned near 120 ps and is measured before the
 top's tree is built. Both trees are built from LVT buffers (BUFx12f to
 BUFx24), the only LVT cells in the design apart from the fill beside them, and
 the tree builder sizes the RTL's clock gates instead of buffering behind them.
-The routed bank's tree has five levels over 4,877 sinks and an insertion delay
-of about 190 to 205 ps at SS (117 to 128 ps at FF), so the plan's figure is
-met at FF only. With RVT buffers it had six levels and 263 to 277 ps. The
-top's tree then brings its own registers to a mean of about 376 ps at SS, and
-the 5% derates on that depth cost the port paths about 38 ps of window between
-setup and hold (run record *Closure of both levels*). Core skew must stay
-within 100 ps across both levels. We budget 40 ps for the spread of arrivals
-inside a bank and 60 ps for the top's spread at the bank pins (after the
-bank's insertion is counted) and at its own registers, which add up to the
-100 ps in the worst case. The flat skew script checks the sum through the
-hierarchy.
+The routed bank's tree has five levels over 4,877 sinks and a mean insertion
+delay of 188 ps at SS (183 to 196 ps over the registers) and 118 ps at FF, so
+the plan's figure is met at FF only. With RVT buffers it had six levels and
+263 to 277 ps. The top's tree then brings its own registers to a mean of
+354 ps at SS, and the 5% derates on that depth cost the port paths about 35 ps of
+window between setup and hold (run record *Closure of both levels*, and
+*Integration notes*, section Clocks, for the routed levels of ``ea8ad18``).
+Core skew must stay within 100 ps across both levels. We budget 40 ps for the
+spread of arrivals inside a bank and 60 ps for the top's spread at the bank
+pins (after the bank's insertion is counted) and at its own registers, which
+add up to the 100 ps in the worst case. The flat skew script checks the sum
+through the hierarchy.
 
 Port budgets count from the mean clock arrival at the port registers
 (*Integration notes*, section Port timing). Sign-off holds every register on a

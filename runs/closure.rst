@@ -152,3 +152,104 @@ buffers leak about ten times what RVT ones do, about 2 uW a bank at TT. Flat
 timing of this layout (``make layout-targets``) meets setup by 36.7 ps at SS
 and hold by 15.6 ps at FF, with 44.3 ps of core skew at SS. The SLVT share
 stays 0%.
+
+Global-route overflow at the mouth of the middle channel
+--------------------------------------------------------
+
+The routing stage's global route of the top's second layout overflowed by
+458 tracks on 427 gcells, all horizontal, at x 209 to 226 um and y 192 to
+196 um: where the hub's wires turn into the 12 um middle channel toward banks
+2 and 3. We counted what enters there against what the channel holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Tracks in 12 um
+     - Free of straps and rails
+     - After the 0.25 adjustment
+   * - M2
+     - 311
+     - 274
+     - 205
+   * - M4
+     - 250
+     - 250
+     - 187
+   * - M6
+     - 188
+     - 164
+     - 123
+
+That is 515 horizontal tracks, and about 380 in the gcell columns of the M5
+straps, where the via stacks of every rail take capacity. Between 408 and 424
+nets crossed the mouth (x 214 to 222 um). M7 is vertical and adds nothing
+here. The causes, in order of weight:
+
+* Bank 2's fill data and request pins lie at x 211 to 233 um, exactly over
+  the overflow, and every wire to bank 3 also passed there.
+* Bank 3's request and result registers sat in the hub, so all their wires
+  crossed the mouth.
+* Synthesis keeps one copy of each broadcast bus with taps for both banks
+  (149 bus nets, no duplicates). Repair splits it into per-bank copies only
+  when bank 3's registers are forced toward bank 3.
+
+The fix places bank 3's request registers and its spine stage in the strip
+above the upper row, over the gap between banks 1 and 2, and its result
+registers over the gap between banks 2 and 3. Their wires then go round
+bank 2 as short as through the channel, and about 80 nets leave the mouth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Overflow in tracks (channel / strips)
+     - Trial global route
+     - Routing stage
+     - After repair
+   * - before, 4 threads, new netlist
+     - 390 (355 / 35)
+     - 549 (475 / 74)
+     - 787 (491 / 296)
+   * - after, 4 threads
+     - 111 (1 / 110)
+     - 145 (0 / 145)
+     - 137 (3 / 134)
+   * - after, the flow at 8 threads (``ea8ad18``)
+     -
+     - 307
+     -
+
+Over three placement seeds the channel's overflow fell from 171 to 583
+tracks to 0 to 3. What is left lies in the south strip, at bank 4's fill pins
+(x 200 to 235 um) and bank 5's pins (x 315 to 360 um). It grew with the R
+queue, whose 700 cells stand just west of the strip's entrance, and it has
+no way round like the one above the upper row. Detailed routing then ends
+with no violation at both levels (``6_route.drc.rpt`` and ``6_eco.drc.rpt``
+empty), but the target of zero overflow before detailed routing is not met
+at the top. Tried and dropped: holding the broadcast registers under their
+banks' pins (679 to 1,997 tracks, because repair then copies the bus and
+scan stitching jumps back across the mouth), and lower global-route
+adjustments (the overflow hid, but the tightest area rose to 110% of what
+detailed routing can fill). The next step is the bank's pin order: fill data
+at its east end and results at its west end, which needs the bank rebuilt and
+signed off again. The scan stitching, which orders every row west to east,
+adds 13 to 22 nets across the mouth and could alternate direction by row.
+
+Port registers and the derates
+------------------------------
+
+The layout of ``ea8ad18`` met setup at sign-off by only 3.4 ps, on
+``m_axi_rdata`` into the new pin registers, through eight hold cells. Taking
+the middle of early and late arrival, these registers are clocked about 8 ps
+before the mean at SS and about 16 ps after it at FF, well inside the 30 ps
+that we design to. The 5% derates on both clock paths then widen the gap to
+48 ps at SS (329 ps at the register, early, against 377 ps at the reference,
+late) and to 40 ps at FF (240 ps late against 200 ps early), so the path
+loses window at both ends. The final hold slack at FF on ``pin_rdata[35]`` is
++68.9 ps, so most of its eight hold cells were placed at earlier stages, where
+the gap read larger, and the ECO's setup repair did not take them out again.
+The next steps are to clock the ungated port registers nearer the mean at
+both corners, and to let the ECO remove hold cells where hold has room. Neither
+was tried in this round.
