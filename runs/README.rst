@@ -6,9 +6,11 @@ at 4 threads with SS libraries and ideal clocks; the routed runs at 8
 threads, repairing at SS and FF, with propagated clocks. All with 5% derates
 and 27 ps setup uncertainty. Slack rests on the memories' typical-only views,
 so every figure is an estimate. Routed rows give the flow's own figures after
-extraction (hold at FF), and the DRC column the router's count at the end of
-detailed routing; sign-off's figures are in the records, or in brackets where a
-whole sign-off run was made of that layout.
+extraction (hold at FF), the overflow of the routing stage's global route,
+which comes before detailed routing, and in the DRC column the router's count
+at the end of detailed routing and of the ECO. Sign-off's figures are in
+brackets where sign-off's slack check or a whole run was made of that layout,
+and in the records.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +144,46 @@ whole sign-off run was made of that layout.
      - same route
      - 0
      - not kept
+   * - bank, ``1bf6ae6``
+     - routed after ECO, extracted (LVT clock tree)
+     - +38.1 (sign-off +45.1)
+     - 0
+     - +17.1 (sign-off +16.5)
+     - none
+     - 0
+     - 80.73 x 173.88 um, 56%
+   * - top, ``7cc644e``
+     - routed after ECO, extracted (R pin registers)
+     - +4.5 (sign-off +3.2)
+     - 0
+     - +27.5 (sign-off +26.6)
+     - 654 tracks
+     - 0
+     - 576 x 384 um L, 54%
+   * - top, ``7cc644e`` with hold margins 15 and 10 ps
+     - routed after ECO, extracted
+     - +9.4 (sign-off +11.6)
+     - 0
+     - +16.0 (sign-off +15.0)
+     - not kept
+     - 0
+     - 576 x 384 um L, 54%
+   * - top, ``1bf6ae6``
+     - routed after ECO, extracted (LVT clock tree)
+     - +36.9 (sign-off +38.0)
+     - 0
+     - +15.6 (sign-off +15.0)
+     - 443 tracks
+     - 0
+     - 576 x 384 um L, 54%
+   * - top, ``ea8ad18``
+     - routed after ECO, extracted (bank 3's port registers above the upper row)
+     - -0.1 (sign-off +3.4)
+     - -0.1
+     - +15.6 (sign-off +15.1)
+     - 307 tracks on 303 gcells
+     - 0
+     - 576 x 384 um L, 54%
 
 Records:
 
@@ -149,6 +191,7 @@ Records:
 * *Top: first placements and global route*
 * *Bank: first clock tree, routing and sign-off*
 * *Top: first clock tree, routing and sign-off*
+* *Closure of both levels*
 
 The top's utilization counts its own cells and the eight banks over the
 L-shaped core. Trial runs of the top made from scratch scripts before the
