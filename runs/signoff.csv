@@ -1,36 +1,44 @@
 name,figure,value
-ecmp_bank,bench_cycles,4037
+ecmp_bank,bench_cycles,4043
 ecmp_bank,bench_hit_latency_cycles,15
+ecmp_bank,bench_miss_ar_cycles_max,18
+ecmp_bank,bench_miss_ar_cycles_min,14
+ecmp_bank,bench_r_result_cycles_max,15
+ecmp_bank,bench_r_result_cycles_min,15
 ecmp_bank,bench_results_per_kcycle,3000
-ecmp_bank,bench_window_end_ns,3394
-ecmp_bank,bench_window_start_ns,695
-ecmp_bank,cell_area_um2,3686.19
+ecmp_bank,bench_window_end_ns,3395
+ecmp_bank,bench_window_start_ns,696
+ecmp_bank,cell_area_um2,3638.23
 ecmp_bank,core_area_um2,13993.7
 ecmp_bank,die_area_um2,14037.3
 ecmp_bank,excepted_endpoints,0
 ecmp_bank,exceptions,2
-ecmp_bank,hold_slack_ns,0.016651
+ecmp_bank,hold_slack_ns,0.016538
 ecmp_bank,period_ns,0.9
-ecmp_bank,power_mw,44.9359
-ecmp_bank,setup_slack_ns,0.044337
+ecmp_bank,power_mw,44.5802
+ecmp_bank,setup_slack_ns,0.045094
 ecmp_bank,synth_cells,19596
 ecmp_bank,timed_endpoints,20526
-ecmp_bank,wire_length_um,171298
-ecmp_resolver,bench_cycles,4037
+ecmp_bank,wire_length_um,170787
+ecmp_resolver,bench_cycles,4043
 ecmp_resolver,bench_hit_latency_cycles,15
+ecmp_resolver,bench_miss_ar_cycles_max,18
+ecmp_resolver,bench_miss_ar_cycles_min,14
+ecmp_resolver,bench_r_result_cycles_max,15
+ecmp_resolver,bench_r_result_cycles_min,15
 ecmp_resolver,bench_results_per_kcycle,3000
-ecmp_resolver,bench_window_end_ns,3394
-ecmp_resolver,bench_window_start_ns,695
-ecmp_resolver,cell_area_um2,6522.87
+ecmp_resolver,bench_window_end_ns,3395
+ecmp_resolver,bench_window_start_ns,696
+ecmp_resolver,cell_area_um2,6222.95
 ecmp_resolver,core_area_um2,219067
 ecmp_resolver,die_area_um2,221184
 ecmp_resolver,excepted_endpoints,140
 ecmp_resolver,exceptions,10
-ecmp_resolver,hold_slack_ns,-0.002544
+ecmp_resolver,hold_slack_ns,0.015132
 ecmp_resolver,max_delays_ns,15.9
 ecmp_resolver,period_ns,0.9
-ecmp_resolver,power_mw,28.7025
-ecmp_resolver,setup_slack_ns,0.009354
-ecmp_resolver,synth_cells,21062
-ecmp_resolver,timed_endpoints,40522
-ecmp_resolver,wire_length_um,558838
+ecmp_resolver,power_mw,379.568
+ecmp_resolver,setup_slack_ns,0.00338
+ecmp_resolver,synth_cells,21542
+ecmp_resolver,timed_endpoints,41654
+ecmp_resolver,wire_length_um,593276
