@@ -977,12 +977,21 @@ the 384 um of two tiles, so no channel between partitions is wider than
 routed layouts keep this outline (*Bank: first clock tree, routing and
 sign-off* and *Top: first clock tree, routing and sign-off*).
 
+One change followed the freeze. The top's sign-off run of ``74dd42e`` missed
+hold at FF by 2.5 ps on the AXI read-data inputs, whose skid entry put a mux
+between pin and register, so every R input now loads a plain register at the
+pins ahead of a 3-entry R queue (see AXI read master, and the run record
+*Closure of both levels*). A miss takes one cycle more, and the bank and the
+outline are unchanged.
+
 Status of the figures
 ---------------------
 
-Both levels have been built to routed databases and GDS, and each has had a
-whole sign-off run (*Bank: first clock tree, routing and sign-off* and *Top:
-first clock tree, routing and sign-off*). Every timing figure rests on the
+Both levels have been built to routed databases and GDS by one
+``make signoff`` run from a clean checkout of ``ea8ad18``, and both passed
+sign-off there (run record *Closure of both levels*, section Full sign-off
+run). Flat timing through both levels missed setup at SS by 2.73 ps in that
+run, so the design is not signed off. Every timing figure rests on the
 memories' typical-only views, so it is an estimate, and it stays one after
 sign-off too. The stage 2 budget above is from the plan, not from a run.
 The earlier figures of the first placements are kept in the run table.

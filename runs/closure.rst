@@ -253,3 +253,91 @@ the gap read larger, and the ECO's setup repair did not take them out again.
 The next steps are to clock the ungated port registers nearer the mean at
 both corners, and to let the ECO remove hold cells where hold has room. Neither
 was tried in this round.
+
+Full sign-off run
+-----------------
+
+``make signoff`` ran as one command from a fresh clone of ``ea8ad18`` whose
+``build/`` linked to an empty folder under ``/var/cache``, at 8 threads and
+``-j 8``, from 06:11 to 08:21 (129 minutes 49 seconds). It built both levels
+from their sources to GDS, signed off the bank and then the top with
+``--record``, and ran the scan shift and reset simulations, the layout
+targets and the abstract check. The top's layout is byte for byte the one of
+the trial checkout at the same commit. The clone had no lock folder beside
+it, so lock read N/A in both runs; in the working checkout both lock checks
+pass at this commit. CI passed from another clean clone of the same commit
+beside this run (``.ci/run``, 21 minutes 45 seconds at ``JOBS=4``).
+
+Bank (20 minutes)::
+
+    PASS  slack        36 of 36 items passed, 171 s
+    PASS  drc          3 of 3 items passed, 1124 s
+    PASS  ir           2 of 2 items passed, 1211 s
+    SIGNOFF PASS ecmp_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Top (100 minutes, of which DRC 6,005 s on 453 of its 2,262 windows)::
+
+    PASS  slack        36 of 36 items passed, 522 s
+    PASS  clocks       16 of 16 items passed, 1273 s
+    PASS  routing      6 of 6 items passed, 1748 s
+    PASS  drc          3 of 3 items passed, 6005 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS ecmp_resolver: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The project's own checks::
+
+    ecmp_bank: 2 chains, 4869 stages
+    SCAN PASS
+    ecmp_resolver: 20 chains, 48405 stages
+    SCAN PASS
+    RESET PASS
+    RESET PASS
+    FAIL flat_setup: func at ss: WNS -2.73 ps, TNS -45.44 ps
+    PASS flat_hold: func at ff: WNS 15.63 ps, TNS 0.00 ps
+    PASS core_skew: ss: 48332 registers, min 361.3 ps at u_port2.word_n[107]$_DFF_P_/CLK, max 423.7 ps at u_bank7/u_pmt.g_entry[21].key[14]$_SDFF_PP0_/CLK, spread 62.4 ps (limit 100)
+    PASS slvt_whole: whole: 0 of 223432 cells, 0.00%, the limit is 25.0%
+    PASS utilization: 54.05% of the core (23193 cells and taps, 6 memories), the target is 54.0% with 1.0 points of tolerance
+    PASS channel_width: 8 channels, the widest 12.000 um, the limit is 12.0 um
+    PASS reserved_tracks: ecmp_resolver: no violation (563 groups of 4 in every 16 of 9000 M7 tracks; 25311 shapes on M7 checked)
+    PASS blocked: ecmp_resolver: 2252 reserved M7 tracks in 563 groups, none within spacing of an obstruction or pin
+    make signoff: failed: layout-targets
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Bank
+     - Top
+   * - Setup at SS, hold at FF
+     - +45.1 ps, +16.5 ps
+     - +3.4 ps, +15.1 ps
+   * - Mean clock arrival at SS, TT, FF
+     - 188.4, 143.3, 118.2 ps
+     - 354.1, 266.7, 218.0 ps
+   * - Clock skew, port skew
+     - 13.5 ps, 5.9 ps
+     - 40.1 ps, 15.9 ps
+   * - Static IR drop, VDD and VSS
+     - 0.84%, 0.80%
+     - 0.62%, 0.52%
+   * - Power at TT, workload
+     - 44.6 mW
+     - 379.6 mW with the eight banks (22.9 mW of its own)
+   * - Cells at synthesis
+     - 19,596
+     - 21,542 of its own, 178,255 with the banks
+   * - Die area
+     - 14,037.3 um2
+     - 221,184 um2 (box)
+
+Flat timing through both levels is the one miss. The ten failing endpoints
+are the AXI R pin registers of the previous section, and flat timing puts the
+reference register 2.7 ps later than sign-off of the top alone does (379.7
+against 377.0 ps at SS), because it counts the banks' registers into the
+mean. It stands in ``signoff/pending`` with its cause. Not run in this
+round: a second DRC sample (``--seed``), the release bars (``--release``),
+and ``make handoff`` from the clean checkout. The protocol models
+(``make -f model/model.mk model``) passed again in the working checkout, in
+11 minutes 37 seconds.

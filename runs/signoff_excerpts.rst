@@ -2,8 +2,39 @@ Sign-off excerpts
 =================
 
 Lines from the sign-off command's reports. Whole runs of each level are in
-the run records (*Bank: first clock tree, routing and sign-off* and *Top:
-first clock tree, routing and sign-off*); the runs below are CI's.
+the run records (*Bank: first clock tree, routing and sign-off*, *Top:
+first clock tree, routing and sign-off* and *Closure of both levels*); the
+runs below are CI's.
+
+CI from a clean clone, commit ``ea8ad18``
+-----------------------------------------
+
+``.ci/run`` from a fresh clone with an empty HOME and ``JOBS=4``, beside the
+full sign-off run of the same commit: exit 0 in 21 minutes 45 seconds
+(``ci: every step passed``). The clone had no lock folder beside it, so lock
+printed N/A there; in the working checkout both levels' lock checks pass at
+this commit.
+
+Bank, design, bench, mutants and coverage::
+
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  coverage     3 of 3 items passed, 236 s
+    PASS  bench        15 of 15 items passed, 241 s
+    PASS  mutants      2 of 2 items passed, 343 s
+
+Top, design, bench, mutants and coverage::
+
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  coverage     3 of 3 items passed, 199 s
+    PASS  bench        16 of 16 items passed, 201 s
+    PASS  mutants      2 of 2 items passed, 614 s
+    figures: bench_window_start_ns=696 bench_window_end_ns=3395 bench_results_per_kcycle=3000 bench_hit_latency_cycles=15 bench_cycles=4043 bench_miss_ar_cycles_min=14 bench_miss_ar_cycles_max=18 bench_r_result_cycles_min=15 bench_r_result_cycles_max=15
+
+The chip abstract's check on its broken cases (``make abstract-check-bad``),
+two of its lines::
+
+    FAIL blocked: abstract_case: 4 of 16 reserved M7 tracks blocked, such as x = 1.040 um by the obstruction 0.256 0.000 2.016 2.048 (0.032 um spacing needed)
+    FAIL notch: abstract_case: 4 of 8 shapes reach outside the die, on M6, M7, M8, OVERLAP, such as the OVERLAP obstruction 0.000 0.000 4.096 2.048
 
 CI from a clean clone, commit ``74dd42e``
 -----------------------------------------
