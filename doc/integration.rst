@@ -6,42 +6,142 @@ box. It sits beside its ingress pipeline, which sends it up to three lookups
 per cycle on the west edge and takes the results back there. On the south edge
 it reads the group table through an AXI4 read port from the chip's
 external-memory controller, and software reaches its registers over APB. The
-ports, registers and their behaviour are defined in *Interface
-specification*, and the design in *Design specification*.
+eight banks (``ecmp_bank``) are hardened separately and placed inside the top,
+so the chip sees one block. The ports, registers and their behaviour are
+defined in *Interface specification*, and the design in *Design
+specification*.
 
-Clocks and resets
------------------
+Every figure below names the run it comes from, and all of them are for the
+design at commit ``ea8ad18``. Timing figures rest on the memories'
+typical-only views and are estimates, as *Design specification*, section
+Status of the figures, explains. Both levels passed sign-off in the full run
+of that commit, but flat timing through both missed setup at SS by 2.73 ps on
+ten AXI read-data inputs, so the design is not yet signed off.
+
+Clocks
+------
 
 ``clk`` is the core clock at 1.111 GHz (0.9 ns) and ``pclk`` the APB clock at
 200 MHz (5.0 ns). The two are asynchronous to each other. In the shift mode
-both run at 100 MHz. The ``clk`` pin is on the south edge at the east end of
-the pin range, near x = 192 um, where the block's clock trunk starts.
+both run at 100 MHz. Both pins are on the south edge (see Outline and pins),
+``clk`` at x = 191.964 um, where the top's clock trunk starts.
 
-``rst_n`` resets the core side and ``presetn`` the APB side. Each can be
-asserted alone, with the effects given in *Interface specification*, section
-Resets. Outside the block they are wired as follows.
+The top's ``clk`` pin is the only entry of the core clock. The banks' clock
+pins are driven by the top's own tree, which counts each bank's insertion
+delay and balances the banks' registers against the top's. The chip's tree
+therefore ends at the ``clk`` and ``pclk`` pins and balances nothing inside
+the block. Both levels' trees are built from LVT buffers (BUFx12f, BUFx16f and
+BUFx24), with the RTL's clock gates sized by the tree builder.
+
+The insertion delay below is the mean clock arrival at a level's registers,
+counted from its clock pin with the pin driven like every other input. For
+each register we take the middle of its early and late arrival, as sign-off
+does, so the 5% derates cancel. The range gives the earliest and latest
+register. The top's figures cover its own registers, and the bank's its
+registers without the memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level and clock
+     - SS
+     - TT
+     - FF
+   * - ``ecmp_resolver``, ``clk``
+     - 354.1 ps (337.6 to 377.7)
+     - 266.7 ps (251.1 to 288.1)
+     - 218.0 ps (202.1 to 238.3)
+   * - ``ecmp_resolver``, ``pclk``
+     - 68.8 ps (67.2 to 69.7)
+     - 50.7 ps (50.2 to 51.5)
+     - 40.5 ps (40.0 to 41.4)
+   * - ``ecmp_bank``, ``clk``
+     - 188.4 ps (182.5 to 196.0)
+     - 143.3 ps (138.8 to 148.6)
+     - 118.2 ps (113.1 to 122.8)
+
+The bank's means are sign-off's clock figures for the routed bank of
+``ea8ad18``. The top's figures and both ranges were timed on the routed
+levels of ``ea8ad18`` with the functional constraints and sign-off's
+extracted parasitics, one corner a session. The same method gives the bank's
+sign-off means to 0.1 ps.
+
+The chip's tree must clock its own registers on the lane and AXI paths at the
+clock's arrival at the ``clk`` pin plus the mean insertion delay of the
+corner, and its APB registers likewise for ``pclk``. Any difference comes out of the port
+budgets (see Port timing). The Liberty views give the minimum and maximum
+clock-tree delay of each clock pin, with the derates, so a chip timer that
+reads them accounts for the insertion delay itself.
+
+The registers on port paths stay close to the mean. In the same sessions the
+top's farthest one was 15.9 ps from it on ``clk`` (``u_fill_router.m_axi_rready``
+at FF) and 0.9 ps on ``pclk``. The bank's was 5.9 ps (SS), which is
+sign-off's port skew for the bank. Sign-off allows 5% of the period (45 ps)
+and we design to 30 ps. The core skew budget of 100 ps across both levels
+(*Design specification*, section Clocks) lies wholly inside the block.
+
+Resets and start-up
+-------------------
+
+``rst_n`` resets the core side and ``presetn`` the APB side. Both are
+asynchronous at the pins and active low. Each meets a two-flop synchronizer in
+its own domain, and its clock must run while it is asserted, for at least
+4 cycles. The constraints bound each pin to its synchronizer by one period of
+its clock (0.9 ns and 5.0 ns) with no hold check, so the chip can drive them
+from any register or pad.
+
+The core returns its first credit 64 cycles after its synchronized reset
+ends, so the sender counts it on the 68th rising edge of ``clk`` after
+``rst_n`` rises at the pin. Each lane then gets its eight credits, one per
+cycle. The sender must leave reset within 64 cycles of ``rst_n`` rising at the
+pin, or it loses credits (*Interface specification*, section Credits). The
+banks leave reset up to three cycles after the hub, which is still before a
+request or a command can reach them.
+
+Outside the block the resets are wired as follows.
 
 * The request sender (the ingress pipeline's lane logic) is reset with
-  ``rst_n``, and it must leave reset in time for the resolver's first
-  credits, as *Interface specification*, section Credits, requires. A sender
-  still in reset would lose them.
+  ``rst_n``.
 * The external-memory controller's read port is reset with ``rst_n`` as well.
   AXI has one reset for both ends of a channel, and a response to a read sent
   before the reset could otherwise be taken for a new read that reuses its
   ARID.
-* ``presetn`` comes from the APB fabric's reset. After ``presetn`` alone the
-  core keeps running and keeps its table base.
+* ``presetn`` comes from the APB fabric's reset.
+
+Each reset can be asserted alone. *Interface specification*, section Resets,
+gives the full rules, and these are the points that software and the
+neighbouring blocks see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The cache, pending misses, every queue and credit and the core's copy
+       of TABLE_BASE are cleared. Requests and results in flight are lost.
+       While the core is in reset no port transfers anything
+       (``req_credit``, ``res_valid``, ``m_axi_arvalid`` and
+       ``m_axi_rready`` are 0). STATUS reads BUSY until four cycles after
+       the reset, and software writes TABLE_BASE again before traffic
+       resumes. A command still waiting on the APB side is carried out from
+       the start.
+   * - ``presetn`` alone
+     - The APB registers return to their reset values and ``apb_pready`` is
+       0 during the reset. The core keeps running with its base and finishes
+       any command it has copied. TABLE_BASE then reads 0 and STATUS can read
+       BUSY for a short time.
 
 Port timing
 -----------
 
 The budgets below are the delays outside the block, counted from the mean
-clock arrival at the block's port registers. The chip's clock tree must
-therefore balance its own registers on these paths against the resolver's
-port registers, whose clock arrival is given in the Liberty view. Minimum
-delays are 0 ps. Every input is driven as if by a ``BUFx2_ASAP7_75t_R`` and
-every output sees 5 fF. The last column is what the block keeps for itself
-after the setup uncertainty (27 ps on ``clk``, 150 ps on ``pclk``).
+clock arrival at the block's port registers (see Clocks). Minimum delays are
+0 ps. Every input is driven as if by a ``BUFx2_ASAP7_75t_R`` and every output
+sees 5 fF. The last column is what the block keeps for itself after the setup
+uncertainty (27 ps on ``clk``, 150 ps on ``pclk``).
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +213,8 @@ Only the read channels exist. The resolver uses this subset.
        40 PMT entries of a bank. The controller may accept fewer by holding
        ``m_axi_arready`` low.
    * - Response order
-     - Any. Responses to different ARIDs may return in any order.
+     - Any. Responses to different ARIDs may return in any order, and RID
+       must equal the ARID of an outstanding read.
    * - RRESP
      - Any value other than 0 is an error. The waiting requests get status 2,
        and the resolver reads the slice again only on a later miss. A
@@ -123,17 +224,64 @@ Only the read channels exist. The resolver uses this subset.
    * - RLAST
      - Not checked.
    * - RREADY
-     - May stay low for a long time, for example while one bank drains a long
-       list of waiting requests. The controller must not time out on it.
+     - Driven from a register. Low during a core reset, and low while the
+       resolver's R queue is full or about to be full, which can last a long
+       time, for example while one bank drains a long list of waiting
+       requests. It can also fall for a single cycle while beats flow. The
+       controller must hold RVALID and the beat steady while RREADY is low,
+       and must not time out on it.
    * - Other AR signals
      - Not present (no ARLOCK, ARCACHE, ARPROT, ARQOS, ARREGION or ARUSER).
        Tie them at the controller to their defaults.
 
+Every R input (``m_axi_rvalid``, ``m_axi_rdata``, ``m_axi_rid`` and
+``m_axi_rresp``) is captured in a plain register at the pins, with no logic in
+front, and goes on into a 3-entry R queue (*Design specification*, section AXI
+read master). ``m_axi_rready`` comes from a register that counts the beat
+still in the pin register, so a steady stream moves one beat per cycle. When
+the beat at the head of the queue is for a bank whose fill buffer is busy,
+the queue fills and RREADY falls until that bank is free again. On the AR side
+every output comes from the AR output register, and ``m_axi_arready`` reaches
+only that register's load enables.
+
+A miss reaches the AR channel a fixed number of cycles after its request is
+transferred, set by the bank's place on its read request chain. Its result is
+transferred 15 cycles after the edge that transfers its R beat, in every bank.
+Both counts hold when ``m_axi_arready``, ``m_axi_rready`` and ``res_ready``
+do not stall the miss. They were measured by the testbench's miss-latency run
+on the RTL of ``ea8ad18``, which sends isolated misses to every bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - Bank
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Request to AR, cycles
+     - 14
+     - 15
+     - 17
+     - 18
+     - 14
+     - 16
+     - 17
+     - 18
+
+The bank of a request is ``(group ^ slice)[2:0]`` (*Interface specification*,
+section Lookup). With the memory's latency near 400 ns (444 cycles), a miss
+takes about 475 cycles in all.
+
 The table is read at ``{TABLE_BASE[12:0], group, slice, 4'b0000}``, so the
 table starts on a 128 MB boundary (address bits [26:0] zero) and each group
-owns 2 KB. The memory's latency is expected near 400 ns. A shorter latency
-only helps, and a longer one lowers the rate of misses that the pending-miss
-tables can overlap.
+owns 2 KB. A shorter memory latency only helps, and a longer one lowers the
+rate of misses that the pending-miss tables can overlap.
 
 APB programming
 ---------------
@@ -163,66 +311,289 @@ reads 0 even though the core still uses the base it had. Software that needs
 the read-back value writes TABLE_BASE again, which costs one flush of the
 cache.
 
-Floorplan, pins and routing
----------------------------
+Outline and pins
+----------------
 
 The outline is the 576 x 384 um box less its north-east corner, a
-192 x 192 um notch that holds the chip's statistics-counter block. With the
-origin at the south-west corner, the outline has these edges.
+192 x 192 um notch that holds the chip's statistics-counter block. Positions
+are given from the south-west corner. The signal pins stand on two edges of
+the south-west tile. West-edge pins are M4 shapes of 0.084 x 0.024 um and
+south-edge pins M5 shapes of 0.024 x 0.084 um, each at the edge. Spans run
+from the first pin's centre to the last one's, as placed in the routed top of
+``ea8ad18``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 30 12 10 48
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - Lane 0, requests and results
+     - West
+     - M4
+     - y = 2.028 to 64.620 (results within 55.692 to 62.220)
+   * - Lane 1, requests and results
+     - West
+     - M4
+     - y = 64.716 to 127.308 (results within 82.572 to 90.732)
+   * - Lane 2, requests and results
+     - West
+     - M4
+     - y = 127.404 to 189.996 (results within 131.820 to 136.620)
+   * - APB (``apb_*``), with ``pclk`` and ``presetn``
+     - South
+     - M5
+     - x = 2.028 to 39.948 (``pclk`` at 34.188, ``presetn`` at 35.724)
+   * - Scan and test (``scan_in``, ``scan_out``, ``scan_en``,
+       ``test_mode``)
+     - South
+     - M5
+     - x = 40.044 to 61.836 (``scan_en`` at 46.476, ``test_mode`` at 55.692,
+       ``scan_out`` at 58.572 to 60.396)
+   * - ``rst_n``
+     - South
+     - M5
+     - x = 61.932
+   * - AXI (``m_axi_*``)
+     - South
+     - M5
+     - x = 62.028 to 185.964 (R channel mostly at 148.908 to 185.964)
+   * - ``clk``
+     - South
+     - M5
+     - x = 191.964
+
+Within its third of the edge, each lane's request and result pins are
+interleaved. The AXI group starts with the constant AR fields and the unread
+RLAST at its west end. The following edges carry no signal pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
    * - Edge
      - Extent (um)
-     - Pins
-   * - West
-     - x = 0, y = 0 to 384
-     - request and result lanes, within y = 0 to 192, on M4
-   * - South
-     - y = 0, x = 0 to 576
-     - AXI, APB, clocks, resets and scan, within x = 0 to 192, on M5
+   * - West, above the lanes
+     - x = 0, y = 190 to 384
+   * - South, under the banks
+     - y = 0, x = 192 to 576
    * - East
      - x = 576, y = 0 to 192
-     - none
    * - Notch, south side
      - y = 192, x = 384 to 576
-     - none
    * - Notch, west side
      - x = 384, y = 192 to 384
-     - none
    * - North
      - y = 384, x = 0 to 384
-     - none
 
-The block uses M1 to M7 for signals. M8 and M9 carry power only. A quarter of
-the M7 tracks over the whole outline are left for the chip's own routing, in
-groups of 4 adjacent tracks in every 16, starting with the first M7 track at
-the west edge (a group every 1.024 um, 563 groups). East of x = 384 um the
-groups stop at the notch. The block places nothing on those tracks, and its
-abstract leaves them open. The chip may route over the block only there.
+Each bank is 80.73 x 173.88 um and has its 276 signal pins on its south
+edge, on M5, so the top reaches them from the channel below the bank. Its
+other edges carry no pin. The pins are placed near the logic they serve, so
+the groups overlap. Their spans in the routed bank of ``ea8ad18`` are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bank pins
+     - Span (um, from the bank's south-west corner)
+   * - Fill (``fill_*``)
+     - x = 13.692 to 40.764 (``fill_data`` at 13.692 to 26.076)
+   * - Request (``req_*``) and command (``inv_*``)
+     - x = 26.172 to 35.772
+   * - Miss (``miss_*``)
+     - x = 34.524 to 62.556
+   * - Result (``res_*``)
+     - x = 55.356 to 73.308
+   * - ``clk``, ``rst_n``
+     - x = 46.044, 35.484
+   * - ``scan_en``, ``test_mode``
+     - x = 43.932, 34.140
+   * - ``scan_in``, ``scan_out``
+     - x = 0.732 and 79.836, 72.252 and 72.348
+
+Routing layers and the reserved M7 groups
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 18 36
+
+   * - Level
+     - Signals
+     - Clock nets
+     - Supply
+   * - ``ecmp_bank``
+     - M2 to M6 (M1 for pin access)
+     - M5 and M6
+     - rails on M1 and M2, straps on M5 and M6, pins on M6
+   * - ``ecmp_resolver``
+     - M2 to M7 (M1 for pin access)
+     - M5 to M7
+     - rails on M1 and M2, grid on M5 and M6, straps on M7, M8 and M9,
+       pins on M9
+
+A quarter of the M7 tracks over the whole outline, banks included, are left
+for the chip's own routing. The block places no signal, clock or supply shape
+and no via to M7 on them, and the abstract check of the routed top of
+``ea8ad18`` finds none there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reserved M7 groups
+     - Value
+   * - M7 tracks
+     - vertical, 0.064 um pitch, first track at x = 0.016 um, 9,000 tracks
+   * - Group
+     - 4 adjacent tracks, the first in every 16
+   * - Period
+     - 16 tracks, 1.024 um
+   * - Group k
+     - track centres at x = 0.016 + 1.024 k to 0.208 + 1.024 k um
+   * - Count
+     - 563 groups, 2,252 tracks (25.0%)
+   * - Extent
+     - the full height west of x = 384 um, y = 0 to 192 um east of it
+
+The chip may route over the block only in these groups. Every other layer
+from M1 to M9 is obstructed over the whole L, and the bump layer (Pad) is
+left free.
+
+The chip uses the abstract that ``make abstract-check`` writes from the top's
+final views (``ecmp_resolver_chip.lef``) and then checks against the routed
+DEF. It keeps the router's pins and differs from the router's own abstract in
+four ways.
+
+* M7 is obstructed only between the groups (x = 0.256 + 1.024 k to
+  0.992 + 1.024 k um), in 563 rectangles. Each group is open over 0.288 um,
+  its four tracks with one wire spacing beside the outer ones. The
+  rectangles carry ``DESIGNRULEWIDTH 0.032``, the width of one wire.
+  Without it a router takes them as wide metal, which on M7 needs 0.072 um
+  of spacing, and keeps off the outer tracks of every group.
+* The obstructions of every other layer are clipped to the L, so nothing
+  reaches over the notch.
+* The L itself is given on ``OVERLAP`` as the last obstruction. The kit's
+  technology LEF leaves that layer out, so the chip's technology LEF must
+  declare it (``TYPE OVERLAP``). A reader without it drops the shapes with a
+  warning, and since they come last nothing else is lost.
+* The bump layer (Pad), on which the top draws nothing, carries no
+  obstruction.
 
 Power
 -----
 
-The supply pins (VDD and VSS) are on M9, and the chip's bump grid on M8 and M9
-connects to them. Inside the block the static IR drop is held to 2% of the
-supply per rail, measured from the M9 pins, of which 1% is the top's grid and
-1% the banks' (the specification's limits). The drop in the chip's grid above
-the pins is not included and must be budgeted by the chip. For the analysis
-each 256x128 memory draws 3 mW and each 256x32 or 128x64 memory 1.5 mW, which
-is 96 mW for the 48 memories. The logic's power comes from the sustained
-workload run of the testbench.
+The supply pins of the top (VDD and VSS) are its M9 straps, where the chip's
+supply comes in. M8 and M9 carry the top's grid alone, and the abstract
+obstructs them over the whole L. The bump layer above M9 is left free, so the
+chip's bumps can land on the M9 supply pins. The banks' grids meet the top's
+through its M7 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Level
+     - Layer
+     - Straps in the routed layouts of ``ea8ad18``
+   * - ``ecmp_resolver``
+     - M9
+     - supply pins, vertical, 1.6 um wide, 48 VDD and 48 VSS, 12 um apart
+       for each net (VSS centres at x = 3.08 + 12 k um, VDD at
+       9.08 + 12 k um), running y = 1.071 to 382.869 um west of the notch
+       and to 191.0 um east of it
+   * - ``ecmp_resolver``
+     - M8
+     - horizontal, 1.6 um wide, 32 VDD and 32 VSS, 12 um apart for each net
+       (VSS centres at y = 3.08 + 12 k um, VDD at 9.08 + 12 k um)
+   * - ``ecmp_resolver``
+     - M7
+     - vertical, 0.544 um wide, 56 VDD and 56 VSS, 10.24 um apart for each
+       net, each in the free tracks between two reserved groups
+   * - ``ecmp_bank``
+     - M6
+     - supply pins, horizontal, 0.288 um wide across the bank, 32 VDD and
+       33 VSS, 5.4 um apart for each net
+
+The static IR drop is held to 2% of the supply per rail, measured from the
+top's M9 pins, of which 1% belongs to the top's grid and 1% to the banks'.
+Sign-off judges each level against its 1%, with ideal supplies at that
+level's pins. The drop in the chip's grid above the M9 pins is not included
+and must be budgeted by the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Sign-off run of ``ea8ad18``
+     - Workload power at TT
+     - Static IR drop, VDD and VSS
+   * - ``ecmp_bank``
+     - 44.58 mW, of which the memories 36.74 mW
+     - 0.84% (5.86 mV), 0.80% (5.57 mV)
+   * - ``ecmp_resolver``, its own logic
+     - 22.93 mW
+     - 0.62% (4.34 mV), 0.52% (3.62 mV)
+   * - ``ecmp_resolver`` with eight banks
+     - 379.57 mW
+     - as the two rows above, each in its own grid
+
+Power is taken on the testbench's workload run, with the activity of the
+final netlist, at TT. A bank's figure includes its six memories. Sign-off
+counts each at the power of the kit's placeholder view plus the
+specification's allowance (3 mW for each 256x128 memory and 1.5 mW for each
+256x32 or 128x64 one), so the memories' share is an estimate. The top's
+sign-off counts each bank with the 44.58 mW of the bank's own run, and its
+own logic (clock tree included) is the rest. The top's worst drop lies over
+bank 1 (VDD) and bank 4 (VSS).
 
 Test
 ----
 
-The block is full scan with 20 chains. Chains 0 to 15 run through the banks
-(two per bank), chains 16 to 18 through the top's ``clk`` registers and chain
-19 through its ``pclk`` registers. No chain mixes clocks. ASAP7's scan flop has
-only an inverting output, so a chain may invert between ``scan_in`` and
-``scan_out``, and the netlist gives each chain's length and order.
+The block is full scan with 20 chains, stitched in the layout flow. Chains
+0 to 15 run through the banks (bank ``b`` owns chains ``2b`` and ``2b+1``),
+chains 16 to 18 through the top's ``clk`` registers and chain 19 through its
+``pclk`` registers. No chain mixes clocks, and none ends on the first stage of
+a synchronizer. ASAP7's scan flop has only an inverting output, so a chain
+may invert between ``scan_in`` and ``scan_out``. The last flop of each chain
+drives its ``scan_out`` through a buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - Chains
+     - Clock
+     - Length
+     - Inverts
+   * - 0, 2, ... 14 (first chain of each bank)
+     - ``clk``
+     - 2,435
+     - yes
+   * - 1, 3, ... 15 (second chain of each bank)
+     - ``clk``
+     - 2,434
+     - no
+   * - 16
+     - ``clk``
+     - 3,126
+     - no
+   * - 17 and 18
+     - ``clk``
+     - 3,127
+     - yes
+   * - 19
+     - ``pclk``
+     - 73
+     - yes
+
+The lengths come from the chains traced in the routed netlists of
+``ea8ad18`` (48,405 flops in all). A shift simulation of those netlists,
+with both clocks at 10 ns and ``scan_en`` and ``test_mode`` high, shifted a
+pattern through every chain end to end and read no wrong or unknown bit.
 
 .. list-table::
    :header-rows: 1
@@ -242,15 +613,15 @@ only an inverting output, so a chain may invert between ``scan_in`` and
      - both at 100 MHz
 
 ``test_mode`` opens every clock gate. Only the functional and shift modes are
-constrained and timed. Capture at speed is not characterized.
+constrained and timed, so capture at speed is not characterized. In the
+functional mode the constraints hold ``scan_en`` and ``test_mode`` at 0.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed databases of both levels
-and gathers them in ``build/handoff``, one folder a level, with the
-Liberty views of the bank and the top at SS, TT and FF. The
-tool that runs each step is listed in the README of the ``tools`` directory.
+``make handoff`` builds both levels from their sources, writes their views
+and gathers them in ``build/handoff``, one folder a level. The tool that runs
+each step is listed in the README of the ``tools`` directory.
 
 .. list-table::
    :header-rows: 1
@@ -259,24 +630,55 @@ tool that runs each step is listed in the README of the ``tools`` directory.
    * - View
      - Content
    * - GDS
-     - The merged layout of ``ecmp_resolver`` with the eight banks.
+     - The layout of the level. The top's is merged with the eight banks'
+       and the kit's cells. The memories have no layout in the kit, so their
+       cells are empty.
    * - LEF
-     - The abstract of ``ecmp_resolver``: outline, pins, supply pins, and
-       obstructions over every layer that the top uses. The reserved M7
-       groups are not yet cut out of the M7 obstruction, so the chip's
-       router must take them from the outline's track pattern for now.
+     - The abstract of the level. For the top it is the chip's abstract that
+       ``make abstract-check`` writes and checks (see Routing layers and the
+       reserved M7 groups), with the reserved M7 groups open.
    * - Liberty
-     - The timing model of ``ecmp_resolver`` at the slow, typical and fast
-       corners, with the clock arrival at the port registers.
+     - The timing model of the level at the SS, TT and FF corners, with the
+       clock-tree delay of each clock pin.
    * - Netlist
-     - Verilog of ``ecmp_resolver`` and ``ecmp_bank`` after routing, scan
-       chains included.
+     - Verilog of the level after routing, scan chains included. The top
+       instantiates the banks as ``ecmp_bank``.
    * - SPEF
-     - The extracted parasitics of each level.
+     - The extracted parasitics of the level.
    * - SDC
-     - The constraints of the routed level as the flow last read them, and
-       the functional and shift constraints from ``constraints/``.
+     - Stand-alone constraints for each mode and corner.
 
-The signed-off databases of both levels and the report on the three
-manufacturability rules go with the views. The README states whether the
-block has passed sign-off, and lists what is still open if it has not.
+Each level's folder holds six constraint files, one for each mode and corner
+(for example ``ecmp_resolver_func_ss.sdc``). They source nothing and can be
+read as they are with that corner's Liberty views. Their port delays count
+from the clock ports. We add the latency of the register nearest the mean
+clock arrival to each input delay and take it off each output delay, and an
+output's delay also keeps the clock-path credit that the timer gives it
+against that register. Read with the routed netlist and the SPEF of the same
+folder, they give the worst slacks and the slack at every port of the mode
+constraints to 0.1 ps. ``make handoff`` checks this for every file before it
+gathers them.
+
+What sign-off does not judge
+----------------------------
+
+Both levels passed their whole sign-off runs of ``ea8ad18``. Sign-off passes a level
+only on what it can check, and these parts are left to the chip.
+
+* The memories' insides. The kit's memories have typical-only timing views
+  and no layout, so every slack through them is an estimate (their delays
+  carry a 10% derate), DRC and LVS take them as black boxes with their LEF
+  pins, and their power is an allowance. The chip must check them with its
+  real memories.
+* Antennas. The ASAP7 kit has no antenna rules, so the antenna check does
+  not apply. The chip must run its own.
+* DRC away from the sampled windows. The kit's deck runs on a sample of 10 um
+  windows, 36 of the bank's 162 and 453 of the top's 2,262. Markers in the
+  rules that stock blocks break as well are counted but not judged.
+* LVS at device level. The kit has no LVS deck, so sign-off traces the GDS's
+  metal and vias to every pin and extracts no device. The top's run traces
+  the banks only to their pins, and the bank's own run checks inside.
+* Current density and dynamic IR drop. The IR check is static, and the chip's
+  grid above the M9 pins is outside it.
+* Glitch power. The workload's activity comes from a simulation without cell
+  delays.
