@@ -464,7 +464,7 @@ from M1 to M9 is obstructed over the whole L, and the bump layer (Pad) is
 left free.
 
 The chip uses the abstract that ``make abstract-check`` writes from the top's
-final views (``ecmp_resolver_chip.lef``) and then checks against the routed
+final views (``build/ecmp_resolver/chip/ecmp_resolver_chip.lef``) and then checks against the routed
 DEF. It keeps the router's pins and differs from the router's own abstract in
 four ways.
 

@@ -10,7 +10,9 @@ ABSTRACT_OUT ?= build/abstract
 ABSTRACT_LEVEL ?= build/ecmp_resolver/final
 ABSTRACT_LEF ?= $(ABSTRACT_LEVEL)/ecmp_resolver.lef
 ABSTRACT_DEF ?= $(ABSTRACT_LEVEL)/ecmp_resolver.def
-ABSTRACT_CHIP_LEF ?= $(ABSTRACT_LEVEL)/ecmp_resolver_chip.lef
+# The chip's abstract stays out of the final folder: the GDS merge reads every
+# LEF beside the DEF, and two abstracts of one macro stop it.
+ABSTRACT_CHIP_LEF ?= build/ecmp_resolver/chip/ecmp_resolver_chip.lef
 # The bump layer above M9, on which the top draws nothing, stays free for the
 # chip's bumps over the top's M9 supply pins.
 ABSTRACT_FREE_LAYERS := Pad
@@ -33,6 +35,7 @@ abstract_check = python3 scripts/check_abstract.py --lef $(2) --def $(3) $(abstr
 $(ABSTRACT_CHIP_LEF): FORCE
 	@for file in $(ABSTRACT_LEF) $(ABSTRACT_DEF); do \
 		test -f $$file || { echo "no $$file: the top has no final views"; exit 1; }; done
+	@mkdir -p $(@D)
 	python3 flow/top/abstract_tracks.py --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) $(abstract_rules) \
 		--free $(ABSTRACT_FREE_LAYERS) --out $@
 
