@@ -16,7 +16,9 @@ design at commit ``ea8ad18``. Timing figures rest on the memories'
 typical-only views and are estimates, as *Design specification*, section
 Status of the figures, explains. Both levels passed sign-off in the full run
 of that commit, but flat timing through both missed setup at SS by 2.73 ps on
-ten AXI read-data inputs, so the design is not yet signed off.
+ten AXI read-data inputs. The top's ECO now keeps 10 ps of setup in hand
+(``bc99cda``), which changes only the sizes of 290 of the top's cells and
+meets flat setup by 7.46 ps. The design is not yet signed off in one run.
 
 Clocks
 ------

@@ -991,7 +991,9 @@ Both levels have been built to routed databases and GDS by one
 ``make signoff`` run from a clean checkout of ``ea8ad18``, and both passed
 sign-off there (run record *Closure of both levels*, section Full sign-off
 run). Flat timing through both levels missed setup at SS by 2.73 ps in that
-run, so the design is not signed off. Every timing figure rests on the
+run. With 10 ps of setup margin in the top's ECO (``bc99cda``) it passes by
+7.46 ps, and the top passes a whole sign-off run again, but the design is
+signed off only once one ``make signoff`` run of a commit passes as a whole. Every timing figure rests on the
 memories' typical-only views, so it is an estimate, and it stays one after
 sign-off too. The stage 2 budget above is from the plan, not from a run.
 The earlier figures of the first placements are kept in the run table.

@@ -341,3 +341,58 @@ round: a second DRC sample (``--seed``), the release bars (``--release``),
 and ``make handoff`` from the clean checkout. The protocol models
 (``make -f model/model.mk model``) passed again in the working checkout, in
 11 minutes 37 seconds.
+
+Setup margin of the top's ECO
+-----------------------------
+
+Flat timing was the full run's one miss: the AXI R pin registers at -2.73 ps
+of setup at SS, against -0.1 ps in the flow's own final report and +3.4 ps in
+sign-off of the top alone. The flow, sign-off and flat timing each pick their
+own reference register for the port budgets (the flow with both corners
+loaded, sign-off one corner a session over the top's own registers, flat
+timing over the banks' registers too), and on these paths they spread over
+about 6 ps. The hold margin of the ECO already covers that spread on the hold
+side. The setup side had none (``eco_setup_margin`` 0), so the ECO left three
+endpoints at -0.09 ps and stopped. We gave the top's ECO 10 ps of setup
+margin. It resized 290 cells, mostly the hold cells on these paths, and
+inserted or removed none. The router reported no violation after the ECO, and
+the rest of the layout is that of ``ea8ad18``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top
+     - ``ea8ad18`` (full run)
+     - ``bc99cda``
+   * - Flow's final setup at SS, hold at FF
+     - -0.1 ps, +15.6 ps
+     - +10.1 ps, +15.6 ps
+   * - Sign-off setup at SS, hold at FF
+     - +3.4 ps, +15.1 ps
+     - +14.0 ps, +15.1 ps
+   * - Flat timing, setup at SS, hold at FF
+     - -2.73 ps, +15.63 ps
+     - +7.46 ps, +15.63 ps
+
+On the layout of ``bc99cda`` the layout targets, the abstract check, the
+scan shift and the reset simulations pass again (``make layout-targets
+abstract-check top-scan-sim reset-sim`` in the trial checkout). The bank is
+unchanged from the full run.
+
+The top's whole sign-off run of this layout (commit ``39a98ca``, whose flow
+is that of ``bc99cda``; the later commit only moves the chip's abstract out
+of the final folder) took 68 minutes at ``-j 12``, DRC 4,096 s of it::
+
+    PASS  slack        36 of 36 items passed, 235 s
+    PASS  lvs          7 of 7 items passed, 1204 s
+    PASS  routing      6 of 6 items passed, 1414 s
+    PASS  drc          3 of 3 items passed, 4096 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ecmp_resolver: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    figures: setup_slack_ns=0.014006 hold_slack_ns=0.015132
+
+Its figures lie within 2% of those recorded from the full run, so the record
+check passed without ``--record``. This run and the project's own checks of
+the layout are separate runs, not one ``make signoff``, so they do not make
+the design signed off by themselves.
