@@ -69,11 +69,11 @@ handoff-sdc-check: $(HANDOFF_SDC_CHECKS)
 # The check must refuse broken copies of the bank's functional file at SS,
 # made by a script in tests/cases and named after the rule that must fail,
 # a path that does not exist, and the mode file itself, which sources the
-# helper.
+# port-budget script.
 HANDOFF_SDC_BAD := $(HANDOFF_SDC_WORK)/bad
 HANDOFF_SDC_BAD_GOOD := $(HANDOFF_SDC_OUT)/ecmp_bank/ecmp_bank_func_ss.sdc
 HANDOFF_SDC_BAD_CASES := port_slack:$(HANDOFF_SDC_BAD)/port_slack.sdc ports:$(HANDOFF_SDC_BAD)/ports.sdc \
-	helper:$(HANDOFF_SDC_BAD)/helper.sdc file:$(HANDOFF_SDC_BAD)/absent.sdc helper:constraints/ecmp_bank_func.sdc
+	budget_script:$(HANDOFF_SDC_BAD)/budget_script.sdc file:$(HANDOFF_SDC_BAD)/absent.sdc budget_script:constraints/ecmp_bank_func.sdc
 
 handoff-sdc-check-bad: $(HANDOFF_SDC_BAD_GOOD)
 	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)

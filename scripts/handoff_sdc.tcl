@@ -270,7 +270,7 @@ if {$step eq "write"} {
 }
 
 # check
-# The file must name neither the helper nor its commands, source nothing
+# The file must name neither the port-budget script nor its commands, source nothing
 # and keep no reference pin.
 set candidate $::env(HANDOFF_SDC)
 set handle [open $candidate]
@@ -282,12 +282,12 @@ if {![string match "# $level, $mode mode, $corner corner:*" $first]} {
 }
 foreach word {/opt/signoff signoff/sdc.tcl at_mean_arrival mean_clock_arrival clock_arrival clock_tree_built} {
     if {[string first $word $text] >= 0} {
-        fail helper "$candidate names $word"
+        fail budget_script "$candidate names $word"
     }
 }
 foreach command [sdc_commands $candidate] {
     if {[regexp {(^|[\[;\{ ])source\s} $command]} {
-        fail helper "$candidate sources a file: $command"
+        fail budget_script "$candidate sources a file: $command"
     }
 }
 foreach command [sdc_commands $candidate] {
@@ -303,7 +303,7 @@ if {[catch {read_sdc $candidate} message]} {
     finish
 }
 if {[llength [info commands ::at_mean_arrival]] || [namespace exists ::clock_arrival]} {
-    fail helper "reading $candidate loaded the port budget helper"
+    fail budget_script "reading $candidate loaded the port-budget script"
 }
 set checked $::env(HANDOFF_SUMMARY)
 file mkdir [file dirname $checked]

@@ -1,6 +1,6 @@
 # Broken copies of a good stand-alone constraint file, each named after the
 # rule of the check that must refuse it: an input's setup delay moved by
-# 20 ps, an output's delays left out, and the port budget helper sourced again.
+# 20 ps, an output's delays left out, and the port-budget script sourced again.
 # Usage: tclsh handoff_bad_sdc.tcl GOOD_FILE FOLDER INPUT_PORT OUTPUT_PORT
 
 lassign $argv good folder input_port output_port
@@ -45,6 +45,6 @@ if {[llength $kept] != [llength $lines] - 2} {
 }
 write_case ports $kept
 
-# helper
+# port-budget script
 set first_command [lsearch -not -regexp $lines {^#}]
-write_case helper [linsert $lines $first_command "source /opt/signoff/sdc.tcl"]
+write_case budget_script [linsert $lines $first_command "source /opt/signoff/sdc.tcl"]
