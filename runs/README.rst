@@ -178,8 +178,16 @@ and in the records.
      - 576 x 384 um L, 54%
    * - top, ``ea8ad18``
      - routed after ECO, extracted (bank 3's port registers above the upper row)
-     - -0.1 (sign-off +3.4)
+     - -0.1 (sign-off +3.4, whole run)
      - -0.1
+     - +15.6 (sign-off +15.1)
+     - 307 tracks on 303 gcells
+     - 0
+     - 576 x 384 um L, 54%
+   * - top, ``bc99cda``
+     - routed after ECO, extracted (ECO setup margin 10 ps)
+     - +10.1 (sign-off +14.0, whole run)
+     - 0
      - +15.6 (sign-off +15.1)
      - 307 tracks on 303 gcells
      - 0
