@@ -16,7 +16,8 @@ set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DEC
     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ECO on extracted parasitics: margins at both corners, in ps
-# Flat timing through the banks reads the port paths about 6 ps worse in
-# setup than the flow does, so the ECO keeps 10 ps of setup in hand.
+# The flow, sign-off and flat timing each pick their own reference register
+# for the port budgets, and their setup slack on the port paths spread over
+# about 6 ps, so the ECO keeps 10 ps of setup in hand.
 set eco_hold_margin 10
 set eco_setup_margin 10
