@@ -195,7 +195,7 @@ build/$(2)/6_eco.odb: build/$(2)/6_eco.sum
 build/$(2)/final.sum: build/$(2)/6_eco.odb $$(FLOW_COMMON) flow/common/final.tcl $$($(1)_SDC) FORCE
 	$$(call content_stamp,$$(THREADS) $$(ROUTE_CORNERS))
 
-build/$(2)/final/$(2).def build/$(2)/final/$(2).v build/$(2)/final/$(2).spef build/$(2)/final/$(2).lef &: build/$(2)/final.sum
+build/$(2)/final/$(2).def build/$(2)/final/$(2).odb build/$(2)/final/$(2).v build/$(2)/final/$(2).spef build/$(2)/final/$(2).lef &: build/$(2)/final.sum
 	$$($(1)_ROUTE_ENV) $$(PNR_RUN) -log build/$(2)/logs/7_final.log flow/common/final.tcl
 
 build/$(2)/final/$(2).gds: build/$(2)/final/$(2).def flow/common/gds.py $$($(2)_GDS)

@@ -11,6 +11,7 @@ file mkdir $final
 # Extraction drops the router's patches, so the layout is written first.
 # Fill and tap cells have no function, so the netlist leaves them out.
 write_def $final/$level.def
+write_db $final/$level.odb
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $final/$level.v
 
 # extraction
