@@ -54,34 +54,24 @@ ci: ci-function ci-flow ci-early
 
 .PHONY: help lint ci ci-function ci-early ci-flow
 
-# hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
-HANDOFF := build/handoff
-# The top's abstract is the chip's, with the reserved M7 groups open.
-handoff: bank-final bank-views top-final top-views handoff-sdc-check abstract-check
-	@for level in ecmp_bank ecmp_resolver; do \
-	    mkdir -p $(HANDOFF)/$$level; \
-	    cp build/$$level/final/$$level.{gds,v,spef} build/$$level/final/$${level}_{ss,tt,ff}.lib $(HANDOFF)/$$level/; \
-	    cp $(HANDOFF_SDC_OUT)/$$level/*.sdc $(HANDOFF)/$$level/; \
-	done
-	cp build/ecmp_bank/final/ecmp_bank.lef $(HANDOFF)/ecmp_bank/
-	cp $(ABSTRACT_CHIP_LEF) $(HANDOFF)/ecmp_resolver/ecmp_resolver.lef
-	@ls -l $(HANDOFF)/*
-
 # The full run: both levels from their sources to GDS, sign-off of the bank
 # and then the top, and the project's own checks. It goes on past a failure
 # and lists every one at the end. Only the lines that call make name it, so
-# that make -n runs no sign-off.
+# that make -n runs no sign-off. Each level's printed summary is kept beside
+# its report folder, which every run empties first.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FAILED := build/signoff_failed.txt
 # The run renews runs/signoff.csv, which is then committed with its figures.
 # SIGNOFF_RECORD= compares them with the recorded ones instead.
 SIGNOFF_RECORD ?= --record
+signoff_level = set -o pipefail; $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) $(2) --out $(SIGNOFF_OUT)/$(1) 2>&1 \
+	| tee $(SIGNOFF_OUT)/$(1).log
 signoff:
-	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) bank-final bank-views bank-picture-final || echo bank-layout >> $(SIGNOFF_FAILED)
 	$(MAKE) top-final top-views top-picture-routed || echo top-layout >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ecmp_bank || echo signoff-ecmp_bank >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/ecmp_resolver.toml -j $(JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ecmp_resolver || echo signoff-ecmp_resolver >> $(SIGNOFF_FAILED)
+	$(call signoff_level,ecmp_bank,$(SIGNOFF_RECORD)) || echo signoff-ecmp_bank >> $(SIGNOFF_FAILED)
+	$(call signoff_level,ecmp_resolver,$(SIGNOFF_RECORD)) || echo signoff-ecmp_resolver >> $(SIGNOFF_FAILED)
 	$(MAKE) bank-scan-sim || echo bank-scan-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) top-scan-sim || echo top-scan-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) reset-sim || echo reset-sim >> $(SIGNOFF_FAILED)
@@ -89,5 +79,41 @@ signoff:
 	$(MAKE) abstract-check || echo abstract-check >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff: every level and check ran; see each sign-off verdict above"
+
+# Hand-off views of each level, gathered from the build that was signed off:
+# the routed database, DEF, GDS, netlist, the flow's SPEF and sign-off's SPEF
+# of each corner, Liberty at SS, TT and FF, the abstract LEF, the mode, view
+# and stand-alone constraints, the rule report, and sign-off's report.json
+# and printed summary. Where a level has no sign-off report yet, a run
+# without --record writes one; a level whose sign-off fails stops the target.
+HANDOFF := build/handoff
+$(SIGNOFF_OUT)/ecmp_bank/report.json: build/ecmp_bank/final/ecmp_bank.def build/ecmp_bank/final/ecmp_bank.gds
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call signoff_level,ecmp_bank,)
+$(SIGNOFF_OUT)/ecmp_resolver/report.json: build/ecmp_resolver/final/ecmp_resolver.def \
+		build/ecmp_resolver/final/ecmp_resolver.gds $(SIGNOFF_OUT)/ecmp_bank/report.json
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call signoff_level,ecmp_resolver,)
+
+HANDOFF_SIGNOFF := $(SIGNOFF_OUT)/ecmp_bank/report.json $(SIGNOFF_OUT)/ecmp_resolver/report.json
+# The top's abstract is the chip's, with the reserved M7 groups open.
+handoff: bank-final bank-views top-final top-views handoff-sdc-check abstract-check rule-report $(HANDOFF_SIGNOFF)
+	@rm -rf $(HANDOFF)
+	@set -e; for level in ecmp_bank ecmp_resolver; do \
+	    out=$(HANDOFF)/$$level; mkdir -p $$out/constraints $$out/signoff; \
+	    cp build/$$level/final/$$level.{odb,def,gds,v,spef} build/$$level/final/$${level}_{ss,tt,ff}.lib $$out/; \
+	    for corner in SS TT FF; do \
+	        cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $$out/$${level}_signoff_$${corner,,}.spef; \
+	    done; \
+	    cp $(HANDOFF_SDC_OUT)/$$level/*.sdc $$out/; \
+	    cp constraints/$${level}_{func,shift,clock,ports,view}.sdc $$out/constraints/; \
+	    cp $(TARGETS_OUT)/rules_$$level.rpt $$out/; \
+	    cp $(SIGNOFF_OUT)/$$level/report.json $$out/signoff/; \
+	    cp $(SIGNOFF_OUT)/$$level.log $$out/signoff/summary.txt; \
+	    grep -H '^SIGNOFF ' $$out/signoff/summary.txt; \
+	done
+	cp build/ecmp_bank/final/ecmp_bank.lef $(HANDOFF)/ecmp_bank/
+	cp $(ABSTRACT_CHIP_LEF) $(HANDOFF)/ecmp_resolver/ecmp_resolver.lef
+	@ls -l $(HANDOFF)/*
 
 .PHONY: handoff signoff
