@@ -125,6 +125,27 @@ layout-targets:
 	@mkdir -p $(TARGETS_OUT)/logs
 	@$(targets_views) status=0; $(all_steps) exit $$status
 
+# Clock arrival at each routed level's registers and at the banks' clock
+# pins, at SS, TT and FF, with sign-off's parasitics of each corner: the
+# figures of the integration notes. One corner a session. It runs in
+# OpenROAD, whose timer has the procedures that the mode constraints' port
+# budgets count from; the router's session defines only the two it needs.
+ARRIVAL_PARASITICS ?= build/signoff
+TARGETS_LIBS_tt := $(subst _SS_,_TT_,$(TARGETS_VT_LIBS)) $(MACRO_LIBS)
+arrival_run = PLATFORM_DIR=$(PLATFORM_DIR) ARRIVAL_LEVEL=$(1) ARRIVAL_CORNER=$(2) \
+	ARRIVAL_DEF=$(if $(filter ecmp_bank,$(1)),$(TARGETS_BANK_DEF),$(TARGETS_TOP_DEF)) \
+	ARRIVAL_SPEF=$(ARRIVAL_PARASITICS)/$(1)/parasitics/$(shell echo $(2) | tr a-z A-Z).spef \
+	ARRIVAL_SDC=constraints/$(1)_func.sdc ARRIVAL_REPORT=$(TARGETS_OUT)/clock_arrival_$(1)_$(2).rpt \
+	ARRIVAL_LEFS="$(TARGETS_CELL_LEFS) $(if $(filter ecmp_resolver,$(1)),$(TARGETS_BANK_LEF))" \
+	ARRIVAL_LIBS="$(TARGETS_LIBS_$(2)) $(if $(filter ecmp_resolver,$(1)),$(BANK_LIB_$(2)))" \
+	openroad -no_init -no_splash -threads 1 -exit scripts/clock_arrival.tcl > $(TARGETS_OUT)/logs/clock_arrival_$(1)_$(2).log 2>&1; \
+	code=$$?; grep -E '^(RESULT|PIN|FAIL|Error)' $(TARGETS_OUT)/logs/clock_arrival_$(1)_$(2).log; \
+	if [ $$code -ne 0 ] || ! grep -q '^RESULT' $(TARGETS_OUT)/clock_arrival_$(1)_$(2).rpt; then status=1; fi;
+
+clock-arrival:
+	@mkdir -p $(TARGETS_OUT)/logs
+	@status=0; $(foreach level,ecmp_bank ecmp_resolver,$(foreach corner,ss tt ff,$(call arrival_run,$(level),$(corner)))) exit $$status
+
 # Every rule must fail on copies of the routed inputs that the scripts in
 # tests/cases break: the bank's and the top's DEF and the bank's parasitics.
 # The netlists and the top's parasitics stay as they are.
@@ -159,4 +180,4 @@ targets-bad:
 		grep -q "^FAIL $$rule: $$level:" $(TARGETS_BAD)/logs/rules_$$level.log || { echo "no failure of $$rule in $$level"; exit 1; }; done; done
 	@echo "every layout target refused the broken layout, rule by rule"
 
-.PHONY: flat-timing skew slvt utilization channels rule-report layout-targets targets-bad
+.PHONY: flat-timing skew slvt utilization channels rule-report layout-targets targets-bad clock-arrival
