@@ -327,7 +327,7 @@ The project's own checks::
      - 379.6 mW with the eight banks (22.9 mW of its own)
    * - Cells at synthesis
      - 19,596
-     - 21,542 of its own, 178,255 with the banks
+     - 21,542 of its own, 178,310 with the banks (178,255 in the first version of this record, a wrong sum)
    * - Die area
      - 14,037.3 um2
      - 221,184 um2 (box)
