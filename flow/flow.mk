@@ -109,6 +109,10 @@ ecmp_resolver_FLOORPLAN_INPUTS = flow/top/outline.tcl flow/top/macro_placement.t
 ecmp_resolver_PDN_INPUTS = flow/top/outline.tcl flow/top/reserved_tracks.tcl flow/top/supply_rc.tcl
 ecmp_resolver_PLACE_INPUTS = flow/top/outline.tcl
 
+# M5 strap pitch of the top's grid in um; empty keeps the platform's 2.16.
+export TOP_M5_PITCH ?=
+ecmp_resolver_PDN_SETTINGS = $(TOP_M5_PITCH)
+
 # Content stamps: a stage reruns only when the hash of its inputs or settings
 # changes, whatever the files' dates say.
 define content_stamp
@@ -158,7 +162,7 @@ build/$(2)/2_floorplan.odb: build/$(2)/2_floorplan.sum
 	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/2_floorplan.log flow/common/floorplan.tcl
 
 build/$(2)/3_pdn.sum: build/$(2)/2_floorplan.odb $$(FLOW_COMMON) flow/common/pdn.tcl $(3)/pdn.tcl $$($(2)_PDN_INPUTS) FORCE
-	$$(call content_stamp,$$(THREADS))
+	$$(call content_stamp,$$(strip $$(THREADS) $$($(2)_PDN_SETTINGS)))
 
 build/$(2)/3_pdn.odb: build/$(2)/3_pdn.sum
 	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/3_pdn.log flow/common/pdn.tcl

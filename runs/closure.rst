@@ -396,3 +396,85 @@ Its figures lie within 2% of those recorded from the full run, so the record
 check passed without ``--record``. This run and the project's own checks of
 the layout are separate runs, not one ``make signoff``, so they do not make
 the design signed off by themselves.
+
+Global-route overflow in the south strip: the M5 strap columns
+---------------------------------------------------------------
+
+The routing stage's global route of the release layout (``d74a574``) leaves
+307 tracks of overflow on 303 gcell edges: 228 on M4, 59 on M2, 16 on M6 and
+2 each on M3 and M7, at most 2 tracks an edge, and the router reports free
+tracks on every one of those edges. The overflow lies in the south strip under banks 4
+and 5 (x 200 to 236 um and 312 to 377 um) and runs over the strip's whole
+height, y 1.7 to 18.2 um. The single tightest gcell straddles bank 4's south
+edge at y = 18 um, but the edges below it overflow as much, so the bank's
+edge is not the cause; the pending list gave that reading before and no
+longer does.
+
+``scripts/overflow_columns.py`` reads the router's congestion report and the
+power grid's DEF and counts the overflow on horizontal edges against the
+gcell columns (0.57 um wide) that hold a strap of the top's M5 grid, which
+stands at the platform's pitch of 2.16 um. Every such strap joins the M2
+rails through a V2 to V4 stack at each rail it crosses, and the stacks' M3
+and M4 pads take M4 tracks in that column over the whole strip. A wire along
+the strip crosses every column, so the columns with straps set what the
+strip can carry. In the release layout, 261 of the 300 tracks of horizontal
+overflow in the strip (87%) lie in the 123 of 305 gcell columns (40%) that
+hold a strap.
+
+Fourth attempt, judged at the routing stage's global route and carried
+through detailed routing and the ECO, in separate checkouts of ``92ce5df``
+with this record's flow change, at the flow's 8 threads: the M5 pitch is set
+by ``TOP_M5_PITCH`` (empty for 2.16 um, the release), as in ``make top-final
+TOP_M5_PITCH=8.64``. With the default the grid's
+DEF is byte for byte the release's, and the overflow is the release's. The
+IR check ran on the 8.64 um layout in a checkout of its own
+(``signoff run signoff/ecmp_resolver.toml --only ir``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - M5 strap pitch
+     - 2.16 um (release)
+     - 4.32 um
+     - 8.64 um
+   * - Overflow before detailed routing
+     - 307 tracks on 303 edges
+     - 124 on 124
+     - 85 on 83
+   * - of it on M4, M2, M6
+     - 228, 59, 16
+     - 96, 18, 10
+     - 61, 17, 5
+   * - M4 capacity counted by the router
+     - 1,807,154
+     - 1,880,381
+     - 1,917,382
+   * - Horizontal overflow in strap columns
+     - 87% (in 40% of the columns)
+     - 72% (20%)
+     - 82% (10%)
+   * - Flow's final setup at SS, hold at FF
+     - +10.1 ps, +15.6 ps
+     - +9.5 ps, +16.5 ps
+     - +11.5 ps, +15.4 ps
+   * - Violations after detailed routing and the ECO
+     - 0
+     - 0
+     - 0
+   * - Static IR drop of the top, VDD and VSS (sign-off ``--only ir``)
+     - 0.62%, 0.52% (release run)
+     - not run
+     - 0.72%, 0.80%
+
+The straps are the cause of most of the overflow, but a wider pitch alone
+does not remove it: at 8.64 um the rest lies again in the few strap columns,
+at bank 5's fill and request pins (x 320 to 350 um) and at bank 4's
+south-west corner, and the VSS drop takes 0.80% of its 1% share. We did not
+take the wider pitch into the release. It does not reach zero overflow, it
+gives away 0.28 points of the IR share, and it would need a new whole
+sign-off of the top and a new release run. The next attempt is to feed the
+strip's rails without an M4 pad at every rail: M2 to M5 stacks at every
+second rail crossing, or M3 straps that reach M6 only at its straps, with
+the M5 pitch at 8.64 um; its new vias then need the sign-off DRC and its
+drop sign-off's IR check.

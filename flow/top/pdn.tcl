@@ -16,7 +16,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 # of their M6 tracks.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
+# M5 straps stand at the platform's pitch of 2.16 um unless TOP_M5_PITCH
+# gives another. Wider pitches were tried against the global-route overflow in
+# the south strip (run record Closure of both levels).
+set m5_pitch 2.16
+if {[info exists ::env(TOP_M5_PITCH)] && $::env(TOP_M5_PITCH) ne ""} {
+    set m5_pitch $::env(TOP_M5_PITCH)
+}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.50
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.504
 
 # M7 straps
