@@ -862,7 +862,8 @@ the plan's figure is met at FF only. With RVT buffers it had six levels and
 263 to 277 ps. The top's tree then brings its own registers to a mean of
 354 ps at SS, and the 5% derates on that depth cost the port paths about 35 ps of
 window between setup and hold (run record *Closure of both levels*, and
-*Integration notes*, section Clocks, for the routed levels of ``ea8ad18``).
+*Integration notes*, section Clocks, for the routed levels of the release
+run of ``d74a574``).
 Core skew must stay within 100 ps across both levels. We budget 40 ps for the
 spread of arrivals inside a bank and 60 ps for the top's spread at the bank
 pins (after the bank's insertion is counted) and at its own registers, which
@@ -987,13 +988,18 @@ outline are unchanged.
 Status of the figures
 ---------------------
 
-Both levels have been built to routed databases and GDS by one
-``make signoff`` run from a clean checkout of ``ea8ad18``, and both passed
-sign-off there (run record *Closure of both levels*, section Full sign-off
-run). Flat timing through both levels missed setup at SS by 2.73 ps in that
-run. With 10 ps of setup margin in the top's ECO (``bc99cda``) it passes by
-7.46 ps, and the top passes a whole sign-off run again, but the design is
-signed off only once one ``make signoff`` run of a commit passes as a whole. Every timing figure rests on the
-memories' typical-only views, so it is an estimate, and it stays one after
-sign-off too. The stage 2 budget above is from the plan, not from a run.
-The earlier figures of the first placements are kept in the run table.
+Release 1.0 is commit ``d74a574``. Its release run (run record *Release 1.0
+run*) built both levels from a clean checkout to routed databases and GDS in
+one ``make signoff``, and both passed sign-off there (SIGNOFF PASS for
+``ecmp_bank`` and ``ecmp_resolver``), with the project's own checks: flat
+timing through both levels (setup +7.46 ps at SS, hold +15.63 ps at FF),
+core skew, SLVT share, bank utilization, channel widths, the rule report, the
+scan shift and the four-state reset simulations. The figures of this
+specification that name no other run are that run's. One target of the
+floorplan is missed: the top's global route leaves 307 tracks of overflow on
+303 gcell edges in the south strip before detailed routing, which then ends with
+no violation (listed in the project's pending items with its cause). Every
+timing figure rests on the memories' typical-only views, so it is an
+estimate, and it stays one after sign-off too. The stage 2 budget above is
+from the plan, not from a run. The earlier figures of the first placements
+are kept in the run table.

@@ -181,7 +181,7 @@ and in the records.
      - -0.1 (sign-off +3.4, whole run)
      - -0.1
      - +15.6 (sign-off +15.1)
-     - 307 tracks on 303 gcells
+     - 307 tracks on 303 gcell edges
      - 0
      - 576 x 384 um L, 54%
    * - top, ``bc99cda``
@@ -189,7 +189,39 @@ and in the records.
      - +10.1 (sign-off +14.0, whole run)
      - 0
      - +15.6 (sign-off +15.1)
-     - 307 tracks on 303 gcells
+     - 307 tracks on 303 gcell edges
+     - 0
+     - 576 x 384 um L, 54%
+   * - bank, ``d74a574`` (release run)
+     - routed after ECO, extracted
+     - +38.1 (sign-off +45.1, whole run)
+     - 0
+     - +17.1 (sign-off +16.5)
+     - none
+     - 0
+     - 80.73 x 173.88 um, 56%
+   * - top, ``d74a574`` (release run)
+     - routed after ECO, extracted
+     - +10.1 (sign-off +14.0, whole run)
+     - 0
+     - +15.6 (sign-off +15.1)
+     - 307 tracks on 303 gcell edges
+     - 0
+     - 576 x 384 um L, 54%
+   * - top, ``7d07046``, M5 pitch 4.32 um (trial, not taken)
+     - routed after ECO, extracted
+     - +9.5
+     - 0
+     - +16.5
+     - 124 tracks on 124 gcell edges
+     - 0
+     - 576 x 384 um L, 54%
+   * - top, ``7d07046``, M5 pitch 8.64 um (trial, not taken)
+     - routed after ECO, extracted
+     - +11.5
+     - 0
+     - +15.4
+     - 85 tracks on 83 gcell edges
      - 0
      - 576 x 384 um L, 54%
 
@@ -200,6 +232,7 @@ Records:
 * *Bank: first clock tree, routing and sign-off*
 * *Top: first clock tree, routing and sign-off*
 * *Closure of both levels*
+* *Release 1.0 run*
 
 The top's utilization counts its own cells and the eight banks over the
 L-shaped core. Trial runs of the top made from scratch scripts before the

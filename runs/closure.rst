@@ -413,7 +413,9 @@ longer does.
 ``scripts/overflow_columns.py`` reads the router's congestion report and the
 power grid's DEF and counts the overflow on horizontal edges against the
 gcell columns (0.57 um wide) that hold a strap of the top's M5 grid, which
-stands at the platform's pitch of 2.16 um. Every such strap joins the M2
+stands at the platform's pitch of 2.16 um. It stops with an error on a DEF
+without M5 straps and on a report entry that it cannot read (both seen on
+the floorplan's DEF and on a cut copy of the report). Every such strap joins the M2
 rails through a V2 to V4 stack at each rail it crosses, and the stacks' M3
 and M4 pads take M4 tracks in that column over the whole strip. A wire along
 the strip crosses every column, so the columns with straps set what the
@@ -423,7 +425,8 @@ hold a strap.
 
 Fourth attempt, judged at the routing stage's global route and carried
 through detailed routing and the ECO, in separate checkouts of ``92ce5df``
-with this record's flow change, at the flow's 8 threads: the M5 pitch is set
+with this record's flow change (the flow of ``7d07046``), at the flow's 8
+threads: the M5 pitch is set
 by ``TOP_M5_PITCH`` (empty for 2.16 um, the release), as in ``make top-final
 TOP_M5_PITCH=8.64``. With the default the grid's
 DEF is byte for byte the release's, and the overflow is the release's. The
@@ -477,4 +480,9 @@ sign-off of the top and a new release run. The next attempt is to feed the
 strip's rails without an M4 pad at every rail: M2 to M5 stacks at every
 second rail crossing, or M3 straps that reach M6 only at its straps, with
 the M5 pitch at 8.64 um; its new vias then need the sign-off DRC and its
-drop sign-off's IR check.
+drop sign-off's IR check. A first try of stacks at every second rail, made
+by deleting the other stacks' vias from the built grid in a scratch
+checkout, stopped at the flow's connectivity check of the grid (the deleted
+stacks left M3 pads behind, and in the first draw some rails lost every
+connection), so it gave no layout and no figure; such a grid is better made
+by the grid generator's own connection rules.

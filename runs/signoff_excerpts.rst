@@ -4,7 +4,27 @@ Sign-off excerpts
 Lines from the sign-off command's reports. Whole runs of each level are in
 the run records (*Bank: first clock tree, routing and sign-off*, *Top:
 first clock tree, routing and sign-off* and *Closure of both levels*); the
-runs below are CI's.
+runs below are CI's. The release run is in *Release 1.0 run*.
+
+CI from a clean clone, commit ``92ce5df``
+-----------------------------------------
+
+``.ci/run`` from a fresh clone in the project's parent folder, with an empty
+HOME and ``JOBS=3``, beside the release run's sign-off of the top (*Release
+1.0 run*): exit 0 in 27 minutes (``ci: every step passed``). The lock check
+applied and passed at both levels. The commit is the release commit
+``d74a574`` with ``make clock-arrival`` and the tools' notes added.
+
+Bank and top, design, bench, mutants and coverage::
+
+    PASS  design       14 of 14 items passed, 13 s
+    PASS  coverage     3 of 3 items passed, 311 s
+    PASS  bench        15 of 15 items passed, 320 s
+    PASS  mutants      2 of 2 items passed, 482 s
+    PASS  design       14 of 14 items passed, 15 s
+    PASS  bench        16 of 16 items passed, 202 s
+    PASS  coverage     3 of 3 items passed, 204 s
+    PASS  mutants      2 of 2 items passed, 687 s
 
 CI from a clean clone, commit ``ea8ad18``
 -----------------------------------------
