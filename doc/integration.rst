@@ -12,13 +12,14 @@ defined in *Interface specification*, and the design in *Design
 specification*.
 
 Every figure below names the run it comes from, and all of them are for the
-design at commit ``ea8ad18``. Timing figures rest on the memories'
-typical-only views and are estimates, as *Design specification*, section
-Status of the figures, explains. Both levels passed sign-off in the full run
-of that commit, but flat timing through both missed setup at SS by 2.73 ps on
-ten AXI read-data inputs. The top's ECO now keeps 10 ps of setup in hand
-(``bc99cda``), which changes only the sizes of 290 of the top's cells and
-meets flat setup by 7.46 ps. The design is not yet signed off in one run.
+release commit ``d74a574``, built from a clean checkout in its release run
+(run record *Release 1.0 run*). Both levels passed sign-off in that run's
+``make signoff``, with flat timing through both levels and the project's
+other checks. Timing figures rest on the memories' typical-only views and
+are estimates, as *Design specification*, section Status of the figures,
+explains. The RTL, pins, floorplans and power grids of ``d74a574`` are those
+of ``ea8ad18``; the top's ECO has since kept 10 ps of setup in hand
+(``bc99cda``), which changed only the sizes of 290 of the top's cells.
 
 Clocks
 ------
@@ -63,11 +64,10 @@ registers without the memories.
      - 143.3 ps (138.8 to 148.6)
      - 118.2 ps (113.1 to 122.8)
 
-The bank's means are sign-off's clock figures for the routed bank of
-``ea8ad18``. The top's figures and both ranges were timed on the routed
-levels of ``ea8ad18`` with the functional constraints and sign-off's
-extracted parasitics, one corner a session. The same method gives the bank's
-sign-off means to 0.1 ps.
+All figures come from ``make clock-arrival`` on the routed levels of the
+release run of ``d74a574``, timed with the functional constraints and
+sign-off's extracted parasitics of each corner, one corner a session. The
+means equal sign-off's clock figures of both levels in that run to 0.1 ps.
 
 The chip's tree must clock its own registers on the lane and AXI paths at the
 clock's arrival at the ``clk`` pin plus the mean insertion delay of the
@@ -251,7 +251,9 @@ transferred, set by the bank's place on its read request chain. Its result is
 transferred 15 cycles after the edge that transfers its R beat, in every bank.
 Both counts hold when ``m_axi_arready``, ``m_axi_rready`` and ``res_ready``
 do not stall the miss. They were measured by the testbench's miss-latency run
-on the RTL of ``ea8ad18``, which sends isolated misses to every bank.
+on the RTL of ``ea8ad18``, which is the release's RTL, and sends isolated
+misses to every bank. The release run's sign-off bench check read the same
+range (14 to 18 cycles to AR, 15 from R beat to result).
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +324,7 @@ are given from the south-west corner. The signal pins stand on two edges of
 the south-west tile. West-edge pins are M4 shapes of 0.084 x 0.024 um and
 south-edge pins M5 shapes of 0.024 x 0.084 um, each at the edge. Spans run
 from the first pin's centre to the last one's, as placed in the routed top of
-``ea8ad18``.
+``d74a574``.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +395,7 @@ RLAST at its west end. The following edges carry no signal pin.
 Each bank is 80.73 x 173.88 um and has its 276 signal pins on its south
 edge, on M5, so the top reaches them from the channel below the bank. Its
 other edges carry no pin. The pins are placed near the logic they serve, so
-the groups overlap. Their spans in the routed bank of ``ea8ad18`` are these.
+the groups overlap. Their spans in the routed bank of ``d74a574`` are these.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +442,7 @@ Routing layers and the reserved M7 groups
 A quarter of the M7 tracks over the whole outline, banks included, are left
 for the chip's own routing. The block places no signal, clock or supply shape
 and no via to M7 on them, and the abstract check of the routed top of
-``ea8ad18`` finds none there.
+``d74a574`` finds none there (release run).
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +502,7 @@ through its M7 straps.
 
    * - Level
      - Layer
-     - Straps in the routed layouts of ``ea8ad18``
+     - Straps in the routed layouts of ``d74a574``
    * - ``ecmp_resolver``
      - M9
      - supply pins, vertical, 1.6 um wide, 48 VDD and 48 VSS, 12 um apart
@@ -530,17 +532,17 @@ and must be budgeted by the chip.
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Sign-off run of ``ea8ad18``
+   * - Sign-off, release run of ``d74a574``
      - Workload power at TT
      - Static IR drop, VDD and VSS
    * - ``ecmp_bank``
      - 44.58 mW, of which the memories 36.74 mW
      - 0.84% (5.86 mV), 0.80% (5.57 mV)
    * - ``ecmp_resolver``, its own logic
-     - 22.93 mW
+     - 22.92 mW
      - 0.62% (4.34 mV), 0.52% (3.62 mV)
    * - ``ecmp_resolver`` with eight banks
-     - 379.57 mW
+     - 379.56 mW
      - as the two rows above, each in its own grid
 
 Power is taken on the testbench's workload run, with the activity of the
@@ -593,7 +595,7 @@ drives its ``scan_out`` through a buffer.
      - yes
 
 The lengths come from the chains traced in the routed netlists of
-``ea8ad18`` (48,405 flops in all). A shift simulation of those netlists,
+``d74a574`` in the release run (48,405 flops in all). A shift simulation of those netlists,
 with both clocks at 10 ns and ``scan_en`` and ``test_mode`` high, shifted a
 pattern through every chain end to end and read no wrong or unknown bit.
 
@@ -622,8 +624,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels from their sources, writes their views
-and gathers them in ``build/handoff``, one folder a level. The tool that runs
-each step is listed in the README of the ``tools`` directory.
+and gathers them in ``build/handoff``, one folder a level, from the build
+that was signed off. Where a level has no sign-off report yet, it runs the
+sign-off command on it first, and it stops if that run fails. The tool that
+runs each step is listed in the README of the ``tools`` directory.
 
 .. list-table::
    :header-rows: 1
@@ -631,6 +635,10 @@ each step is listed in the README of the ``tools`` directory.
 
    * - View
      - Content
+   * - ODB and DEF
+     - The routed database of the level (``LEVEL.odb``, written by the
+       router named in the README of the ``tools`` directory) and the same
+       layout as DEF, which any reader takes with the kit's LEFs.
    * - GDS
      - The layout of the level. The top's is merged with the eight banks'
        and the kit's cells. The memories have no layout in the kit, so their
@@ -640,15 +648,36 @@ each step is listed in the README of the ``tools`` directory.
        ``make abstract-check`` writes and checks (see Routing layers and the
        reserved M7 groups), with the reserved M7 groups open.
    * - Liberty
-     - The timing model of the level at the SS, TT and FF corners, with the
-       clock-tree delay of each clock pin.
+     - The timing model of the level at the SS, TT and FF corners
+       (``LEVEL_ss.lib`` and so on), each written in a session of its own,
+       with the clock-tree delay of each clock pin.
    * - Netlist
      - Verilog of the level after routing, scan chains included. The top
        instantiates the banks as ``ecmp_bank``.
    * - SPEF
-     - The extracted parasitics of the level.
+     - Sign-off's extracted parasitics at each corner
+       (``LEVEL_signoff_ss.spef``, ``_tt`` and ``_ff``), which sign-off timed,
+       and the flow's own extraction (``LEVEL.spef``), from which the
+       Liberty views were written. The three sign-off files of a level are
+       the same file: the kit has one set of extraction rules, so sign-off
+       extracts once and times every corner on that extraction, and the
+       corners differ in their Liberty only.
    * - SDC
-     - Stand-alone constraints for each mode and corner.
+     - Stand-alone constraints for each mode and corner in the level's
+       folder, and in ``constraints/`` the project's mode constraints
+       (``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` with the clock and port
+       files that they source) and the constraints of the timing views
+       (``LEVEL_view.sdc``). The mode constraints source the sign-off
+       command's port-budget procedures from its installed path, so outside
+       this project only the stand-alone files can be read.
+   * - Rule report
+     - ``rules_LEVEL.rpt``: the manufacturability rules of *Design
+       specification* (clock layers, padding, reserved tracks) on the
+       routed level, from ``make rule-report``.
+   * - Sign-off
+     - ``signoff/report.json`` (verdict, figures and every check with its
+       items) and ``signoff/summary.txt`` (the lines that the sign-off run
+       printed) of the level.
 
 Each level's folder holds six constraint files, one for each mode and corner
 (for example ``ecmp_resolver_func_ss.sdc``). They source nothing and can be
@@ -664,7 +693,7 @@ gathers them.
 What sign-off does not judge
 ----------------------------
 
-Both levels passed their whole sign-off runs of ``ea8ad18``. Sign-off passes a level
+Both levels passed sign-off in the release run of ``d74a574``. Sign-off passes a level
 only on what it can check, and these parts are left to the chip.
 
 * The memories' insides. The kit's memories have typical-only timing views
@@ -675,8 +704,11 @@ only on what it can check, and these parts are left to the chip.
 * Antennas. The ASAP7 kit has no antenna rules, so the antenna check does
   not apply. The chip must run its own.
 * DRC away from the sampled windows. The kit's deck runs on a sample of 10 um
-  windows, 36 of the bank's 162 and 453 of the top's 2,262. Markers in the
-  rules that stock blocks break as well are counted but not judged.
+  windows, 36 of the bank's 162 and 453 of the top's 2,262. The release run
+  drew a second sample of each level with another seed (no violation in
+  either level; run record *Release 1.0 run*);
+  how far the two samples overlap was not counted. Markers in the rules that
+  stock blocks break as well are counted but not judged.
 * LVS at device level. The kit has no LVS deck, so sign-off traces the GDS's
   metal and vias to every pin and extracts no device. The top's run traces
   the banks only to their pins, and the bank's own run checks inside.
