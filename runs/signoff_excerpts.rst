@@ -6,6 +6,29 @@ the run records (*Bank: first clock tree, routing and sign-off*, *Top:
 first clock tree, routing and sign-off* and *Closure of both levels*); the
 runs below are CI's. The release run is in *Release 1.0 run*.
 
+CI from a clean clone, commit ``6053c9b``
+-----------------------------------------
+
+``.ci/run`` from a fresh clone in the project's parent folder, with an empty
+HOME and ``JOBS=3``, beside the second release build's sign-off of the top
+under the release bars (*Release 1.0 run*): exit 0 in 21 minutes
+(``ci: every step passed``). The lock check applied and passed at both
+levels. The commit adds ``TOP_M5_PITCH`` and the overflow script to the
+flow and brings the documents to the release run.
+
+Bank and top, lock, design, bench, coverage and mutants::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        15 of 15 items passed, 205 s
+    PASS  coverage     3 of 3 items passed, 206 s
+    PASS  mutants      2 of 2 items passed, 343 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        16 of 16 items passed, 173 s
+    PASS  coverage     3 of 3 items passed, 182 s
+    PASS  mutants      2 of 2 items passed, 638 s
+
 CI from a clean clone, commit ``92ce5df``
 -----------------------------------------
 
