@@ -421,7 +421,12 @@ and M4 pads take M4 tracks in that column over the whole strip. A wire along
 the strip crosses every column, so the columns with straps set what the
 strip can carry. In the release layout, 261 of the 300 tracks of horizontal
 overflow in the strip (87%) lie in the 123 of 305 gcell columns (40%) that
-hold a strap.
+hold a strap. The reading, from a build of the top::
+
+    python3 scripts/overflow_columns.py build/ecmp_resolver/reports/6_global_route.congestion.rpt \
+        build/ecmp_resolver/3_pdn.def M5 18.5
+    horizontal overflow: 300 tracks in 38 gcell columns; 261 tracks (87%) in columns that hold a M5 strap
+    from x = 202.92 to 376.77 um, 123 of 305 gcell columns (40%) hold a M5 strap; gcell width 0.57 um
 
 Fourth attempt, judged at the routing stage's global route and carried
 through detailed routing and the ECO, in separate checkouts of ``92ce5df``
