@@ -24,6 +24,36 @@ if {[info exists ::env(TOP_M5_PITCH)] && $::env(TOP_M5_PITCH) ne ""} {
     set m5_pitch $::env(TOP_M5_PITCH)
 }
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.50
+
+# In the lower row's area (the south strip, the gaps between its banks and
+# the middle channel, from x = 190 um up to the upper row's south edge) only
+# every fourth strap pair stands, 8.64 um apart at the default pitch. Every
+# pair joins each rail it crosses through a V2 to V4 stack, whose pads take
+# M4 tracks in the pair's gcell column, and the strip's wires run across every
+# column (run record Closure of both levels, south strip). The hub keeps the
+# full pitch. Temporary M5 obstructions over the other pairs keep pdngen from
+# drawing them, and go again in pdn_finish.
+set m5 [[ord::get_db_tech] findLayer M5]
+set dbu [$block getDbUnitsPerMicron]
+set m5_pitch_dbu [expr {round($m5_pitch * $dbu)}]
+set m5_first [expr {[[$block getCoreArea] xMin] + round(1.50 * $dbu)}]
+set thin_left [expr {round(190.0 * $dbu)}]
+set thin_top [[[$block findInst u_bank0] getBBox] yMin]
+set die_right [[$block getDieArea] xMax]
+set ::m5_thinning {}
+for {set k 0} {$m5_first + $k * $m5_pitch_dbu < $die_right} {incr k} {
+    set x [expr {$m5_first + $k * $m5_pitch_dbu}]
+    if {$k % 4 == 0 || $x < $thin_left} continue
+    lappend ::m5_thinning [odb::dbObstruction_create $block $m5 [expr {$x - round(0.3 * $dbu)}] 0 \
+        [expr {$x + round(0.6 * $dbu)}] $thin_top]
+}
+puts "M5 strap pairs left out in the lower row's area: [llength $::m5_thinning]"
+proc pdn_finish {} {
+    foreach obstruction $::m5_thinning {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "temporary M5 obstructions removed: [llength $::m5_thinning]"
+}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.504
 
 # M7 straps
@@ -48,7 +78,10 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2
 # Vias from M6 up stand 78 nm apart on V6 and 114 nm on V8, where the
 # generated arrays would break the cut spacing.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
+# The stacks' M3 and M4 pads stand on the routing tracks. Centred on the
+# rails (0.27 um apart against the M4 pitch of 0.048 um), seven of every
+# eight M4 pads stood between two tracks and blocked both.
+add_pdn_connect -grid top -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
