@@ -12,14 +12,16 @@ defined in *Interface specification*, and the design in *Design
 specification*.
 
 Every figure below names the run it comes from, and all of them are for the
-release commit ``d74a574``, built from a clean checkout in its release run
-(run record *Release 1.0 run*). Both levels passed sign-off in that run's
-``make signoff``, with flat timing through both levels and the project's
-other checks. Timing figures rest on the memories' typical-only views and
-are estimates, as *Design specification*, section Status of the figures,
-explains. The RTL, pins, floorplans and power grids of ``d74a574`` are those
-of ``ea8ad18``; the top's ECO has since kept 10 ps of setup in hand
-(``bc99cda``), which changed only the sizes of 290 of the top's cells.
+release commit ``cb1188a`` (Release 1.1), built from a clean checkout in its
+release run (run record *Release 1.1 run*). Both levels passed sign-off in
+that run's ``make signoff``, with flat timing through both levels and the
+project's other checks. Timing figures rest on the memories' typical-only
+views and are estimates, as *Design specification*, section Status of the
+figures, explains. Release 1.1 changes only the top's power grid against
+Release 1.0 (``d74a574``, run record *Release 1.0 run*): the RTL, the
+floorplans and the top's pins are the same, and the routed bank's DEF and
+GDS are byte for byte those of Release 1.0. The top's own layout was placed,
+routed and signed off again on the new grid.
 
 Clocks
 ------
@@ -52,20 +54,20 @@ registers without the memories.
      - TT
      - FF
    * - ``ecmp_resolver``, ``clk``
-     - 354.1 ps (337.6 to 377.7)
-     - 266.7 ps (251.1 to 288.1)
-     - 218.0 ps (202.1 to 238.3)
+     - 357.4 ps (326.5 to 384.6)
+     - 274.5 ps (250.6 to 303.1)
+     - 228.2 ps (204.7 to 257.3)
    * - ``ecmp_resolver``, ``pclk``
-     - 68.8 ps (67.2 to 69.7)
-     - 50.7 ps (50.2 to 51.5)
-     - 40.5 ps (40.0 to 41.4)
+     - 78.5 ps (77.9 to 79.0)
+     - 56.8 ps (56.2 to 58.2)
+     - 44.9 ps (44.1 to 47.0)
    * - ``ecmp_bank``, ``clk``
      - 188.4 ps (182.5 to 196.0)
      - 143.3 ps (138.8 to 148.6)
      - 118.2 ps (113.1 to 122.8)
 
 All figures come from ``make clock-arrival`` on the routed levels of the
-release run of ``d74a574``, timed with the functional constraints and
+release run of ``cb1188a``, timed with the functional constraints and
 sign-off's extracted parasitics of each corner, one corner a session. The
 means equal sign-off's clock figures of both levels in that run to 0.1 ps.
 
@@ -77,8 +79,8 @@ clock-tree delay of each clock pin, with the derates, so a chip timer that
 reads them accounts for the insertion delay itself.
 
 The registers on port paths stay close to the mean. In the same sessions the
-top's farthest one was 15.9 ps from it on ``clk`` (``u_fill_router.m_axi_rready``
-at FF) and 0.9 ps on ``pclk``. The bank's was 5.9 ps (SS), which is
+top's farthest one was 25.9 ps from it on ``clk`` (``g_lane[2].u_input.lane_hash[2]``
+at SS) and 0.8 ps on ``pclk``. The bank's was 5.9 ps (SS), which is
 sign-off's port skew for the bank. Sign-off allows 5% of the period (45 ps)
 and we design to 30 ps. The core skew budget of 100 ps across both levels
 (*Design specification*, section Clocks) lies wholly inside the block.
@@ -324,7 +326,7 @@ are given from the south-west corner. The signal pins stand on two edges of
 the south-west tile. West-edge pins are M4 shapes of 0.084 x 0.024 um and
 south-edge pins M5 shapes of 0.024 x 0.084 um, each at the edge. Spans run
 from the first pin's centre to the last one's, as placed in the routed top of
-``d74a574``.
+``cb1188a`` (the same as in Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +397,8 @@ RLAST at its west end. The following edges carry no signal pin.
 Each bank is 80.73 x 173.88 um and has its 276 signal pins on its south
 edge, on M5, so the top reaches them from the channel below the bank. Its
 other edges carry no pin. The pins are placed near the logic they serve, so
-the groups overlap. Their spans in the routed bank of ``d74a574`` are these.
+the groups overlap. Their spans in the routed bank of ``cb1188a`` (the same
+as in Release 1.0) are these.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +445,7 @@ Routing layers and the reserved M7 groups
 A quarter of the M7 tracks over the whole outline, banks included, are left
 for the chip's own routing. The block places no signal, clock or supply shape
 and no via to M7 on them, and the abstract check of the routed top of
-``d74a574`` finds none there (release run).
+``cb1188a`` finds none there (release run).
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +505,7 @@ through its M7 straps.
 
    * - Level
      - Layer
-     - Straps in the routed layouts of ``d74a574``
+     - Straps in the routed layouts of ``cb1188a``
    * - ``ecmp_resolver``
      - M9
      - supply pins, vertical, 1.6 um wide, 48 VDD and 48 VSS, 12 um apart
@@ -517,6 +520,16 @@ through its M7 straps.
      - M7
      - vertical, 0.544 um wide, 56 VDD and 56 VSS, 10.24 um apart for each
        net, each in the free tracks between two reserved groups
+   * - ``ecmp_resolver``
+     - M6
+     - horizontal, 0.288 um wide, a VDD and a VSS strap every 8.64 um,
+       outside the banks
+   * - ``ecmp_resolver``
+     - M5
+     - vertical, 0.12 um wide, a VDD and a VSS strap 0.192 um apart; the
+       pairs stand 2.16 um apart west of x = 190 um and north of the upper
+       row's south edge (y = 203.88 um), and 8.64 um apart elsewhere: in the
+       lower row's area (south strip, gaps and middle channel)
    * - ``ecmp_bank``
      - M6
      - supply pins, horizontal, 0.288 um wide across the bank, 32 VDD and
@@ -532,17 +545,17 @@ and must be budgeted by the chip.
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Sign-off, release run of ``d74a574``
+   * - Sign-off, release run of ``cb1188a``
      - Workload power at TT
      - Static IR drop, VDD and VSS
    * - ``ecmp_bank``
      - 44.58 mW, of which the memories 36.74 mW
      - 0.84% (5.86 mV), 0.80% (5.57 mV)
    * - ``ecmp_resolver``, its own logic
-     - 22.92 mW
-     - 0.62% (4.34 mV), 0.52% (3.62 mV)
+     - 23.33 mW
+     - 0.79% (5.55 mV), 0.83% (5.80 mV)
    * - ``ecmp_resolver`` with eight banks
-     - 379.56 mW
+     - 379.97 mW
      - as the two rows above, each in its own grid
 
 Power is taken on the testbench's workload run, with the activity of the
@@ -551,8 +564,12 @@ counts each at the power of the kit's placeholder view plus the
 specification's allowance (3 mW for each 256x128 memory and 1.5 mW for each
 256x32 or 128x64 one), so the memories' share is an estimate. The top's
 sign-off counts each bank with the 44.58 mW of the bank's own run, and its
-own logic (clock tree included) is the rest. The top's worst drop lies over
-bank 1 (VDD) and bank 4 (VSS).
+own logic (clock tree included) is the rest. The top's worst drop lies in
+the lower row's area, where its M5 straps are sparser: at a clock buffer in
+the south strip under bank 4 (VDD, x = 228.6 um, y = 10.5 um) and at a clock
+leaf buffer between the hub and bank 4 (VSS, x = 199.5 um, y = 44.3 um). In
+Release 1.0, with M5 pairs every 2.16 um, the top's drop was 0.62% (VDD) and
+0.52% (VSS).
 
 Test
 ----
@@ -595,7 +612,8 @@ drives its ``scan_out`` through a buffer.
      - yes
 
 The lengths come from the chains traced in the routed netlists of
-``d74a574`` in the release run (48,405 flops in all). A shift simulation of those netlists,
+``cb1188a`` in the release run (48,405 flops in all, the same chains as in
+Release 1.0). A shift simulation of those netlists,
 with both clocks at 10 ns and ``scan_en`` and ``test_mode`` high, shifted a
 pattern through every chain end to end and read no wrong or unknown bit.
 
@@ -693,7 +711,7 @@ gathers them.
 What sign-off does not judge
 ----------------------------
 
-Both levels passed sign-off in the release run of ``d74a574``. Sign-off passes a level
+Both levels passed sign-off in the release run of ``cb1188a``. Sign-off passes a level
 only on what it can check, and these parts are left to the chip.
 
 * The memories' insides. The kit's memories have typical-only timing views
@@ -706,7 +724,7 @@ only on what it can check, and these parts are left to the chip.
 * DRC away from the sampled windows. The kit's deck runs on a sample of 10 um
   windows, 36 of the bank's 162 and 453 of the top's 2,262. The release run
   drew a second sample of each level with another seed (no violation in
-  either level; run record *Release 1.0 run*);
+  either level; run records *Release 1.0 run* and *Release 1.1 run*);
   how far the two samples overlap was not counted. Markers in the rules that
   stock blocks break as well are counted but not judged.
 * LVS at device level. The kit has no LVS deck, so sign-off traces the GDS's

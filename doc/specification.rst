@@ -860,10 +860,10 @@ The routed bank's tree has five levels over 4,877 sinks and a mean insertion
 delay of 188 ps at SS (183 to 196 ps over the registers) and 118 ps at FF, so
 the plan's figure is met at FF only. With RVT buffers it had six levels and
 263 to 277 ps. The top's tree then brings its own registers to a mean of
-354 ps at SS, and the 5% derates on that depth cost the port paths about 35 ps of
+357 ps at SS, and the 5% derates on that depth cost the port paths about 35 ps of
 window between setup and hold (run record *Closure of both levels*, and
 *Integration notes*, section Clocks, for the routed levels of the release
-run of ``d74a574``).
+run of ``cb1188a``).
 Core skew must stay within 100 ps across both levels. We budget 40 ps for the
 spread of arrivals inside a bank and 60 ps for the top's spread at the bank
 pins (after the bank's insertion is counted) and at its own registers, which
@@ -891,8 +891,12 @@ M9. Each bank has its own grid, with follow-pin rails on M1 and M2 and straps
 on M5 and M6, and its supply pins on M6. The memories' supply stripes (M4) are
 reached from the bank's M5 straps. The top has M7 straps, each placed in the
 twelve free tracks between two reserved groups, with vias down to the banks'
-M6 pins and to its own grid. In the hub that grid has M5 and M6 straps, and in
-the channels M5 straps only, which keeps M6 free for signals.
+M6 pins and to its own grid. That grid has pairs of VDD and VSS straps on
+M6, 8.64 um apart, and on M5, 2.16 um apart over the hub but only 8.64 um
+apart in the lower row's area (the south strip, the gaps between its banks and the
+middle channel), where the wires along the strip need the M4 tracks that
+each pair's via stacks to the rails take. The stacks' M3 and M4 pads stand on
+the routing tracks.
 
 The drops of the two levels add, so the static IR-drop limit of 2% per rail is
 split into 1% for the bank's grid and 1% for the top's (the specification's
@@ -988,18 +992,21 @@ outline are unchanged.
 Status of the figures
 ---------------------
 
-Release 1.0 is commit ``d74a574``. Its release run (run record *Release 1.0
+Release 1.1 is commit ``cb1188a``. Its release run (run record *Release 1.1
 run*) built both levels from a clean checkout to routed databases and GDS in
 one ``make signoff``, and both passed sign-off there (SIGNOFF PASS for
 ``ecmp_bank`` and ``ecmp_resolver``), with the project's own checks: flat
-timing through both levels (setup +7.46 ps at SS, hold +15.63 ps at FF),
+timing through both levels (setup +12.40 ps at SS, hold +15.98 ps at FF),
 core skew, SLVT share, bank utilization, channel widths, the rule report, the
 scan shift and the four-state reset simulations. The figures of this
-specification that name no other run are that run's. One target of the
-floorplan is missed: the top's global route leaves 307 tracks of overflow on
-303 gcell edges in the south strip before detailed routing, which then ends with
-no violation (listed in the project's pending items with its cause). Every
-timing figure rests on the memories' typical-only views, so it is an
-estimate, and it stays one after sign-off too. The stage 2 budget above is
-from the plan, not from a run. The earlier figures of the first placements
-are kept in the run table.
+specification that name no other run are that run's. Against Release 1.0
+(``d74a574``, run record *Release 1.0 run*) only the top's power grid
+changed (section Power above); the routed bank is byte for byte the same.
+One target of the floorplan is still missed: the top's global route leaves
+18 tracks of overflow on 17 gcell edges in the south strip before detailed
+routing (307 on 303 in Release 1.0), which then ends with no violation
+(listed in the project's pending items with its cause). Every timing figure
+rests on the memories' typical-only views, so it is an estimate, and it stays
+one after sign-off too. The stage 2 budget above is from the plan, not from
+a run. The earlier figures of the first placements are kept in the run
+table.

@@ -224,6 +224,23 @@ and in the records.
      - 85 tracks on 83 gcell edges
      - 0
      - 576 x 384 um L, 54%
+   * - bank, ``cb1188a`` (Release 1.1 run; DEF and GDS as ``d74a574``)
+     - routed after ECO, extracted
+     - +38.1 (sign-off +45.1, whole run)
+     - 0
+     - +17.1 (sign-off +16.5)
+     - none
+     - 0
+     - 80.73 x 173.88 um, 56%
+   * - top, ``cb1188a`` (Release 1.1 run; stack pads on the tracks, M5
+       pairs 8.64 um apart in the lower row's area)
+     - routed after ECO, extracted
+     - +14.0 (sign-off +12.8, whole run)
+     - 0
+     - +16.0 (sign-off +15.7)
+     - 18 tracks on 17 gcell edges
+     - 0
+     - 576 x 384 um L, 54%
 
 Records:
 
@@ -233,6 +250,11 @@ Records:
 * *Top: first clock tree, routing and sign-off*
 * *Closure of both levels*
 * *Release 1.0 run*
+* *Release 1.1 run*
+
+The trials of the fifth attempt against the top's overflow (grid and
+placement variants judged at the routing stage's global route) are listed in
+*Closure of both levels*, not here.
 
 The top's utilization counts its own cells and the eight banks over the
 L-shaped core. Trial runs of the top made from scratch scripts before the

@@ -491,3 +491,165 @@ checkout, stopped at the flow's connectivity check of the grid (the deleted
 stacks left M3 pads behind, and in the first draw some rails lost every
 connection), so it gave no layout and no figure; such a grid is better made
 by the grid generator's own connection rules.
+
+Fifth attempt: stack pads on the tracks, and fewer M5 straps in the lower row's area
+------------------------------------------------------------------------------------
+
+Reading the grid's vias in the power grid's DEF showed why a strap column
+loses so much: each M2 to M5 stack has an M4 pad 24 nm tall, centred on its
+rail. The rails stand 0.27 um apart and the M4 tracks 0.048 um apart (at
+y = 0.012 + 0.048 k), so seven of every eight pads lie between two tracks,
+and a pad blocks every track closer than one pitch: both of its neighbours.
+On a track, a pad blocks that track alone. pdngen places the stacks'
+intermediate pads on the tracks when the connection names those layers
+(``add_pdn_connect -ongrid {M3 M4}``).
+
+Trials, each judged at the routing stage's global route (first route, and the
+incremental route after the repair on global routes), in separate checkouts
+of ``83f9475`` at the flow's 8 threads, with the bank of that commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Top grid and placement
+     - Overflow, first route
+     - After repair
+     - M4 capacity counted
+   * - release grid (M5 pairs every 2.16 um, pads centred on the rails)
+     - 307 tracks on 303 edges
+     - 313 on 305
+     - 1,807,154
+   * - pads on the tracks, 2.16 um
+     - 54 on 54
+     - 47 on 47
+     - 1,872,221
+   * - pads on the tracks, 4.32 um everywhere
+     - 42 on 42
+     - 25 on 25
+     - 1,913,178
+   * - pads on the tracks, 8.64 um everywhere
+     - 17 on 17
+     - 13 on 13
+     - 1,933,678
+   * - no M5 straps; M3 straps 0.09 um wide every 2.16 um, joined to the
+       rails by V2 and to the M6 straps by stacks
+     - 60 on 59
+     - 51 on 51
+     - 1,891,115
+   * - pads on the tracks, 2.16 um, and the broadcast registers of banks 4
+       to 7 held by regions over the whole strip under their banks
+     - 9,047 (the global route gave up)
+     - not reached
+     - 1,872,221
+   * - as above, the regions only 35 x 6.5 um under each bank's fill pins
+     - 9 on 9
+     - 83 on 83
+     - 1,872,221
+   * - the same regions, 4.32 um and 8.64 um everywhere
+     - 93 on 89; 62 on 59
+     - 83 on 82; 66 on 64
+     -
+   * - pads on the tracks, a soft placement blockage over the strip's
+       mouth (x 192 to 210 um), 2.16 um and 8.64 um everywhere
+     - 80 on 80; 64 on 64
+     - 136 on 136; 55 on 53
+     -
+   * - pads on the tracks, the grid taken below, and bank 4's request and
+       relay registers (185 cells) held in a region 20 um wide just east of
+       the mouth (a probe on ``cb1188a``)
+     - 1,170 on 1,044
+     - 1,212 on 1,062
+     - 1,884,853
+   * - **taken:** pads on the tracks; over the hub 2.16 um, and in the lower
+       row's area (x from 190 um, up to the upper row) only every fourth
+       pair, 8.64 um
+     - **18 on 17**
+     - **20 on 20**
+     - 1,884,853
+
+Pads on the tracks take the overflow from 307 to 54 tracks with the grid
+otherwise unchanged; fewer pairs take it to 17 or 18. The regions over the
+whole strip kept every other cell out of it: the read request buffers of
+banks 5 and 6 were pushed into the hub and the middle channel, setup after
+placement fell to -713 ps, and the global route failed. The smaller regions,
+and the blockage at the mouth, each moved the overflow by tens of tracks
+either way: at this level the placement's own scatter is as large as the
+effect, so neither was taken. Holding bank 4's request and relay registers
+just east of the mouth, so that the hub's request bus would cross it instead
+of the registers' outputs, packed 185 cells into the mouth and made the
+overflow 1,170 tracks.
+
+The taken grid keeps the hub's straps at 2.16 um; the other pairs are left
+out by temporary M5 obstructions, which
+pdngen respects and which the grid stage removes once the grid is drawn
+(``pdn_finish`` in ``flow/top/pdn.tcl``). Its layout, built by the flow of
+``cb1188a``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top
+     - Release (``d74a574``)
+     - ``cb1188a``
+   * - Overflow of the routing stage's global route
+     - 307 tracks on 303 edges (M4 228, M2 59, M6 16)
+     - 18 on 17 (M4 9, M2 6, M6 3)
+   * - After the repair on global routes
+     - 313 on 305
+     - 20 on 20
+   * - of it in gcell columns that hold an M5 strap
+     - 87% (40% of the columns)
+     - 47% (10% of the columns)
+   * - Violations after detailed routing and after the ECO
+     - 0, 0
+     - 0, 0
+   * - Flow's final setup at SS, hold at FF
+     - +10.1 ps, +15.6 ps
+     - +14.0 ps, +16.0 ps
+   * - Top sign-off, setup at SS and hold at FF
+     - +14.0 ps, +15.1 ps
+     - +12.8 ps, +15.7 ps
+   * - Static IR drop of the top, VDD and VSS (sign-off)
+     - 0.62%, 0.52%
+     - 0.79%, 0.83%
+   * - Flat timing, setup at SS and hold at FF
+     - +7.46 ps, +15.63 ps
+     - +12.40 ps, +15.98 ps
+   * - Core skew at SS and FF (limit 100 ps)
+     - 62.4 ps, 53.8 ps
+     - 72.6 ps, 57.5 ps
+   * - Port registers' farthest arrival from the mean (``clk``)
+     - 15.9 ps (FF)
+     - 25.9 ps (SS)
+
+The sign-off figures are those of the release run of ``cb1188a`` (run
+record *Release 1.1 run*: ``make signoff`` from a clean clone, SIGNOFF PASS at
+both levels, with the top's DRC on the same 453 windows, 0 violations), and
+the first ``--only ir`` run on this layout, in a checkout of its own, read
+0.78% and 0.83%. The new drop peaks lie in the thinned area: VDD at a clock buffer in the strip
+under bank 4 (228.6, 10.5 um), VSS at a clock leaf buffer in the column
+between the hub and bank 4 (199.5, 44.3 um), where the clock trunk splits.
+Both stay inside the top's 1% share, with 0.17 points left.
+
+What is left, 18 tracks on 17 edges, lies at bank 4's south-west corner
+(x 203.5 to 204.6 um, y 13.7 to 18.2 um, 9 tracks), where every wire of the
+strip enters it, and at bank 5's fill and miss pins (x 322 to 348 um,
+8 tracks); at most 2 tracks an edge except one edge of 4 at the corner,
+whose gcell lies partly under bank 4. At the corner the strip's demand is
+structural. In the taken layout after the ECO, 548 nets cross x = 205.5 um
+with a pin in the strip, and tracing each back through buffers and inverters
+to the register, bank pin or port that drives it gives 544 distinct signals
+(two cross twice): the broadcast word (153, the fill data and command from
+the hub or from bank 4's port registers, whichever side they stand on), the
+requests of the four banks (43 for bank 4 and 110 for banks 5 to 7, whose
+request registers stand west of the line), the banks' results, miss requests
+and credits on their way west (105 from the bank pins, 22 from the port
+result registers and 32 from the spine stages), bank 4's read request chain
+(33) and 46 others. The plan counted about 480 signals for the strip. The
+mouth has about 17 um of height for them, beside the local wiring of the
+port registers that stand there, so at the 25% reserve it is about full,
+and a few tracks more or less follow from where placement puts the port
+registers. The target of zero overflow is still missed; detailed routing
+ends without a violation.

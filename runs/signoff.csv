@@ -29,16 +29,16 @@ ecmp_resolver,bench_r_result_cycles_min,15
 ecmp_resolver,bench_results_per_kcycle,3000
 ecmp_resolver,bench_window_end_ns,3395
 ecmp_resolver,bench_window_start_ns,696
-ecmp_resolver,cell_area_um2,6222.15
+ecmp_resolver,cell_area_um2,6269.5
 ecmp_resolver,core_area_um2,219067
 ecmp_resolver,die_area_um2,221184
 ecmp_resolver,excepted_endpoints,140
 ecmp_resolver,exceptions,10
-ecmp_resolver,hold_slack_ns,0.015132
+ecmp_resolver,hold_slack_ns,0.015651
 ecmp_resolver,max_delays_ns,15.9
 ecmp_resolver,period_ns,0.9
-ecmp_resolver,power_mw,379.564
-ecmp_resolver,setup_slack_ns,0.014006
+ecmp_resolver,power_mw,379.968
+ecmp_resolver,setup_slack_ns,0.012822
 ecmp_resolver,synth_cells,21542
 ecmp_resolver,timed_endpoints,41654
-ecmp_resolver,wire_length_um,593310
+ecmp_resolver,wire_length_um,586908

@@ -4,7 +4,8 @@ Sign-off excerpts
 Lines from the sign-off command's reports. Whole runs of each level are in
 the run records (*Bank: first clock tree, routing and sign-off*, *Top:
 first clock tree, routing and sign-off* and *Closure of both levels*); the
-runs below are CI's. The release run is in *Release 1.0 run*.
+runs below are CI's. The release runs are in *Release 1.0 run* and *Release
+1.1 run*.
 
 CI from a clean clone, commit ``6053c9b``
 -----------------------------------------
