@@ -635,13 +635,14 @@ Both stay inside the top's 1% share, with 0.17 points left.
 
 What is left, 18 tracks on 17 edges, lies at bank 4's south-west corner
 (x 203.5 to 204.6 um, y 13.7 to 18.2 um, 9 tracks), where every wire of the
-strip enters it, and at bank 5's fill and miss pins (x 322 to 348 um,
-8 tracks); at most 2 tracks an edge except one edge of 4 at the corner,
-whose gcell lies partly under bank 4. At the corner the strip's demand is
+strip enters it, at bank 5's fill and miss pins (x 322 to 348 um,
+7 tracks), at bank 4's fill pins (1) and in the middle channel (1); at most
+2 tracks an edge except one edge of 4 at the corner, whose gcell lies partly
+under bank 4. At the corner the strip's demand is
 structural. In the taken layout after the ECO, 548 nets cross x = 205.5 um
 with a pin in the strip, and tracing each back through buffers and inverters
 to the register, bank pin or port that drives it gives 544 distinct signals
-(two cross twice): the broadcast word (153, the fill data and command from
+(two of them cross more than once): the broadcast word (153, the fill data and command from
 the hub or from bank 4's port registers, whichever side they stand on), the
 requests of the four banks (43 for bank 4 and 110 for banks 5 to 7, whose
 request registers stand west of the line), the banks' results, miss requests
