@@ -20,10 +20,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # gives another. Wider pitches were tried against the global-route overflow in
 # the south strip (run record Closure of both levels).
 set m5_pitch 2.16
+set m5_offset 1.50
 if {[info exists ::env(TOP_M5_PITCH)] && $::env(TOP_M5_PITCH) ne ""} {
     set m5_pitch $::env(TOP_M5_PITCH)
 }
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.50
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 
 # In the lower row's area (the south strip, the gaps between its banks and
 # the middle channel, from x = 190 um up to the upper row's south edge) only
@@ -33,10 +34,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -
 # column (run record Closure of both levels, south strip). The hub keeps the
 # full pitch. Temporary M5 obstructions over the other pairs keep pdngen from
 # drawing them, and go again in pdn_finish.
+# block and dbu come from the reserved tracks' script above.
 set m5 [[ord::get_db_tech] findLayer M5]
-set dbu [$block getDbUnitsPerMicron]
 set m5_pitch_dbu [expr {round($m5_pitch * $dbu)}]
-set m5_first [expr {[[$block getCoreArea] xMin] + round(1.50 * $dbu)}]
+set m5_first [expr {[[$block getCoreArea] xMin] + round($m5_offset * $dbu)}]
 set thin_left [expr {round(190.0 * $dbu)}]
 set thin_top [[[$block findInst u_bank0] getBBox] yMin]
 set die_right [[$block getDieArea] xMax]
