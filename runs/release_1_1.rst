@@ -18,7 +18,9 @@ section Fifth attempt). The commits between the two change the layout flow
 only in the top's grid script, in the grid stage's new ``pdn_finish`` step,
 which the bank does not define, and by the ``TOP_M5_PITCH`` setting, empty
 by default; the rest add ``make clock-arrival``, the overflow script, notes
-in ``tools/`` and documents.
+in ``tools/`` and documents. Commit ``a4c3b38``, after the release, rewrites the
+top's grid script without changing what it draws: rebuilt from the
+floorplan, its grid's DEF and database are byte for byte this build's.
 
 Commands
 --------
