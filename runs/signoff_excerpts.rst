@@ -7,6 +7,15 @@ first clock tree, routing and sign-off* and *Closure of both levels*); the
 runs below are CI's. The release runs are in *Release 1.0 run* and *Release
 1.1 run*.
 
+CI from a clean clone, commit ``62a9a60``
+-----------------------------------------
+
+``.ci/run`` from a fresh clone in the project's parent folder, with an empty
+HOME and ``JOBS=12``, on an otherwise idle machine: exit 0 in 8 minutes
+42 seconds (``ci: every step passed``), the lock check applied and passed at
+both levels. The commit follows ``542370c`` with the grid script's tidying
+(``a4c3b38``) and documents.
+
 CI from a clean clone, commit ``542370c``
 -----------------------------------------
 
