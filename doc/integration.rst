@@ -40,8 +40,8 @@ BUFx24), with the RTL's clock gates sized by the tree builder.
 
 The insertion delay below is the mean clock arrival at a level's registers,
 counted from its clock pin with the pin driven like every other input. For
-each register we take the middle of its early and late arrival, as sign-off
-does, so the 5% derates cancel. The range gives the earliest and latest
+each register the figure is the middle of its early and late arrival, as
+sign-off takes it, so the 5% derates cancel. The range gives the earliest and latest
 register. The top's figures cover its own registers, and the bank's its
 registers without the memories.
 
@@ -81,8 +81,8 @@ reads them accounts for the insertion delay itself.
 The registers on port paths stay close to the mean. In the same sessions the
 top's farthest one was 25.9 ps from it on ``clk`` (``g_lane[2].u_input.lane_hash[2]``
 at SS) and 0.8 ps on ``pclk``. The bank's was 5.9 ps (SS), which is
-sign-off's port skew for the bank. Sign-off allows 5% of the period (45 ps)
-and we design to 30 ps. The core skew budget of 100 ps across both levels
+sign-off's port skew for the bank. Sign-off allows 5% of the period (45 ps),
+and the design goal is 30 ps. The core skew budget of 100 ps across both levels
 (*Design specification*, section Clocks) lies wholly inside the block.
 
 Resets and start-up
@@ -700,8 +700,8 @@ runs each step is listed in the README of the ``tools`` directory.
 Each level's folder holds six constraint files, one for each mode and corner
 (for example ``ecmp_resolver_func_ss.sdc``). They source nothing and can be
 read as they are with that corner's Liberty views. Their port delays count
-from the clock ports. We add the latency of the register nearest the mean
-clock arrival to each input delay and take it off each output delay, and an
+from the clock ports. The latency of the register nearest the mean clock
+arrival is added to each input delay and taken off each output delay, and an
 output's delay also keeps the clock-path credit that the timer gives it
 against that register. Read with the routed netlist and the SPEF of the same
 folder, they give the worst slacks and the slack at every port of the mode

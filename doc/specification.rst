@@ -70,7 +70,7 @@ received a request this cycle or has no credit. That entry and every younger
 one wait. Requests therefore leave in arrival order, and each bank sees its own
 requests in that order even while another bank is stalled.
 
-We used one queue rather than a FIFO per lane because lane heads alone do not
+The distributor uses one queue rather than a FIFO per lane because lane heads alone do not
 give arrival order. Suppose bank 0 has no credit, lane 0 receives A for bank 0
 and then B for bank 1, and lane 1 then receives C of B's flow. With a FIFO per
 lane, the heads are A and C, and when bank 0 gets a credit both go, so C
@@ -194,7 +194,7 @@ counted:
      - 21,163
      - 5,213
 
-We chose 40, which comes nearest 20,000. An entry costs about 175 cells, 43
+The bank uses 40, which comes nearest 20,000. An entry costs about 175 cells, 43
 of them registers. The counts of an earlier bank RTL, in *Bank: first
 synthesis and placement*, point to the same value.
 
@@ -596,8 +596,8 @@ Outline
 
 The outline is an L. Its bounding box is 3:2, and the notch at the north-east
 corner, which the chip's statistics-counter block holds, is one third of the
-width by half the height. The L is therefore five square tiles of side s. We
-name the tiles south-west (SW), south-middle (SM), south-east (SE), north-west
+width by half the height. The L is therefore five square tiles of side s,
+named south-west (SW), south-middle (SM), south-east (SE), north-west
 (NW) and north-middle (NM).
 
 Horizontal top-level wiring can only run in channels, because a bank owns M1 to
@@ -864,16 +864,16 @@ the plan's figure is met at FF only. With RVT buffers it had six levels and
 window between setup and hold (run record *Closure of both levels*, and
 *Integration notes*, section Clocks, for the routed levels of the release
 run of ``cb1188a``).
-Core skew must stay within 100 ps across both levels. We budget 40 ps for the
-spread of arrivals inside a bank and 60 ps for the top's spread at the bank
+Core skew must stay within 100 ps across both levels. The budget gives 40 ps to
+the spread of arrivals inside a bank and 60 ps for the top's spread at the bank
 pins (after the bank's insertion is counted) and at its own registers, which
 add up to the 100 ps in the worst case. The flat skew script checks the sum
 through the hierarchy.
 
 Port budgets count from the mean clock arrival at the port registers
 (*Integration notes*, section Port timing). Sign-off holds every register on a
-port path within 5% of the period (45 ps) or 30 ps of that mean, and we design
-to the tighter 30 ps, so the lane registers and the AXI registers each get a
+port path within 5% of the period (45 ps) or 30 ps of that mean, and the design
+goal is the tighter 30 ps, so the lane registers and the AXI registers each get a
 balanced branch of their own.
 
 Clock nets that drive clock cells route on M5 to M7 at the top and on M5 and

@@ -20,7 +20,7 @@ register's setup time. The mux sat there because the skid entry loads only
 while it is empty, and every hold cell then cost setup on a path that already
 carried logic.
 
-We changed the RTL after freeze for this reason. Every R input now loads a
+The RTL was changed after freeze for this reason. Every R input now loads a
 plain register at the pins, with no enable and no mux, and the beats go on
 into a 3-entry queue. ``m_axi_rready`` comes from a register that counts the
 beat still in the pin register, so a stream still moves one beat a cycle. A
@@ -95,7 +95,7 @@ final stage also writes the DEF before extraction, which drops the router's
 patches. The rest of the gap, about 3 ps, is in the parasitics: the router's
 extraction gave a byte-identical SPEF with and without the kit's via
 resistances set on the cut layers, which sign-off sets, so it appears to
-leave them out. We did not find a way to make it use them, so that gap stays
+leave them out. No setting was found that makes it use them, so that gap stays
 and is covered by the ECO's 10 ps margin.
 
 LVT clock trees
@@ -159,7 +159,7 @@ Global-route overflow at the mouth of the middle channel
 The routing stage's global route of the top's second layout overflowed by
 458 tracks on 427 gcells, all horizontal, at x 209 to 226 um and y 192 to
 196 um: where the hub's wires turn into the 12 um middle channel toward banks
-2 and 3. We counted what enters there against what the channel holds:
+2 and 3. What enters there, counted against what the channel holds:
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,7 @@ The layout of ``ea8ad18`` met setup at sign-off by only 3.4 ps, on
 ``m_axi_rdata`` into the new pin registers, through eight hold cells. Taking
 the middle of early and late arrival, these registers are clocked about 8 ps
 before the mean at SS and about 16 ps after it at FF, well inside the 30 ps
-that we design to. The 5% derates on both clock paths then widen the gap to
+of the design goal. The 5% derates on both clock paths then widen the gap to
 48 ps at SS (329 ps at the register, early, against 377 ps at the reference,
 late) and to 40 ps at FF (240 ps late against 200 ps early), so the path
 loses window at both ends. The final hold slack at FF on ``pin_rdata[35]`` is
@@ -353,7 +353,7 @@ loaded, sign-off one corner a session over the top's own registers, flat
 timing over the banks' registers too), and on these paths they spread over
 about 6 ps. The hold margin of the ECO already covers that spread on the hold
 side. The setup side had none (``eco_setup_margin`` 0), so the ECO left three
-endpoints at -0.09 ps and stopped. We gave the top's ECO 10 ps of setup
+endpoints at -0.09 ps and stopped. The top's ECO now has 10 ps of setup
 margin. It resized 290 cells, mostly the hold cells on these paths, and
 inserted or removed none. The router reported no violation after the ECO, and
 the rest of the layout is that of ``ea8ad18``.
@@ -478,8 +478,8 @@ IR check ran on the 8.64 um layout in a checkout of its own
 The straps are the cause of most of the overflow, but a wider pitch alone
 does not remove it: at 8.64 um the rest lies again in the few strap columns,
 at bank 5's fill and request pins (x 320 to 350 um) and at bank 4's
-south-west corner, and the VSS drop takes 0.80% of its 1% share. We did not
-take the wider pitch into the release. It does not reach zero overflow, it
+south-west corner, and the VSS drop takes 0.80% of its 1% share. The wider
+pitch was not taken into the release. It does not reach zero overflow, it
 gives away 0.28 points of the IR share, and it would need a new whole
 sign-off of the top and a new release run. The next attempt is to feed the
 strip's rails without an M4 pad at every rail: M2 to M5 stacks at every

@@ -1916,8 +1916,8 @@ module ecmp_tb;
   // Test: latency of misses sent one at a time
 
   // Misses are sent one at a time, spread over every bank and lane, with
-  // ARREADY, RREADY and res_ready left high. We count the edges from the
-  // request to its AR transfer, and from its R beat to its result.
+  // ARREADY, RREADY and res_ready left high. The task counts the edges from
+  // the request to its AR transfer, and from its R beat to its result.
   task automatic measure_miss_latency(int unsigned count);
     key_t key;
     longint unsigned reads_before;
