@@ -842,6 +842,145 @@ one site of padding on each side, at both levels. This rule, the clock layers
 rules, and a report from the routed top and banks must show no violation of
 any of them.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a functional change after tape-out
+can be made in the metal layers alone. They are added in the layout flow and
+are not in the RTL; their function is nil, and the sign-off equivalence and
+RTL checks see the spares' open outputs as unread.
+
+**Count and mix.** The spares stand in clusters of the same 16 cells, each
+with its own two tie cells. Counted against each level's cells at its first
+synthesis (the count of *Pending-miss table* and *Tiles and rows*), the plan
+is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 17 17 18
+
+   * - Level
+     - Clusters
+     - Spares
+     - Tie cells
+     - Synthesized cells
+     - Share
+   * - ``ecmp_bank``
+     - 20
+     - 320
+     - 40
+     - 19,596
+     - 1.63%
+   * - ``ecmp_resolver``
+     - 24
+     - 384
+     - 48
+     - 21,555
+     - 1.78%
+
+The routed levels hold more cells than their synthesis (the clock trees, port
+buffers and hold repair), so against the routed count the shares are lower;
+the spare-cell check prints that figure too. One cluster holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Why
+   * - ``INVx2``, ``INVx4``
+     - 1 each
+     - an inverted term, or a stronger driver for a lengthened net
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a repaired slew or a delayed hold path after a change
+   * - ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``
+     - 1 each
+     - the gate of a changed enable, qualifier or decode
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a mux or a gated term in one cell; ``OAI22x1`` is synthesis's most
+       used complex gate in the bank
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a changed compare, parity or hash bit
+   * - ``DFFHQNx1``
+     - 2
+     - a new pipeline stage or state bit: the plain flip-flop that synthesis
+       maps every register to before the scan swap
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the cluster's ties, and constants for an ECO
+
+All are RVT cells that the flow may use (no SLVT cell, no barred cell).
+
+**Where.** The clusters follow a regular pattern of tiles over the bounding
+box of each level's registers, so the pattern covers where the logic is. A
+tile that holds ten registers or more gets one cluster, at the point nearest
+its centre that lies in a row and keeps clear of the macros and of the
+blocked zones; the legalizer puts the cluster's cells on free sites around
+that point, within about 3 um of it.
+
+- Bank: tiles of at most 36 x 16 um, two columns of ten over the pipeline and
+  the pending-miss table between the memory columns. A cluster keeps 8 um
+  from a memory's pin edge, beyond the band held for hold buffers, and 5 um
+  from its other edges.
+- Top: tiles of at most 48 x 48 um over the hub tile, the south strip, the
+  channel between the rows and the strip above the upper row. A cluster keeps
+  8 um from a bank's pin edge, so the south strip's clusters stand in its
+  lower half, away from where its wires turn up to the lower row's pins.
+  No cluster stands in the mouth of the south strip or of the channel between
+  the rows, from 14 um west of ``u_bank4``'s west edge to 2 um east of it
+  (x 190.05 to 206.05 um), with 5 um of clearance: every wire from the hub to
+  the lower row and the north-middle tile passes there, and the global route
+  is fullest there (see Status of the figures).
+
+The design figure is the farthest register of a level from the nearest spare
+of each type, Manhattan between cell centres: at most 40 um in the bank and
+60 um at the top.
+
+**Ties.** Each cluster's ``TIELOx1`` drives the inputs of the inverters,
+buffers, NAND and NOR gates and the flip-flops' data and clock pins (18 pins),
+its ``TIEHIx1`` the inputs of the AOI, OAI, XOR and XNOR gates (18 pins).
+Outputs are left open. So no spare toggles, no spare flip-flop is a clock
+sink, and none is on a scan chain: every other flip-flop of the level is a
+scan flop (see Test). The gates, tie cells and tie nets are marked
+``dont_touch``, so that no repair step sizes, buffers or removes them. The
+flip-flops are left free, because the clock tree builder stops on a
+``dont_touch`` flip-flop; with every pin tied, no tree or repair step reaches
+them. Names follow one pattern: cluster ``spare_cNN``, cells
+``spare_cNN_KIND`` (for example ``spare_c07_nand2``, ``spare_c07_dff1``,
+``spare_c07_tielo``), tie nets ``spare_cNN_lo`` and ``spare_cNN_hi``, so that a
+check of a later ECO can name them all as ``spare_*``.
+
+**Rules.** The manufacturability rules hold for the spares as for every cell:
+``AOI22x1`` and ``OAI22x1``, the spares with five signal pins, keep one site
+of padding on each side, and no spare or tie wire lies in a reserved M7
+group. The rule report reads the routed levels with their spares.
+
+**Metal-only ECO (plan for the next change).** A later functional change is
+made on a level's released routed database, rebuilt from the committed files
+at the pinned thread count (the hand-off's routed database of the release).
+The change reconnects spare cells: their inputs leave the tie nets for the
+new logic's nets, and their outputs join the nets that the change needs.
+
+- May change: wires and vias on the level's routing layers (M1 to M6 in the
+  bank, M1 to M7 at the top), and the nets and connections of the spares and
+  of the changed logic.
+- May not change: any cell or its place, orientation or master (spares
+  included), fill and decap, taps, the power grid, pins, outline and core.
+- Judged by: sign-off's ``[frozen]`` check against the released database,
+  keeping ``placement`` and ``base_layers`` (the same cells in the same
+  places, fill too), ``pins``, ``pin_order`` and ``outline``, with
+  ``layers`` the level's routing layers. The reconnected spares (``spare_*``)
+  stand under ``except``, with the change as the reason. The equivalence
+  check then compares the ECO's netlist with the resynthesized RTL, and every
+  other check of sign-off and of the project runs again on the patched
+  layout.
+
+No ECO is made in Release 1.2.
+
 Clocks
 ------
 
@@ -907,8 +1046,10 @@ all eight. The logic's power comes from the workload run's activity.
 Test
 ----
 
-Every flip-flop is a scan flop. The flops are swapped for scan flops and the
-chains stitched in the layout flow, and the RTL drives ``scan_out`` low. Each
+Every flip-flop of the design is a scan flop; only the spare flip-flops
+(see Spare cells) are plain and off the chains. The flops are swapped for
+scan flops and the chains stitched in the layout flow, and the RTL drives
+``scan_out`` low. Each
 bank has two chains and the top four (*Interface specification*, section
 Clocks, resets and test, gives the numbering). No chain mixes clocks, and no
 chain ends on the first stage of a synchronizer. ASAP7's scan flop has only an
