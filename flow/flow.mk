@@ -175,7 +175,15 @@ build/$(2)/4_place.sum: build/$(2)/3_pdn.odb $$(FLOW_COMMON) flow/common/place.t
 build/$(2)/4_place.odb: build/$(2)/4_place.sum
 	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/4_place.log flow/common/place.tcl
 
-build/$(2)/5_cts.sum: build/$(2)/4_place.odb $$(FLOW_COMMON) flow/common/cts.tcl flow/common/padding.tcl \
+# spare cells, after placement and before the clock tree
+build/$(2)/4_spares.sum: build/$(2)/4_place.odb $$(FLOW_COMMON) flow/common/spares.tcl flow/common/spare_mix.tcl \
+		flow/common/padding.tcl $(3)/spares.tcl $(3)/layers.tcl $$($(1)_SDC) FORCE
+	$$(call content_stamp,$$(THREADS))
+
+build/$(2)/4_spares.odb: build/$(2)/4_spares.sum
+	$$($(1)_ENV) $$(PNR_RUN) -log build/$(2)/logs/4_spares.log flow/common/spares.tcl
+
+build/$(2)/5_cts.sum: build/$(2)/4_spares.odb $$(FLOW_COMMON) flow/common/cts.tcl flow/common/padding.tcl \
 		$(3)/cts.tcl $(3)/layers.tcl $$($(1)_SDC) $$($(2)_MACRO_LIBS_ff) FORCE
 	$$(call content_stamp,$$(THREADS) $$(ROUTE_CORNERS))
 
@@ -223,6 +231,7 @@ $(1)-eco: build/$(2)/6_eco.odb
 $(1)-floorplan: build/$(2)/2_floorplan.odb
 $(1)-pdn: build/$(2)/3_pdn.odb
 $(1)-place: build/$(2)/4_place.odb
+$(1)-spares: build/$(2)/4_spares.odb
 
 # placed-design checks: constraints, macros and supplies
 $(1)-check: build/$(2)/4_place.odb

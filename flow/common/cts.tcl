@@ -1,7 +1,7 @@
 # Clock tree stage: tree, port budgets against it, repair and legalization
 source flow/common/util.tcl
 
-open_stage 4_place
+open_stage 4_spares
 source $level_dir/cts.tcl
 source flow/common/padding.tcl
 
