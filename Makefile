@@ -23,6 +23,7 @@ help:
 	@echo "make bank-place      bank flow through placement (also bank-synth, bank-floorplan, bank-pdn)"
 	@echo "make bank-final      bank to routing, extraction and GDS (also bank-cts, bank-route, bank-views)"
 	@echo "make top-final       top to routing, extraction and GDS, on the routed bank's views"
+	@echo "make spares          spare cells of both routed levels (also spares-bad: the check on a broken layout)"
 	@echo "make handoff         hand-off views of both levels in build/handoff"
 	@echo "make abstract-check  the top's abstract for the chip, with the reserved M7 groups open, and its check"
 	@echo "make signoff         both levels from their sources to GDS, sign-off and the project's own checks"

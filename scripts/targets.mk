@@ -1,7 +1,8 @@
 # Layout targets that sign-off does not measure: flat timing and skew across
-# both levels, the SLVT share, the bank's utilization, the channel widths and
-# the manufacturability rules. Every script prints a PASS or FAIL line for
-# each rule and exits 1 on any failure. Reports go to build/targets.
+# both levels, the SLVT share, the bank's utilization, the channel widths,
+# the manufacturability rules and the spare cells. Every script prints a PASS
+# or FAIL line for each rule and exits 1 on any failure. Reports go to
+# build/targets.
 
 ifndef SS_LIBS
 include flow/flow.mk
@@ -18,8 +19,8 @@ TARGETS_TOP ?= build/ecmp_resolver/final
 TARGETS_BANK_DEF ?= $(TARGETS_BANK)/ecmp_bank.def
 TARGETS_TOP_DEF ?= $(TARGETS_TOP)/ecmp_resolver.def
 TARGETS_BANK_LEF ?= $(or $(BANK_LEF),build/ecmp_bank/ecmp_bank.lef)
-# The bank's utilization target holds after placement.
-TARGETS_UTILIZATION_DEF ?= build/ecmp_bank/4_place.def
+# The bank's utilization target holds after placement, spare cells counted.
+TARGETS_UTILIZATION_DEF ?= build/ecmp_bank/4_spares.def
 
 ifeq ($(TARGETS_STAGE),place)
 TARGETS_VIEWS := $(TARGETS_OUT)/views
@@ -95,7 +96,13 @@ rules_steps = $(foreach level,ecmp_bank ecmp_resolver,TARGETS_LEFS="$(TARGETS_LE
 	RULES_LEVEL=$(level) RULES_DEF=$(if $(filter ecmp_bank,$(level)),$(TARGETS_BANK_DEF),$(TARGETS_TOP_DEF)) \
 	RULES_REPORT=$(TARGETS_OUT)/rules_$(level).rpt $(call targets_run,rules_$(level),scripts/rule_report.tcl))
 
-all_steps = $(flat_timing_steps) $(skew_steps) $(slvt_steps) $(utilization_steps) $(channels_steps) $(rules_steps)
+# spare cells of each routed level (specification, Floorplan, Spare cells)
+spares_steps = $(foreach level,ecmp_bank ecmp_resolver,TARGETS_LEFS="$(TARGETS_LEFS)" RULES_LIBS="$(TARGETS_LIBS_ss)" \
+	SPARES_LEVEL=$(level) SPARES_DEF=$(if $(filter ecmp_bank,$(level)),$(TARGETS_BANK_DEF),$(TARGETS_TOP_DEF)) \
+	SPARES_REPORT=$(TARGETS_OUT)/spares_$(level).rpt $(call targets_run,spares_$(level),scripts/check_spares.tcl))
+
+all_steps = $(flat_timing_steps) $(skew_steps) $(slvt_steps) $(utilization_steps) $(channels_steps) $(rules_steps) \
+	$(spares_steps)
 
 flat-timing:
 	@mkdir -p $(TARGETS_OUT)/logs
@@ -120,6 +127,11 @@ channels:
 rule-report:
 	@mkdir -p $(TARGETS_OUT)/logs
 	@status=0; $(rules_steps) exit $$status
+
+spares:
+	@mkdir -p $(TARGETS_OUT)/logs
+	@status=0; $(spares_steps) exit $$status
+	@cat $(TARGETS_OUT)/spares_ecmp_bank.rpt $(TARGETS_OUT)/spares_ecmp_resolver.rpt | grep -v '^  [A-Za-z_]*: '
 
 layout-targets:
 	@mkdir -p $(TARGETS_OUT)/logs
@@ -180,4 +192,26 @@ targets-bad:
 		grep -q "^FAIL $$rule: $$level:" $(TARGETS_BAD)/logs/rules_$$level.log || { echo "no failure of $$rule in $$level"; exit 1; }; done; done
 	@echo "every layout target refused the broken layout, rule by rule"
 
-.PHONY: flat-timing skew slvt utilization channels rule-report layout-targets targets-bad clock-arrival
+# The spare-cell check must fail on copies of both routed levels in which
+# tests/cases/spares_bad_layout.tcl has removed one cluster and left one
+# spare input floating.
+SPARES_BAD := $(TARGETS_OUT)/spares_bad
+spares-bad:
+	@rm -rf $(SPARES_BAD)
+	@mkdir -p $(SPARES_BAD)/logs
+	@for level in ecmp_bank ecmp_resolver; do \
+		def=$$(if [ $$level = ecmp_bank ]; then echo $(TARGETS_BANK_DEF); else echo $(TARGETS_TOP_DEF); fi); \
+		TARGETS_LEFS="$(TARGETS_LEFS)" CASE_IN=$$def CASE_OUT=$(SPARES_BAD)/$$level.def \
+		$(PNR_RUN) -log $(SPARES_BAD)/logs/case_$$level.log tests/cases/spares_bad_layout.tcl > /dev/null || exit 1; \
+		grep '^case:' $(SPARES_BAD)/logs/case_$$level.log; \
+	done
+	@status=0; $(foreach level,ecmp_bank ecmp_resolver,TARGETS_LEFS="$(TARGETS_LEFS)" RULES_LIBS="$(TARGETS_LIBS_ss)" \
+		SPARES_LEVEL=$(level) SPARES_DEF=$(SPARES_BAD)/$(level).def SPARES_REPORT=$(SPARES_BAD)/spares_$(level).rpt \
+		$(PNR_RUN) -log $(SPARES_BAD)/logs/spares_$(level).log scripts/check_spares.tcl > /dev/null && \
+		{ echo "the spare-cell check passed the broken $(level)"; status=1; };) exit $$status
+	@for level in ecmp_bank ecmp_resolver; do for rule in spare_count spare_ties; do \
+		grep "^FAIL $$rule: $$level:" $(SPARES_BAD)/logs/spares_$$level.log || { echo "no failure of $$rule in $$level"; exit 1; }; \
+	done; done
+	@echo "the spare-cell check refused both broken levels, on the removed cluster and the floating input"
+
+.PHONY: flat-timing skew slvt utilization channels rule-report layout-targets targets-bad clock-arrival spares spares-bad
