@@ -654,3 +654,84 @@ port registers that stand there, so at the 25% reserve it is about full,
 and a few tracks more or less follow from where placement puts the port
 registers. The target of zero overflow is still missed; detailed routing
 ends without a violation.
+
+Sixth attempt: spare cells, and the strip's stacks on every other rail
+----------------------------------------------------------------------
+
+The spare-cell stage (specification, section Spare cells) changes the bank's
+placement a little (no existing cell moved more than 0.9 um), so its clock
+tree and timing views change by a few picoseconds, and the top, which is
+synthesized against the bank's routed views, gets a new netlist and a new
+placement. With Release 1.1's grid the top's global route then left about
+three times the overflow of Release 1.1, with or without the top's own
+spares. The trials below were judged at the routing stage's global route
+(first route, and the incremental route after the repair on global routes),
+each in a checkout of its own at the flow's 8 threads, all with the bank
+with its spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Top grid and spares
+     - Overflow, first route
+     - After repair
+     - In strap columns
+   * - Release 1.1's grid, no spares at the top
+     - 61 tracks on 59 edges
+     - 57 on 56
+     - 65%
+   * - Release 1.1's grid, the top's 24 clusters (south-strip clusters
+       kept 8 um from the banks' pins)
+     - 57 on 56
+     - 55 on 55
+     - 70%
+   * - as above, strip clusters kept 14 um from the pins
+     - 56 on 55
+     - 48 on 48
+     -
+   * - every fourth pair in the strip, each joining every other rail of its
+       net (each rail fed every 17.28 um)
+     - 25 on 24
+     - 19 on 19
+     - 35%
+   * - every fourth pair, each joining every third rail
+     - 53 on 51
+     - 35 on 35
+     - 35%
+   * - **taken:** every second pair in the strip (4.32 um), each joining
+       every other rail of its net (each rail fed every 8.64 um, as in
+       Release 1.1)
+     - **22 on 22**
+     - **18 on 18**
+     - 33%
+
+The trial without spares at the top shows that the top's clusters do not
+cause the rise: its overflow is as large, and lies in the same places as
+before, at bank 4's south-west corner and at bank 5's pins, 65% of it in the
+gcell columns that hold an M5 strap pair (10% of the columns). In such a
+column each rail's V2 to V4 stack has an M4 pad, so with a stack at every
+rail the column loses about two of the eleven M4 tracks in every 0.54 um of
+height. The taken grid halves that in every strap column of the strip, and
+keeps the number of stacks on each rail, by standing twice as many pairs
+there (4.32 um) and joining each pair to every other rail of its net, the
+next pair to the rails between.
+
+The first version, every fourth pair joining every other rail, reached 25
+tracks but fed each rail only every 17.28 um, and the top's static drop in
+sign-off (``--only ir`` on that layout) rose to 1.367% on VDD and 1.061% on
+VSS, over the top's 1% share, at clock buffers in the strip (247.5, 9.5 um
+and 369.5, 1.6 um). It was not taken. One stack in three gave no gain over
+one in two, at this level's scatter between placements.
+
+The taken grid's layout, with the spares at both levels, in a checkout of
+its own (the layout that the release build of Release 1.2 rebuilds): the
+routing stage's global route left 22 tracks on 22 edges (M4 13, M2 7, M6 2;
+18 on 18 after the repair on global routes, against 18 and 20 in Release
+1.1), detailed routing and the ECO ended with no violation, and sign-off's
+``--only ir`` read a static drop of 0.634% on VDD and 0.736% on VSS, both at
+a clock leaf buffer in the column between the hub and bank 4 (198.4,
+41.9 um), against 0.79% and 0.83% in Release 1.1: the strip's rails are fed
+as often as before, from twice as many pairs. The overflow that is left lies
+as before at bank 4's south-west corner and at bank 5's pins; it is still
+4 tracks over Release 1.1's 18 before the repair, and equal to it after.

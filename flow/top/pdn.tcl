@@ -28,12 +28,16 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -
 
 # In the lower row's area (the south strip, the gaps between its banks and
 # the middle channel, from x = 190 um up to the upper row's south edge) only
-# every fourth strap pair stands, 8.64 um apart at the default pitch. Every
-# pair joins each rail it crosses through a V2 to V4 stack, whose pads take
-# M4 tracks in the pair's gcell column, and the strip's wires run across every
-# column (run record Closure of both levels, south strip). The hub keeps the
-# full pitch. Temporary M5 obstructions over the other pairs keep pdngen from
-# drawing them, and go again in pdn_finish.
+# every fourth strap pair stands, 8.64 um apart at the default pitch, except
+# in the south strip, where every second pair stands, 4.32 um apart. Every
+# pair joins the rails it crosses through V2 to V4 stacks, whose pads take M4
+# tracks in the pair's gcell column, and the strip's wires run across every
+# column (run record Closure of both levels, south strip). In the strip each
+# pair joins only every other rail of its net, and the neighbouring pairs the
+# rails between (pdn_finish), so each rail is fed every 8.64 um as before,
+# while a column loses half as many M4 tracks. The hub keeps the full pitch.
+# Temporary M5 obstructions over the other pairs keep pdngen from drawing
+# them, and go again in pdn_finish.
 # block and dbu come from the reserved tracks' script above.
 set m5 [[ord::get_db_tech] findLayer M5]
 set m5_pitch_dbu [expr {round($m5_pitch * $dbu)}]
@@ -45,15 +49,77 @@ set ::m5_thinning {}
 for {set k 0} {$m5_first + $k * $m5_pitch_dbu < $die_right} {incr k} {
     set x [expr {$m5_first + $k * $m5_pitch_dbu}]
     if {$k % 4 == 0 || $x < $thin_left} continue
-    lappend ::m5_thinning [odb::dbObstruction_create $block $m5 [expr {$x - round(0.3 * $dbu)}] 0 \
+    # Under the lower row, in the south strip, every second pair stands.
+    set bottom 0
+    if {$k % 2 == 0} {
+        set bottom [[[$block findInst u_bank4] getBBox] yMin]
+    }
+    lappend ::m5_thinning [odb::dbObstruction_create $block $m5 [expr {$x - round(0.3 * $dbu)}] $bottom \
         [expr {$x + round(0.6 * $dbu)}] $thin_top]
 }
 puts "M5 strap pairs left out in the lower row's area: [llength $::m5_thinning]"
+# The stacks of the south strip: a pair joins a rail where the pair's index
+# and the rail's index among its net's rails add up to an even number. With
+# a stack at every rail, the strap columns held 65 to 70% of the strip's
+# overflow (run record Closure of both levels, sixth attempt). pdn_finish
+# removes the other stacks, their V2 to V4 vias and the pads between them.
+proc strip_stack {x y} {
+    set k [expr {round(double($x - $::m5_first) / $::m5_pitch_dbu) / 2}]
+    set rail [expr {round(double($y - $::rail_first) / $::rail_pitch) / 2}]
+    return [list $k $rail]
+}
 proc pdn_finish {} {
     foreach obstruction $::m5_thinning {
         odb::dbObstruction_destroy $obstruction
     }
     puts "temporary M5 obstructions removed: [llength $::m5_thinning]"
+
+    set block [ord::get_db_block]
+    set strip_top [[[$block findInst u_bank4] getBBox] yMin]
+    set ::rail_first [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+    set ::rail_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+    set vias 0
+    set kept 0
+    set pads 0
+    foreach net {VDD VSS} {
+        set gone {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M2 M3 M4}} continue
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$x < $::thin_left || $y >= $strip_top} continue
+                lassign [strip_stack $x $y] k rail
+                if {($k + $rail) % 2} {
+                    dict set gone "$k $rail" 1
+                    odb::dbSBox_destroy $box
+                    incr vias
+                } else {
+                    incr kept
+                }
+            }
+        }
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                # pads only: every strap is longer than 0.4 um
+                if {[$box isVia] || [[$box getTechLayer] getName] ni {M3 M4}} continue
+                if {[$box getDX] > round(0.4 * $::dbu) || [$box getDY] > round(0.4 * $::dbu)} continue
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$x < $::thin_left || $y >= $strip_top} continue
+                if {[dict exists $gone [strip_stack $x $y]]} {
+                    odb::dbSBox_destroy $box
+                    incr pads
+                }
+            }
+        }
+    }
+    puts "south strip: $vias stack vias and $pads pads removed, $kept stack vias kept"
 }
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.504
 
