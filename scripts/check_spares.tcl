@@ -135,7 +135,9 @@ foreach master [lsort [dict keys $by_master]] {
 verdict spare_count "$spares spares and $ties tie cells in [dict size $clusters] complete clusters"
 
 # places: every spare placed, each cluster within its span, none in a
-# blocked zone
+# blocked zone. The zones come from the level's spare-cell settings, the same
+# definition that the flow's stage uses, so a zone drawn in the wrong place
+# there would not be seen here; the zones' corners are printed by the stage.
 set zones {}
 if {[dict get $target zones] ne ""} {
     source [dict get $target zones]

@@ -32,19 +32,16 @@ proc dbu {value} {
     return [expr {round($value * $::dbu)}]
 }
 
-# Every master of the mix must be one that the flow may use.
-foreach {kind master tie} $spare_mix {
+# Every master of the mix and of the ties must be one that the flow may use.
+set spare_masters [concat [lmap {kind master tie} $spare_mix {set master}] \
+    [lmap {kind master pin net} $spare_ties {set master}]]
+foreach master [lsort -unique $spare_masters] {
     set cell [get_lib_cells -quiet */$master]
     if {$cell eq ""} {
         error "spares: $master is in no library read"
     }
     if {[get_property [lindex $cell 0] dont_use]} {
         error "spares: $master is barred from the flow (dont_use)"
-    }
-}
-foreach {kind master pin net} $spare_ties {
-    if {[get_lib_cells -quiet */$master] eq ""} {
-        error "spares: $master is in no library read"
     }
 }
 set db [ord::get_db]
@@ -67,7 +64,6 @@ foreach row [$block getRows] {
 set row_ys [lsort -integer [dict keys $rows]]
 
 # macros and blocked zones, each grown by its clearance, in dbu
-set clearance [dbu $spare_clearance]
 # A macro's edges that hold its signal pins keep spare_pin_clearance, which
 # leaves the wires and buffers at its pins their room.
 set obstacles {}
@@ -103,8 +99,9 @@ foreach zone $zones {
         [expr {[dbu $x2] + $margin}] [expr {[dbu $y2] + $margin}]]
 }
 
-# A point may anchor a cluster if it lies in a row piece, at least the
-# clearance from its ends, and outside every grown obstacle.
+# A point may anchor a cluster if it lies in a row piece, at least
+# spare_clearance from its ends, and outside every grown obstacle.
+set clearance [dbu $spare_clearance]
 proc allowed {x y} {
     foreach obstacle $::obstacles {
         lassign $obstacle name x1 y1 x2 y2
@@ -221,7 +218,7 @@ foreach anchor $anchors {
     }
     # dont_touch once connected: the database refuses a connection to either
     foreach inst $cells {
-        if {![string match DFF* [[$inst getMaster] getName]]} {
+        if {![dict exists $sequential [[$inst getMaster] getName]]} {
             $inst setDoNotTouch 1
         }
     }
