@@ -872,11 +872,11 @@ is:
      - 19,596
      - 1.63%
    * - ``ecmp_resolver``
-     - 24
-     - 384
-     - 48
+     - 25
+     - 400
+     - 50
      - 21,555
-     - 1.78%
+     - 1.86%
 
 The routed levels hold more cells than their synthesis (the clock trees, port
 buffers and hold repair), so against the routed count the shares are lower;
@@ -1031,11 +1031,14 @@ on M5 and M6, and its supply pins on M6. The memories' supply stripes (M4) are
 reached from the bank's M5 straps. The top has M7 straps, each placed in the
 twelve free tracks between two reserved groups, with vias down to the banks'
 M6 pins and to its own grid. That grid has pairs of VDD and VSS straps on
-M6, 8.64 um apart, and on M5, 2.16 um apart over the hub but only 8.64 um
-apart in the lower row's area (the south strip, the gaps between its banks and the
-middle channel), where the wires along the strip need the M4 tracks that
-each pair's via stacks to the rails take. The stacks' M3 and M4 pads stand on
-the routing tracks.
+M6, 8.64 um apart, and on M5, 2.16 um apart over the hub but sparser in the
+lower row's area, where the wires along the strip need the M4 tracks that
+each pair's via stacks to the rails take: 8.64 um apart in the gaps between
+the lower row's banks and the middle channel, and 4.32 um apart in the south
+strip, where each pair joins only every other rail of its net and the next
+pair the rails between, so that every rail is fed every 8.64 um and a strap
+column loses half as many M4 tracks. The stacks' M3 and M4 pads stand on the
+routing tracks.
 
 The drops of the two levels add, so the static IR-drop limit of 2% per rail is
 split into 1% for the bank's grid and 1% for the top's (the specification's

@@ -14,7 +14,7 @@ set report_file $::env(SPARES_REPORT)
 # between cell centres
 set targets {
     ecmp_bank {clusters 20 reach 40.0 zones {}}
-    ecmp_resolver {clusters 24 reach 60.0 zones flow/top/spares.tcl}
+    ecmp_resolver {clusters 25 reach 60.0 zones flow/top/spares.tcl}
 }
 set target [dict get $targets $level]
 # A tie cell stands within this reach of every pin that it drives, and a
