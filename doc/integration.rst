@@ -12,16 +12,17 @@ defined in *Interface specification*, and the design in *Design
 specification*.
 
 Every figure below names the run it comes from, and all of them are for the
-release commit ``cb1188a`` (Release 1.1), built from a clean checkout in its
-release run (run record *Release 1.1 run*). Both levels passed sign-off in
+release commit ``596e260`` (Release 1.2), built from a clean checkout in its
+release run (run record *Release 1.2 run*). Both levels passed sign-off in
 that run's ``make signoff``, with flat timing through both levels and the
 project's other checks. Timing figures rest on the memories' typical-only
 views and are estimates, as *Design specification*, section Status of the
-figures, explains. Release 1.1 changes only the top's power grid against
-Release 1.0 (``d74a574``, run record *Release 1.0 run*): the RTL, the
-floorplans and the top's pins are the same, and the routed bank's DEF and
-GDS are byte for byte those of Release 1.0. The top's own layout was placed,
-routed and signed off again on the new grid.
+figures, explains. Release 1.2 adds spare cells to both levels (see Spare
+cells and metal-only ECOs) and changes the top's power grid in the south
+strip (see Power) against Release 1.1 (``cb1188a``, run record *Release 1.1
+run*): the RTL, the floorplans, the pins and the abstracts' pin shapes are the
+same (the top's pins are now held at their Release 1.1 places), and both
+levels were placed, routed and signed off again.
 
 Clocks
 ------
@@ -54,20 +55,20 @@ registers without the memories.
      - TT
      - FF
    * - ``ecmp_resolver``, ``clk``
-     - 357.4 ps (326.5 to 384.6)
-     - 274.5 ps (250.6 to 303.1)
-     - 228.2 ps (204.7 to 257.3)
+     - 370.1 ps (348.9 to 401.2)
+     - 286.1 ps (268.5 to 317.3)
+     - 239.0 ps (221.7 to 270.7)
    * - ``ecmp_resolver``, ``pclk``
-     - 78.5 ps (77.9 to 79.0)
-     - 56.8 ps (56.2 to 58.2)
-     - 44.9 ps (44.1 to 47.0)
+     - 67.8 ps (65.5 to 68.3)
+     - 49.9 ps (48.9 to 50.5)
+     - 39.9 ps (39.4 to 40.6)
    * - ``ecmp_bank``, ``clk``
-     - 188.4 ps (182.5 to 196.0)
-     - 143.3 ps (138.8 to 148.6)
-     - 118.2 ps (113.1 to 122.8)
+     - 186.9 ps (178.2 to 199.8)
+     - 141.5 ps (133.7 to 151.3)
+     - 116.5 ps (108.9 to 124.2)
 
 All figures come from ``make clock-arrival`` on the routed levels of the
-release run of ``cb1188a``, timed with the functional constraints and
+release run of ``596e260``, timed with the functional constraints and
 sign-off's extracted parasitics of each corner, one corner a session. The
 means equal sign-off's clock figures of both levels in that run to 0.1 ps.
 
@@ -79,11 +80,15 @@ clock-tree delay of each clock pin, with the derates, so a chip timer that
 reads them accounts for the insertion delay itself.
 
 The registers on port paths stay close to the mean. In the same sessions the
-top's farthest one was 25.9 ps from it on ``clk`` (``g_lane[2].u_input.lane_hash[2]``
-at SS) and 0.8 ps on ``pclk``. The bank's was 5.9 ps (SS), which is
+top's farthest one was 31.1 ps from it on ``clk`` at SS
+(``u_fill_router.pin_rdata[4]``, an AXI read-data pin register), 31.0 ps at TT
+and 31.5 ps at FF (``u_merge.g_lane[0].u_lane.out_data[10]``, a result lane
+register), and 0.5 ps on ``pclk``. The bank's was 7.3 ps (SS), which is
 sign-off's port skew for the bank. Sign-off allows 5% of the period (45 ps),
-and the design goal is 30 ps. The core skew budget of 100 ps across both levels
-(*Design specification*, section Clocks) lies wholly inside the block.
+and the design goal is 30 ps, which Release 1.2 misses by up to 1.5 ps at the
+top (Release 1.1: 25.9 ps); it is listed in the project's pending items. The
+core skew budget of 100 ps across both levels (*Design specification*,
+section Clocks) lies wholly inside the block.
 
 Resets and start-up
 -------------------
@@ -326,7 +331,8 @@ are given from the south-west corner. The signal pins stand on two edges of
 the south-west tile. West-edge pins are M4 shapes of 0.084 x 0.024 um and
 south-edge pins M5 shapes of 0.024 x 0.084 um, each at the edge. Spans run
 from the first pin's centre to the last one's, as placed in the routed top of
-``cb1188a`` (the same as in Release 1.0).
+``596e260`` (the same as in Releases 1.0 and 1.1: the pins are now held at
+those places).
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +403,8 @@ RLAST at its west end. The following edges carry no signal pin.
 Each bank is 80.73 x 173.88 um and has its 276 signal pins on its south
 edge, on M5, so the top reaches them from the channel below the bank. Its
 other edges carry no pin. The pins are placed near the logic they serve, so
-the groups overlap. Their spans in the routed bank of ``cb1188a`` (the same
-as in Release 1.0) are these.
+the groups overlap. Their spans in the routed bank of ``596e260`` (the same
+as in Releases 1.0 and 1.1) are these.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +451,7 @@ Routing layers and the reserved M7 groups
 A quarter of the M7 tracks over the whole outline, banks included, are left
 for the chip's own routing. The block places no signal, clock or supply shape
 and no via to M7 on them, and the abstract check of the routed top of
-``cb1188a`` finds none there (release run).
+``596e260`` finds none there (release run).
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +511,7 @@ through its M7 straps.
 
    * - Level
      - Layer
-     - Straps in the routed layouts of ``cb1188a``
+     - Straps in the routed layouts of ``596e260``
    * - ``ecmp_resolver``
      - M9
      - supply pins, vertical, 1.6 um wide, 48 VDD and 48 VSS, 12 um apart
@@ -528,8 +534,9 @@ through its M7 straps.
      - M5
      - vertical, 0.12 um wide, a VDD and a VSS strap 0.192 um apart; the
        pairs stand 2.16 um apart west of x = 190 um and north of the upper
-       row's south edge (y = 203.88 um), and 8.64 um apart elsewhere: in the
-       lower row's area (south strip, gaps and middle channel)
+       row's south edge (y = 203.88 um), 4.32 um apart in the south strip,
+       each pair joined to every other rail of its net, and 8.64 um apart in
+       the gaps of the lower row and the middle channel
    * - ``ecmp_bank``
      - M6
      - supply pins, horizontal, 0.288 um wide across the bank, 32 VDD and
@@ -545,17 +552,17 @@ and must be budgeted by the chip.
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Sign-off, release run of ``cb1188a``
+   * - Sign-off, release run of ``596e260``
      - Workload power at TT
      - Static IR drop, VDD and VSS
    * - ``ecmp_bank``
-     - 44.58 mW, of which the memories 36.74 mW
+     - 44.71 mW, of which the memories 36.74 mW
      - 0.84% (5.86 mV), 0.80% (5.57 mV)
    * - ``ecmp_resolver``, its own logic
      - 23.33 mW
-     - 0.79% (5.55 mV), 0.83% (5.80 mV)
+     - 0.87% (6.11 mV), 0.68% (4.73 mV)
    * - ``ecmp_resolver`` with eight banks
-     - 379.97 mW
+     - 381.03 mW
      - as the two rows above, each in its own grid
 
 Power is taken on the testbench's workload run, with the activity of the
@@ -563,13 +570,12 @@ final netlist, at TT. A bank's figure includes its six memories. Sign-off
 counts each at the power of the kit's placeholder view plus the
 specification's allowance (3 mW for each 256x128 memory and 1.5 mW for each
 256x32 or 128x64 one), so the memories' share is an estimate. The top's
-sign-off counts each bank with the 44.58 mW of the bank's own run, and its
-own logic (clock tree included) is the rest. The top's worst drop lies in
-the lower row's area, where its M5 straps are sparser: at a clock buffer in
-the south strip under bank 4 (VDD, x = 228.6 um, y = 10.5 um) and at a clock
-leaf buffer between the hub and bank 4 (VSS, x = 199.5 um, y = 44.3 um). In
-Release 1.0, with M5 pairs every 2.16 um, the top's drop was 0.62% (VDD) and
-0.52% (VSS).
+sign-off counts each bank with the 44.71 mW of the bank's own run, and its
+own logic (clock tree included) is the rest. The top's worst drop, on both
+rails, lies at a clock buffer in the mouth of the south strip (x = 202.2 um,
+y = 14.9 um), where the trunk turns east along the strip. In Release 1.1 the
+top's drop was 0.79% (VDD) and 0.83% (VSS), and in Release 1.0, with M5
+pairs every 2.16 um, 0.62% and 0.52%.
 
 Test
 ----
@@ -612,8 +618,9 @@ drives its ``scan_out`` through a buffer.
      - yes
 
 The lengths come from the chains traced in the routed netlists of
-``cb1188a`` in the release run (48,405 flops in all, the same chains as in
-Release 1.0). A shift simulation of those netlists,
+``596e260`` in the release run (48,405 flops in all, the same lengths and
+inversions as in Releases 1.0 and 1.1; the spare flip-flops are on no
+chain). A shift simulation of those netlists,
 with both clocks at 10 ns and ``scan_en`` and ``test_mode`` high, shifted a
 pattern through every chain end to end and read no wrong or unknown bit.
 
@@ -638,6 +645,64 @@ pattern through every chain end to end and read no wrong or unknown bit.
 constrained and timed, so capture at speed is not characterized. In the
 functional mode the constraints hold ``scan_en`` and ``test_mode`` at 0.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry spare cells for a functional change after tape-out in the
+metal layers alone (*Design specification*, section Spare cells). They have
+no function and no effect on the ports, the timing views or the abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 38
+
+   * - Level
+     - Clusters
+     - Spares
+     - Tie cells
+     - Farthest register from a spare of each type (limit)
+   * - ``ecmp_bank``
+     - 20
+     - 320
+     - 40
+     - 24.4 um (40 um)
+   * - ``ecmp_resolver``
+     - 25
+     - 400
+     - 50
+     - 47.4 um (60 um)
+
+- Mix of a cluster: ``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``,
+  ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``,
+  ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1``, two
+  ``DFFHQNx1`` flip-flops, and a ``TIELOx1`` and a ``TIEHIx1``, all RVT.
+- Where: a regular pattern of tiles over each level's registers. In the bank
+  two columns of ten between the memory columns; at the top over the hub, the
+  south strip (in its lower half), the channel between the rows and the strip
+  above the upper row, and none in the mouths of the south strip and the
+  channel between the rows (x 190 to 206 um). ``make spares`` prints each
+  cluster's place.
+- How tied: the ``TIELOx1`` of a cluster drives the inputs of its inverters,
+  buffers, NAND and NOR gates and both flip-flops' D and CLK pins, its
+  ``TIEHIx1`` the inputs of the AOI, OAI, XOR and XNOR gates. Outputs are
+  open. No spare is on a clock net or a scan chain, and none toggles.
+- Names: cluster ``spare_cNN`` (``NN`` from 00), cells ``spare_cNN_KIND``
+  with ``KIND`` one of ``inv2``, ``inv4``, ``buf2``, ``buf4``, ``nand2``,
+  ``nand3``, ``nor2``, ``nor3``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``,
+  ``xor2``, ``xnor2``, ``dff0``, ``dff1``, ``tielo`` and ``tiehi``, and tie
+  nets ``spare_cNN_lo`` and ``spare_cNN_hi``. Every spare is named
+  ``spare_*`` and nothing else is.
+- They are in the routed netlist, the DEF, the database and the GDS of the
+  hand-off. Sign-off's equivalence and RTL checks pass with them, as their
+  outputs reach nothing.
+
+The routed database of each level in the hand-off (``LEVEL.odb``) is the
+start of any metal-only ECO on that level: the change reconnects spares and
+reroutes wires and vias, and keeps every cell and its place, the fill, the
+pins and the outline, as the specification's plan says. The release build
+rebuilds that database byte for byte from the committed files at the flow's
+pinned thread count, so the start can be made again from the release commit.
+
 Hand-off views
 --------------
 
@@ -655,7 +720,8 @@ runs each step is listed in the README of the ``tools`` directory.
      - Content
    * - ODB and DEF
      - The routed database of the level (``LEVEL.odb``, written by the
-       router named in the README of the ``tools`` directory) and the same
+       router named in the README of the ``tools`` directory), the start of
+       any metal-only ECO (see Spare cells and metal-only ECOs), and the same
        layout as DEF, which any reader takes with the kit's LEFs.
    * - GDS
      - The layout of the level. The top's is merged with the eight banks'
@@ -711,7 +777,7 @@ gathers them.
 What sign-off does not judge
 ----------------------------
 
-Both levels passed sign-off in the release run of ``cb1188a``. Sign-off passes a level
+Both levels passed sign-off in the release run of ``596e260``. Sign-off passes a level
 only on what it can check, and these parts are left to the chip.
 
 * The memories' insides. The kit's memories have typical-only timing views
@@ -722,9 +788,10 @@ only on what it can check, and these parts are left to the chip.
 * Antennas. The ASAP7 kit has no antenna rules, so the antenna check does
   not apply. The chip must run its own.
 * DRC away from the sampled windows. The kit's deck runs on a sample of 10 um
-  windows, 36 of the bank's 162 and 453 of the top's 2,262. The release run
+  windows, 36 of the bank's 162 and 453 of the top's 2,262. Each release run
   drew a second sample of each level with another seed (no violation in
-  either level; run records *Release 1.0 run* and *Release 1.1 run*);
+  either level; run records *Release 1.0 run*, *Release 1.1 run* and
+  *Release 1.2 run*);
   how far the two samples overlap was not counted. Markers in the rules that
   stock blocks break as well are counted but not judged.
 * LVS at device level. The kit has no LVS deck, so sign-off traces the GDS's

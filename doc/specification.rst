@@ -825,6 +825,9 @@ The request and result lanes (339 pins) are on the west edge of the SW tile,
 facing the pipeline, on M4. AXI, APB, clocks, resets and scan (333 pins) are on
 the south edge of the SW tile, on M5. At four tracks per pin either group
 takes about 65 um of its 192 um edge. The two edges of the notch carry no pins.
+From Release 1.2 on, the layout flow holds every pin of the top at its place
+in Release 1.1's routed top, where placement had put it, so that a new
+netlist or placement cannot move the block's interface.
 A bank's 276 pins (clock included, supplies not) are on its south edge on M5,
 which at four tracks per pin take 53 um of its 80.73 um.
 
@@ -995,14 +998,14 @@ Each bank's insertion delay was planned near 120 ps and is measured before the
 top's tree is built. Both trees are built from LVT buffers (BUFx12f to
 BUFx24), the only LVT cells in the design apart from the fill beside them, and
 the tree builder sizes the RTL's clock gates instead of buffering behind them.
-The routed bank's tree has five levels over 4,877 sinks and a mean insertion
-delay of 188 ps at SS (183 to 196 ps over the registers) and 118 ps at FF, so
-the plan's figure is met at FF only. With RVT buffers it had six levels and
-263 to 277 ps. The top's tree then brings its own registers to a mean of
-357 ps at SS, and the 5% derates on that depth cost the port paths about 35 ps of
+The routed bank's tree has five levels and a mean insertion delay of 187 ps
+at SS (178 to 200 ps over the registers) and 117 ps at FF, so the plan's
+figure is met at FF only. With RVT buffers it had six levels and 263 to
+277 ps. The top's tree then brings its own registers to a mean of 370 ps at
+SS, and the 5% derates on that depth cost the port paths about 35 ps of
 window between setup and hold (run record *Closure of both levels*, and
 *Integration notes*, section Clocks, for the routed levels of the release
-run of ``cb1188a``).
+run of ``596e260``).
 Core skew must stay within 100 ps across both levels. The budget gives 40 ps to
 the spread of arrivals inside a bank and 60 ps for the top's spread at the bank
 pins (after the bank's insertion is counted) and at its own registers, which
@@ -1136,21 +1139,23 @@ outline are unchanged.
 Status of the figures
 ---------------------
 
-Release 1.1 is commit ``cb1188a``. Its release run (run record *Release 1.1
+Release 1.2 is commit ``596e260``. Its release run (run record *Release 1.2
 run*) built both levels from a clean checkout to routed databases and GDS in
 one ``make signoff``, and both passed sign-off there (SIGNOFF PASS for
 ``ecmp_bank`` and ``ecmp_resolver``), with the project's own checks: flat
-timing through both levels (setup +12.40 ps at SS, hold +15.98 ps at FF),
-core skew, SLVT share, bank utilization, channel widths, the rule report, the
-scan shift and the four-state reset simulations. The figures of this
-specification that name no other run are that run's. Against Release 1.0
-(``d74a574``, run record *Release 1.0 run*) only the top's power grid
-changed (section Power above); the routed bank is byte for byte the same.
+timing through both levels (setup +5.98 ps at SS, hold +15.77 ps at FF),
+core skew, SLVT share, bank utilization (54.39% with the spare cells), channel
+widths, the rule report, the spare cells, the scan shift and the four-state
+reset simulations. A second build of the same commit gave both levels'
+routed DEF, database and GDS byte for byte. The figures of this
+specification that name no other run are that run's. Against Release 1.1
+(``cb1188a``, run record *Release 1.1 run*) the spare cells were added at
+both levels (section Spare cells), the top's grid changed in the south strip
+(section Power), and the top's pins are held at their Release 1.1 places.
 One target of the floorplan is still missed: the top's global route leaves
-18 tracks of overflow on 17 gcell edges in the south strip before detailed
-routing (307 on 303 in Release 1.0), which then ends with no violation
-(listed in the project's pending items with its cause). Every timing figure
-rests on the memories' typical-only views, so it is an estimate, and it stays
-one after sign-off too. The stage 2 budget above is from the plan, not from
-a run. The earlier figures of the first placements are kept in the run
-table.
+16 tracks of overflow on 16 gcell edges before detailed routing (18 in
+Release 1.1, 307 in Release 1.0), which then ends with no violation (listed
+in the project's pending items with its cause). Every timing figure rests on
+the memories' typical-only views, so it is an estimate, and it stays one
+after sign-off too. The stage 2 budget above is from the plan, not from a
+run. The earlier figures of the first placements are kept in the run table.

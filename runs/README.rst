@@ -241,6 +241,24 @@ and in the records.
      - 18 tracks on 17 gcell edges
      - 0
      - 576 x 384 um L, 54%
+   * - bank, ``596e260`` (Release 1.2 run; 20 spare clusters)
+     - routed after ECO, extracted
+     - +53.4 (sign-off +59.7, whole run)
+     - 0
+     - +17.3 (sign-off +16.4)
+     - none
+     - 0
+     - 80.73 x 173.88 um, 56%
+   * - top, ``596e260`` (Release 1.2 run; 25 spare clusters, M5 pairs
+       4.32 um apart in the south strip on alternate rails, pins held at
+       Release 1.1's places)
+     - routed after ECO, extracted
+     - +9.1 (sign-off +11.3, whole run)
+     - 0
+     - +15.8 (sign-off +14.7)
+     - 16 tracks on 16 gcell edges
+     - 0
+     - 576 x 384 um L, 54%
 
 Records:
 
@@ -251,10 +269,11 @@ Records:
 * *Closure of both levels*
 * *Release 1.0 run*
 * *Release 1.1 run*
+* *Release 1.2 run*
 
-The trials of the fifth attempt against the top's overflow (grid and
-placement variants judged at the routing stage's global route) are listed in
-*Closure of both levels*, not here.
+The trials of the fifth and sixth attempts against the top's overflow (grid,
+placement and spare-cell variants judged at the routing stage's global
+route) are listed in *Closure of both levels*, not here.
 
 The top's utilization counts its own cells and the eight banks over the
 L-shaped core. Trial runs of the top made from scratch scripts before the

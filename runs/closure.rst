@@ -735,3 +735,16 @@ a clock leaf buffer in the column between the hub and bank 4 (198.4,
 as often as before, from twice as many pairs. The overflow that is left lies
 as before at bank 4's south-west corner and at bank 5's pins; it is still
 4 tracks over Release 1.1's 18 before the repair, and equal to it after.
+
+That layout had moved 476 of the top's 672 signal pins along their edges:
+the top placed its pins by placement inside their stretches, and the new
+netlist placed differently. The pins are the block's interface, so every
+signal pin now stands at its Release 1.1 place, read from a file that
+``scripts/pin_places.py`` wrote from the routed top of ``cb1188a``
+(``flow/top/pin_places.tcl``). With the pins held, the same grid and the
+top's 25 spare clusters, the routing stage's global route of the release
+build (``596e260``) left 16 tracks on 16 edges (M2 7, M4 6, M6 3; 26 on 26
+after the repair on global routes): 6 tracks at bank 4's south-west corner,
+3 in the mouth of the channel between the rows, and 7 in the strip at the
+west pins of banks 5 and 6. Detailed routing and the ECO ended with no
+violation (run record *Release 1.2 run*).

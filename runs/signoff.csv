@@ -8,18 +8,18 @@ ecmp_bank,bench_r_result_cycles_min,15
 ecmp_bank,bench_results_per_kcycle,3000
 ecmp_bank,bench_window_end_ns,3395
 ecmp_bank,bench_window_start_ns,696
-ecmp_bank,cell_area_um2,3638.23
+ecmp_bank,cell_area_um2,3696.09
 ecmp_bank,core_area_um2,13993.7
 ecmp_bank,die_area_um2,14037.3
 ecmp_bank,excepted_endpoints,0
 ecmp_bank,exceptions,2
-ecmp_bank,hold_slack_ns,0.016538
+ecmp_bank,hold_slack_ns,0.016409
 ecmp_bank,period_ns,0.9
-ecmp_bank,power_mw,44.5802
-ecmp_bank,setup_slack_ns,0.045094
+ecmp_bank,power_mw,44.7118
+ecmp_bank,setup_slack_ns,0.059745
 ecmp_bank,synth_cells,19596
 ecmp_bank,timed_endpoints,20526
-ecmp_bank,wire_length_um,170787
+ecmp_bank,wire_length_um,171141
 ecmp_resolver,bench_cycles,4043
 ecmp_resolver,bench_hit_latency_cycles,15
 ecmp_resolver,bench_miss_ar_cycles_max,18
@@ -29,16 +29,16 @@ ecmp_resolver,bench_r_result_cycles_min,15
 ecmp_resolver,bench_results_per_kcycle,3000
 ecmp_resolver,bench_window_end_ns,3395
 ecmp_resolver,bench_window_start_ns,696
-ecmp_resolver,cell_area_um2,6269.5
+ecmp_resolver,cell_area_um2,6295.79
 ecmp_resolver,core_area_um2,219067
 ecmp_resolver,die_area_um2,221184
 ecmp_resolver,excepted_endpoints,140
 ecmp_resolver,exceptions,10
-ecmp_resolver,hold_slack_ns,0.015651
+ecmp_resolver,hold_slack_ns,0.014665
 ecmp_resolver,max_delays_ns,15.9
 ecmp_resolver,period_ns,0.9
-ecmp_resolver,power_mw,379.968
-ecmp_resolver,setup_slack_ns,0.012822
-ecmp_resolver,synth_cells,21542
+ecmp_resolver,power_mw,381.027
+ecmp_resolver,setup_slack_ns,0.011266
+ecmp_resolver,synth_cells,21555
 ecmp_resolver,timed_endpoints,41654
-ecmp_resolver,wire_length_um,586908
+ecmp_resolver,wire_length_um,569915

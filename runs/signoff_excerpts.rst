@@ -4,8 +4,30 @@ Sign-off excerpts
 Lines from the sign-off command's reports. Whole runs of each level are in
 the run records (*Bank: first clock tree, routing and sign-off*, *Top:
 first clock tree, routing and sign-off* and *Closure of both levels*); the
-runs below are CI's. The release runs are in *Release 1.0 run* and *Release
-1.1 run*.
+runs below are CI's. The release runs are in *Release 1.0 run*, *Release
+1.1 run* and *Release 1.2 run*.
+
+CI from a clean clone, commit ``176e088``
+-----------------------------------------
+
+``.ci/run`` from a fresh clone in the project's parent folder, with an empty
+HOME and ``JOBS=3``, beside the release builds of *Release 1.2 run*: exit 0 in 21 minutes 51 seconds (``ci: every step
+passed``). The lock check applied and passed at both levels. The commit has
+the spare-cell stage, its check and the south strip's grid, and its bank
+flow ran through the spare-cell stage to the routed views.
+
+Bank and top, lock, design, bench, coverage and mutants::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  coverage     3 of 3 items passed, 235 s
+    PASS  bench        15 of 15 items passed, 236 s
+    PASS  mutants      2 of 2 items passed, 347 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 9 s
+    PASS  bench        16 of 16 items passed, 165 s
+    PASS  coverage     3 of 3 items passed, 166 s
+    PASS  mutants      2 of 2 items passed, 633 s
 
 CI from a clean clone, commit ``62a9a60``
 -----------------------------------------
