@@ -975,9 +975,10 @@ new logic's nets, and their outputs join the nets that the change needs.
   included), fill and decap, taps, the power grid, pins, outline and core.
 - Judged by: sign-off's ``[frozen]`` check against the released database,
   keeping ``placement`` and ``base_layers`` (the same cells in the same
-  places, fill too), ``pins``, ``pin_order`` and ``outline``, with
-  ``layers`` the level's routing layers. The reconnected spares (``spare_*``)
-  stand under ``except``, with the change as the reason. The equivalence
+  places, fill too), ``pins``, ``pin_order`` and ``outline``; its ``layers``
+  key is set so that the routing layers stay free to change and nothing
+  below them does. The reconnected spares (``spare_*``) stand under
+  ``except``, with the change as the reason. The equivalence
   check then compares the ECO's netlist with the resynthesized RTL, and every
   other check of sign-off and of the project runs again on the patched
   layout.

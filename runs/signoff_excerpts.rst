@@ -7,6 +7,29 @@ first clock tree, routing and sign-off* and *Closure of both levels*); the
 runs below are CI's. The release runs are in *Release 1.0 run*, *Release
 1.1 run* and *Release 1.2 run*.
 
+CI from a clean clone, commit ``20c6023``
+-----------------------------------------
+
+``.ci/run`` from a fresh clone in the project's parent folder, with an empty
+HOME and ``JOBS=3``, beside the Release 1.2 run's sign-off of the top under
+the release bars and its second DRC sample: exit 0 in 24 minutes 43 seconds
+(``ci: every step passed``). The lock check applied and passed at both
+levels. The commit is the release commit ``596e260`` with the documents
+brought to its ``make signoff``.
+
+Bank and top, lock, design, bench, coverage and mutants::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 9 s
+    PASS  coverage     3 of 3 items passed, 239 s
+    PASS  bench        15 of 15 items passed, 242 s
+    PASS  mutants      2 of 2 items passed, 365 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        16 of 16 items passed, 177 s
+    PASS  coverage     3 of 3 items passed, 186 s
+    PASS  mutants      2 of 2 items passed, 723 s
+
 CI from a clean clone, commit ``176e088``
 -----------------------------------------
 
