@@ -107,7 +107,7 @@ top_VIEW_SDC = constraints/ecmp_resolver_view.sdc constraints/ecmp_resolver_cloc
 # pins.tcl, layers.tcl, pdn.tcl and place.tcl
 ecmp_resolver_FLOORPLAN_INPUTS = flow/top/outline.tcl flow/top/macro_placement.tcl flow/top/pin_places.tcl
 ecmp_resolver_PDN_INPUTS = flow/top/outline.tcl flow/top/reserved_tracks.tcl flow/top/supply_rc.tcl
-ecmp_resolver_PLACE_INPUTS = flow/top/outline.tcl flow/top/pin_places.tcl
+ecmp_resolver_PLACE_INPUTS = flow/top/pin_places.tcl
 
 # M5 strap pitch of the top's grid in um; empty keeps the platform's 2.16.
 export TOP_M5_PITCH ?=

@@ -13,6 +13,4 @@
 # centre, layer and size from flow/top/pin_places.tcl, which
 # scripts/pin_places.py wrote from that layout. The stage that places cells
 # runs this file again, which changes nothing.
-source $level_dir/outline.tcl
-clear_io_pin_constraints
 source $level_dir/pin_places.tcl
