@@ -24,6 +24,12 @@ A first release build of ``ae1013b`` was stopped during the top's DRC: its
 top had moved 476 of its 672 pins, which placement chose then. ``596e260``
 holds them.
 
+One commit after the release changes the layout flow without changing what
+it draws: ``b503697`` drops from the top's pin script the outline and the
+pin-constraint reset that the held pins no longer use. Rebuilt from synthesis, the top's floorplan and placement
+databases are byte for byte this build's, so no later stage reran and the
+routed DEF, database and GDS are the ones whose checksums stand below.
+
 Commands
 --------
 

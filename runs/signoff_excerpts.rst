@@ -7,6 +7,15 @@ first clock tree, routing and sign-off* and *Closure of both levels*); the
 runs below are CI's. The release runs are in *Release 1.0 run*, *Release
 1.1 run* and *Release 1.2 run*.
 
+CI from a clean clone, commit ``b503697``
+-----------------------------------------
+
+``.ci/run`` from a fresh clone in the project's parent folder, with an empty
+HOME and its default 12 jobs, on an otherwise idle machine: exit 0 in
+10 minutes 30 seconds (``ci: every step passed``), the lock check applied and
+passed at both levels. The commit follows the Release 1.2 run record with
+the top pin script's tidying (*Release 1.2 run*).
+
 CI from a clean clone, commit ``20c6023``
 -----------------------------------------
 
