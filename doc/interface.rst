@@ -206,7 +206,9 @@ Only the read channels exist. Every request is a single 16-byte beat.
    * - ``m_axi_rlast``
      - in
      - 1
-     - Expected 1 on every beat. It is not checked.
+     - Every read is one beat (ARLEN 0), so the slave drives 1 on every
+       beat. A beat with 0 is an error response, as one with ``m_axi_rresp``
+       other than 0. Release 1.2 and earlier ignore this input.
 
 APB slave
 ~~~~~~~~~
@@ -301,7 +303,8 @@ For a request with group ``g``, size ``n`` and hash ``h``:
 * The slice is the 16-byte word at byte address
   ``{TABLE_BASE, g, s, 4'b0000}`` in the external table. The result is member
   ``k`` of that word (bits ``[16k+15:16k]``) with status 0, or member 0 with
-  status 2 if the memory answered the read that filled it with an error.
+  status 2 if the memory answered the read that filled it with an error
+  response (``m_axi_rresp`` other than 0, or ``m_axi_rlast`` 0).
 
 The resolver handles a bad request in bank ``g[2:0]`` (as if its slice were
 0), so that it stays in order with its flow's other requests.
@@ -320,7 +323,8 @@ Result status
    * - 1
      - Bad size. ``member`` is 0.
    * - 2
-     - The table read returned an error response. ``member`` is 0.
+     - The table read returned an error response (``m_axi_rresp`` other
+       than 0, or ``m_axi_rlast`` 0). ``member`` is 0.
    * - 3
      - Never produced.
 
@@ -369,14 +373,23 @@ Each bank has one fill buffer. A beat whose bank has no free fill buffer
 waits in the resolver's R queue, and ``m_axi_rready`` stays low until the
 queue has room again. Responses for different entries may return in any order.
 
-* An error response installs nothing. Every request waiting on that entry
-  gets status 2, and the next request for the slice misses and reads it
-  again.
+* A slave returns exactly one beat for each read, with ``m_axi_rlast`` 1.
+* An error response installs nothing. A beat is an error response if
+  ``m_axi_rresp`` is other than 0 or ``m_axi_rlast`` is 0 (a truncated
+  burst). Every request waiting on that entry gets status 2, and the next
+  request for the slice misses and reads it again.
 * A response for an entry that is flagged for refetch (see commands) is
-  discarded, whether it is an error or not, and the slice is read again
-  with the same ARID. Its waiters get the result of the new read.
+  discarded, whether it is an error or not (``m_axi_rlast`` 0 included),
+  and the slice is read again with the same ARID. Its waiters get the
+  result of the new read.
 * A response whose ARID names an entry that is not waiting for a response
   is dropped without effect.
+* A slave that breaks the one-beat rule is not protected against. A
+  trailing beat that it sends after a beat with ``m_axi_rlast`` 0 carries
+  the same ARID; if that ARID has been issued again by then (a refetch, or
+  a new miss that reuses the entry), the trailing beat is taken as the
+  response to the new read, exactly as a response that crosses ``rst_n``
+  can be (see ``rst_n`` alone).
 
 Requests that meet on one slice:
 
@@ -389,6 +402,11 @@ Requests that meet on one slice:
    * - Two or more misses to one slice, back to back or not, while its read
        is in flight
      - One read. All requests get the same member data, in arrival order.
+   * - Two or more misses to one slice whose read is answered with an error
+       response (``m_axi_rresp`` other than 0, or ``m_axi_rlast`` 0)
+     - Nothing is installed. Every waiting request gets status 2 and member
+       0, in arrival order. The next request for the slice misses and reads
+       it again.
    * - A lookup in the cycle before its slice is installed
      - The lookup joins the entry and gets the installed data.
    * - A lookup after the slice is installed
@@ -416,7 +434,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0xEC3A0001.
+     - 0xEC3A0002 (Release 1.2.1; Release 1.2 and earlier read
+       0xEC3A0001).
    * - 0x004
      - ``TABLE_BASE``
      - RW
