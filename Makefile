@@ -11,6 +11,7 @@ include scripts/abstract.mk
 include scripts/handoff.mk
 include tb/scan/scan.mk tb/reset/reset.mk
 include tb/bench.mk
+include eco/eco.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
@@ -26,7 +27,9 @@ help:
 	@echo "make spares          spare cells of both routed levels (also spares-bad: the check on a broken layout)"
 	@echo "make handoff         hand-off views of both levels in build/handoff"
 	@echo "make abstract-check  the top's abstract for the chip, with the reserved M7 groups open, and its check"
-	@echo "make signoff         both levels from their sources to GDS, sign-off and the project's own checks"
+	@echo "make signoff         both levels from their sources to GDS, the top's metal-only change of Release 1.2.1,"
+	@echo "                     sign-off of the bank and the changed top, and the project's own checks"
+	@echo "make signoff-release-1.2  the same for Release 1.2's top, without the change"
 	@echo "make ci              what CI runs"
 
 # RTL lint
@@ -40,6 +43,7 @@ lint:
 ci-function:
 	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bank_function
 	$(SIGNOFF) run signoff/ecmp_resolver.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
+	$(MAKE) eco-function
 
 ci-early: build/ecmp_bank/4_place.def build/ecmp_resolver/1_synth.v
 	$(SIGNOFF) run signoff/ecmp_bank.toml -j $(JOBS) --early build/ecmp_bank/4_place.def --out $(CI_OUT)/bank_early
@@ -67,7 +71,29 @@ SIGNOFF_FAILED := build/signoff_failed.txt
 SIGNOFF_RECORD ?= --record
 signoff_level = set -o pipefail; $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) $(2) --out $(SIGNOFF_OUT)/$(1) 2>&1 \
 	| tee $(SIGNOFF_OUT)/$(1).log
+# What ships is the bank and the top of Release 1.2.1, which is the routed top
+# of Release 1.2 with the metal-only change of eco/.
 signoff:
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) bank-final bank-views bank-picture-final || echo bank-layout >> $(SIGNOFF_FAILED)
+	$(MAKE) top-final top-views || echo top-layout >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-synth eco-final eco-views eco-picture-routed || echo eco-layout >> $(SIGNOFF_FAILED)
+	$(call signoff_level,ecmp_bank,$(SIGNOFF_RECORD)) || echo signoff-ecmp_bank >> $(SIGNOFF_FAILED)
+	$(call signoff_level,ecmp_resolver_eco,$(SIGNOFF_RECORD)) || echo signoff-ecmp_resolver_eco >> $(SIGNOFF_FAILED)
+	$(MAKE) bank-scan-sim || echo bank-scan-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "make signoff: every level and check ran; see each sign-off verdict above"
+
+# picture of the changed top
+eco-picture-routed: $(ECO_BUILD)/final/ecmp_resolver.def flow/common/picture_routed.py
+	python3 flow/common/picture_routed.py $< $(ECO_BUILD)/final/ecmp_resolver_routed.png \
+		$(ecmp_resolver_PICTURE_WIDTH) $(ecmp_resolver_LEFS) > $(ECO_BUILD)/logs/picture_routed.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/logs/picture_routed.log; exit 1)
+	@echo "picture: $(ECO_BUILD)/final/ecmp_resolver_routed.png"
+
+# Release 1.2's own top, as it was signed off, with its own checks
+signoff-release-1.2:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) bank-final bank-views bank-picture-final || echo bank-layout >> $(SIGNOFF_FAILED)
 	$(MAKE) top-final top-views top-picture-routed || echo top-layout >> $(SIGNOFF_FAILED)
@@ -78,8 +104,8 @@ signoff:
 	$(MAKE) reset-sim || echo reset-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) layout-targets || echo layout-targets >> $(SIGNOFF_FAILED)
 	$(MAKE) abstract-check || echo abstract-check >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "make signoff: every level and check ran; see each sign-off verdict above"
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-release-1.2: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "make signoff-release-1.2: every level and check ran; see each sign-off verdict above"
 
 # Hand-off views of each level, gathered from the build that was signed off:
 # the routed database, DEF, GDS, netlist, the flow's SPEF and sign-off's SPEF
@@ -117,4 +143,4 @@ handoff: bank-final bank-views top-final top-views handoff-sdc-check abstract-ch
 	cp $(ABSTRACT_CHIP_LEF) $(HANDOFF)/ecmp_resolver/ecmp_resolver.lef
 	@ls -l $(HANDOFF)/*
 
-.PHONY: handoff signoff
+.PHONY: handoff signoff signoff-release-1.2 eco-picture-routed
