@@ -80,6 +80,7 @@ signoff:
 	$(MAKE) eco-synth eco-final eco-views eco-picture-routed || echo eco-layout >> $(SIGNOFF_FAILED)
 	$(call signoff_level,ecmp_bank,$(SIGNOFF_RECORD)) || echo signoff-ecmp_bank >> $(SIGNOFF_FAILED)
 	$(call signoff_level,ecmp_resolver_eco,$(SIGNOFF_RECORD)) || echo signoff-ecmp_resolver_eco >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-arrival || echo eco-arrival >> $(SIGNOFF_FAILED)
 	$(MAKE) bank-scan-sim || echo bank-scan-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
@@ -91,6 +92,30 @@ eco-picture-routed: $(ECO_BUILD)/final/ecmp_resolver.def flow/common/picture_rou
 		$(ecmp_resolver_PICTURE_WIDTH) $(ecmp_resolver_LEFS) > $(ECO_BUILD)/logs/picture_routed.log 2>&1 \
 		|| (tail -20 $(ECO_BUILD)/logs/picture_routed.log; exit 1)
 	@echo "picture: $(ECO_BUILD)/final/ecmp_resolver_routed.png"
+
+# Clock arrival of the changed top at SS, TT and FF, with sign-off's
+# parasitics of each corner: every used spare flip-flop stands within 30 ps
+# of the mean, and the RLAST input's setup and hold slack is listed.
+ECO_ARRIVAL_OUT := $(ECO_BUILD)/arrival
+eco-arrival:
+	@mkdir -p $(ECO_ARRIVAL_OUT)/logs
+	@test -s $(ECO_BUILD)/used_spares.txt || { echo "no $(ECO_BUILD)/used_spares.txt"; exit 1; }
+	@status=0; for corner in ss tt ff; do \
+	    libs="$(TARGETS_LIBS_ss) $(BANK_LIB_ss)"; \
+	    if [ $$corner = tt ]; then libs="$(TARGETS_LIBS_tt) $(BANK_LIB_tt)"; fi; \
+	    if [ $$corner = ff ]; then libs="$(TARGETS_LIBS_ff) $(BANK_LIB_ff)"; fi; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) ARRIVAL_LEVEL=ecmp_resolver ARRIVAL_CORNER=$$corner \
+	    ARRIVAL_DEF=$(ECO_BUILD)/final/ecmp_resolver.def \
+	    ARRIVAL_SPEF=$(SIGNOFF_OUT)/ecmp_resolver_eco/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	    ARRIVAL_SDC=constraints/ecmp_resolver_func.sdc ARRIVAL_REPORT=$(ECO_ARRIVAL_OUT)/clock_arrival_$$corner.rpt \
+	    ARRIVAL_LEFS="$(TARGETS_CELL_LEFS) $(TARGETS_BANK_LEF)" ARRIVAL_LIBS="$$libs" \
+	    ARRIVAL_WATCH="$$(grep -E '_dff[0-9]+$$' $(ECO_BUILD)/used_spares.txt | tr '\n' ' ')" ARRIVAL_LIMIT=30 \
+	    ARRIVAL_PORTS=m_axi_rlast \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/clock_arrival.tcl > $(ECO_ARRIVAL_OUT)/logs/$$corner.log 2>&1 \
+	    || status=1; \
+	    grep -E '^(RESULT|PASS|FAIL|PORT|Error)' $(ECO_ARRIVAL_OUT)/logs/$$corner.log; \
+	    grep -q '^PASS arrival' $(ECO_ARRIVAL_OUT)/logs/$$corner.log || status=1; \
+	done; exit $$status
 
 # Release 1.2's own top, as it was signed off, with its own checks
 signoff-release-1.2:
@@ -143,4 +168,4 @@ handoff: bank-final bank-views top-final top-views handoff-sdc-check abstract-ch
 	cp $(ABSTRACT_CHIP_LEF) $(HANDOFF)/ecmp_resolver/ecmp_resolver.lef
 	@ls -l $(HANDOFF)/*
 
-.PHONY: handoff signoff signoff-release-1.2 eco-picture-routed
+.PHONY: handoff signoff signoff-release-1.2 eco-picture-routed eco-arrival

@@ -5,7 +5,9 @@
 # how the mode constraints' port-budget procedures count the mean clock
 # arrival; they are read from the constraints' own sourced file.
 # env: ARRIVAL_LEVEL, ARRIVAL_CORNER, ARRIVAL_DEF, ARRIVAL_SPEF, ARRIVAL_SDC,
-#      ARRIVAL_LEFS, ARRIVAL_LIBS, ARRIVAL_REPORT, PLATFORM_DIR
+#      ARRIVAL_LEFS, ARRIVAL_LIBS, ARRIVAL_REPORT, PLATFORM_DIR; optional
+#      ARRIVAL_WATCH (registers held within ARRIVAL_LIMIT ps of the mean) and
+#      ARRIVAL_PORTS (input ports whose paths' slack is listed)
 foreach name {ARRIVAL_LEVEL ARRIVAL_CORNER ARRIVAL_DEF ARRIVAL_SPEF ARRIVAL_SDC ARRIVAL_LEFS ARRIVAL_LIBS ARRIVAL_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { puts "FAIL clock arrival: $name is not set"; exit 1 }
 }
@@ -80,4 +82,39 @@ foreach pin [get_pins -quiet u_bank*/clk] {
         puts $out $line
     }
 }
+# registers under watch, such as those of a metal-only change
+set failed 0
+if {[info exists ::env(ARRIVAL_WATCH)] && $::env(ARRIVAL_WATCH) ne ""} {
+    set limit $::env(ARRIVAL_LIMIT)
+    dict for {clock pins} $found {
+        set times [lmap corners [dict values $pins] {lindex [dict values $corners] 0}]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict for {pin corners} $pins {
+            set inst [get_full_name [$pin instance]]
+            if {$inst ni $::env(ARRIVAL_WATCH)} continue
+            set t [lindex [dict values $corners] 0]
+            set line "WATCH $level $corner $inst $clock [ps $t] ps, [ps [expr {$t - $mean}]] ps from the mean [ps $mean] ps"
+            puts $out $line
+            if {abs($t - $mean) * 1e12 > $limit} {
+                puts "FAIL arrival: $line, over $limit ps"
+                set failed 1
+            } else {
+                puts "PASS arrival: $line"
+            }
+        }
+    }
+}
+if {[info exists ::env(ARRIVAL_PORTS)]} {
+    foreach port $::env(ARRIVAL_PORTS) {
+        foreach {delay kind} {max setup min hold} {
+            set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $delay] 0]
+            if {$path eq ""} { puts "FAIL arrival: no timed path from $port"; set failed 1; continue }
+            set slack [format %.1f [get_property $path slack]]
+            set line "PORT $level $corner $port $kind slack $slack ps to [get_full_name [get_property $path endpoint]]"
+            puts $line
+            puts $out $line
+        }
+    }
+}
 close $out
+exit $failed
