@@ -142,30 +142,43 @@ HANDOFF := build/handoff
 $(SIGNOFF_OUT)/ecmp_bank/report.json: build/ecmp_bank/final/ecmp_bank.def build/ecmp_bank/final/ecmp_bank.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	$(call signoff_level,ecmp_bank,)
-$(SIGNOFF_OUT)/ecmp_resolver/report.json: build/ecmp_resolver/final/ecmp_resolver.def \
-		build/ecmp_resolver/final/ecmp_resolver.gds $(SIGNOFF_OUT)/ecmp_bank/report.json
+$(SIGNOFF_OUT)/ecmp_resolver_eco/report.json: $(ECO_BUILD)/final/ecmp_resolver.def \
+		$(ECO_BUILD)/final/ecmp_resolver.gds $(SIGNOFF_OUT)/ecmp_bank/report.json
 	@mkdir -p $(SIGNOFF_OUT)
-	$(call signoff_level,ecmp_resolver,)
+	$(call signoff_level,ecmp_resolver_eco,)
 
-HANDOFF_SIGNOFF := $(SIGNOFF_OUT)/ecmp_bank/report.json $(SIGNOFF_OUT)/ecmp_resolver/report.json
+# What ships at the top is the changed top of Release 1.2.1: its views, its
+# sign-off, its constraints, rule report and chip abstract.
+HANDOFF_FINAL_ecmp_bank := build/ecmp_bank/final
+HANDOFF_FINAL_ecmp_resolver := $(ECO_BUILD)/final
+HANDOFF_REPORT_ecmp_bank := ecmp_bank
+HANDOFF_REPORT_ecmp_resolver := ecmp_resolver_eco
+HANDOFF_SDC_ecmp_bank := $(HANDOFF_SDC_OUT)/ecmp_bank
+HANDOFF_SDC_ecmp_resolver := $(ECO_HANDOFF_SDC_OUT)/ecmp_resolver
+HANDOFF_RULES_ecmp_bank := $(ECO_TARGETS_OUT)/rules_ecmp_bank.rpt
+HANDOFF_RULES_ecmp_resolver := $(ECO_TARGETS_OUT)/rules_ecmp_resolver.rpt
+handoff_level = out=$(HANDOFF)/$(1); mkdir -p $$out/constraints $$out/signoff; \
+	cp $(HANDOFF_FINAL_$(1))/$(1).{odb,def,gds,v,spef} $(HANDOFF_FINAL_$(1))/$(1)_{ss,tt,ff}.lib $$out/; \
+	for corner in SS TT FF; do \
+	    cp $(SIGNOFF_OUT)/$(HANDOFF_REPORT_$(1))/parasitics/$$corner.spef $$out/$(1)_signoff_$${corner,,}.spef; \
+	done; \
+	cp $(HANDOFF_SDC_$(1))/*.sdc $$out/; \
+	cp constraints/$(1)_{func,shift,clock,ports,view}.sdc $$out/constraints/; \
+	cp $(HANDOFF_RULES_$(1)) $$out/; \
+	cp $(SIGNOFF_OUT)/$(HANDOFF_REPORT_$(1))/report.json $$out/signoff/; \
+	cp $(SIGNOFF_OUT)/$(HANDOFF_REPORT_$(1)).log $$out/signoff/summary.txt; \
+	grep -H '^SIGNOFF ' $$out/signoff/summary.txt;
+
+HANDOFF_SIGNOFF := $(SIGNOFF_OUT)/ecmp_bank/report.json $(SIGNOFF_OUT)/ecmp_resolver_eco/report.json
 # The top's abstract is the chip's, with the reserved M7 groups open.
-handoff: bank-final bank-views top-final top-views handoff-sdc-check abstract-check rule-report $(HANDOFF_SIGNOFF)
+handoff: bank-final bank-views eco-final eco-views eco-handoff-sdc eco-abstract-check $(HANDOFF_SIGNOFF)
+	$(MAKE) $(addprefix handoff-sdc-check/,$(call handoff_sdc_names,ecmp_bank))
+	$(MAKE) rule-report TARGETS_TOP=$(ECO_BUILD)/final TARGETS_OUT=$(ECO_TARGETS_OUT)
 	@rm -rf $(HANDOFF)
-	@set -e; for level in ecmp_bank ecmp_resolver; do \
-	    out=$(HANDOFF)/$$level; mkdir -p $$out/constraints $$out/signoff; \
-	    cp build/$$level/final/$$level.{odb,def,gds,v,spef} build/$$level/final/$${level}_{ss,tt,ff}.lib $$out/; \
-	    for corner in SS TT FF; do \
-	        cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $$out/$${level}_signoff_$${corner,,}.spef; \
-	    done; \
-	    cp $(HANDOFF_SDC_OUT)/$$level/*.sdc $$out/; \
-	    cp constraints/$${level}_{func,shift,clock,ports,view}.sdc $$out/constraints/; \
-	    cp $(TARGETS_OUT)/rules_$$level.rpt $$out/; \
-	    cp $(SIGNOFF_OUT)/$$level/report.json $$out/signoff/; \
-	    cp $(SIGNOFF_OUT)/$$level.log $$out/signoff/summary.txt; \
-	    grep -H '^SIGNOFF ' $$out/signoff/summary.txt; \
-	done
+	@set -e; $(call handoff_level,ecmp_bank) $(call handoff_level,ecmp_resolver)
 	cp build/ecmp_bank/final/ecmp_bank.lef $(HANDOFF)/ecmp_bank/
-	cp $(ABSTRACT_CHIP_LEF) $(HANDOFF)/ecmp_resolver/ecmp_resolver.lef
+	cp $(ECO_BUILD)/chip/ecmp_resolver_chip.lef $(HANDOFF)/ecmp_resolver/ecmp_resolver.lef
+	cp $(ECO_BUILD)/used_spares.txt $(HANDOFF)/ecmp_resolver/
 	@ls -l $(HANDOFF)/*
 
 .PHONY: handoff signoff signoff-release-1.2 eco-picture-routed eco-arrival

@@ -110,3 +110,164 @@ eco-views: $(ECO_BUILD)/final/ecmp_resolver_ss.lib $(ECO_BUILD)/final/ecmp_resol
 	$(ECO_BUILD)/final/ecmp_resolver_ff.lib $(ECO_BUILD)/final/ecmp_resolver.lef
 
 .PHONY: eco-layout eco-final eco-views
+
+# The patched testbench against the released RTL, which ignores RLAST and
+# reads ID 0xEC3A0001. rlast_refetch is left out: a flagged read's beat is
+# discarded whatever its RLAST, so the released RTL passes its own checks and
+# fails it only on the ID read that ends every run.
+ECO_BAD := $(ECO_BUILD)/bench_bad
+ECO_BAD_BIN := $(ECO_BAD)/obj/Vecmp_tb
+
+eco-bench-bad: $(ECO_STAMP)
+	@mkdir -p $(ECO_BAD)/logs
+	@$(MAKE) --no-print-directory BENCH_DIR=$(ECO_BAD) \
+		BENCH_SOURCES="$(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))" bench-build
+	@$(call bench_refuses,$(ECO_BAD_BIN),+test=rlast_error,$(ECO_BAD)/logs/rlast_error.log,waiter of a read answered with RLAST 0)
+	@$(call bench_refuses,$(ECO_BAD_BIN),+test=rlast_merged,$(ECO_BAD)/logs/rlast_merged.log,merged waiter of a read answered with RLAST 0)
+	@$(call bench_refuses,$(ECO_BAD_BIN),+test=id_read,$(ECO_BAD)/logs/id_read.log,ID read ec3a0001)
+	@echo "the patched bench refused the released RTL in rlast_error, rlast_merged and id_read"
+
+.PHONY: eco-bench-bad
+
+# Checks of the changed top: the project's own checks, run through the
+# released targets with the changed top's views as inputs and reports in
+# folders of their own. The bank's views and the released top's reports stay
+# as they are.
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_SPARES_USED := $(ECO_BUILD)/used_spares.txt
+ECO_TARGETS_OUT := build/targets_eco
+
+# closing line of a check
+eco_result = && echo "PASS $@" || { echo "FAIL $@"; exit 1; }
+
+# scan shift of every chain, the banks' included
+eco-scan-sim:
+	@$(MAKE) --no-print-directory top-scan-sim SCAN_DIR=$(ECO_BUILD)/scan SCAN_TOP_NETLIST=$(ECO_FINAL)/ecmp_resolver.v \
+		$(eco_result)
+
+# four-state reset of the patched RTL
+eco-reset-sim: $(ECO_STAMP)
+	@$(MAKE) --no-print-directory reset-sim RESET_DIR=$(ECO_BUILD)/reset \
+		RESET_BANK_RTL="$(addprefix $(ECO_SRC)/,$(RESET_BANK_RTL))" RESET_TOP_RTL="$(addprefix $(ECO_SRC)/,$(RESET_TOP_RTL))" \
+		RESET_MODELS="$(addprefix $(ECO_SRC)/,$(RESET_MODELS))" $(eco_result)
+
+# Layout targets, the spare cells with the list of those that the change
+# took. The bank's utilization is measured on its placed DEF as released.
+eco_spares_used = SPARES_USED_ecmp_resolver=$(ECO_SPARES_USED)
+eco_targets_inputs = TARGETS_TOP=$(ECO_FINAL) TARGETS_OUT=$(ECO_TARGETS_OUT)
+
+eco-layout-targets:
+	@$(eco_spares_used) $(MAKE) --no-print-directory layout-targets $(eco_targets_inputs) $(eco_result)
+
+# The spares target shows its reports only when both levels pass, so the
+# top's is shown here on a failure.
+eco-spares:
+	@$(eco_spares_used) $(MAKE) --no-print-directory spares $(eco_targets_inputs); code=$$?; \
+		if [ $$code -ne 0 ]; then grep -v '^  [A-Za-z_]*: ' $(ECO_TARGETS_OUT)/spares_ecmp_resolver.rpt; fi; \
+		test $$code -eq 0 $(eco_result)
+
+# The spare-cell check must refuse a list without the first used spare and
+# with a spare that no change took.
+ECO_SPARES_BAD := $(ECO_TARGETS_OUT)/spares_bad
+ECO_SPARES_UNTAKEN := spare_c24_inv2
+eco-spares-bad:
+	@rm -rf $(ECO_SPARES_BAD) && mkdir -p $(ECO_SPARES_BAD)/logs
+	@if grep -qx $(ECO_SPARES_UNTAKEN) $(ECO_SPARES_USED); then echo "FAIL $@: $(ECO_SPARES_UNTAKEN) is in use"; exit 1; fi
+	@{ sed 1d $(ECO_SPARES_USED) && echo $(ECO_SPARES_UNTAKEN); } > $(ECO_SPARES_BAD)/used_spares.txt
+	@echo "case: $$(head -1 $(ECO_SPARES_USED)) left off the list, $(ECO_SPARES_UNTAKEN) added"
+	@if TARGETS_LEFS="$(TARGETS_LEFS)" RULES_LIBS="$(TARGETS_LIBS_ss)" SPARES_LEVEL=ecmp_resolver \
+		SPARES_DEF=$(ECO_FINAL)/ecmp_resolver.def SPARES_REPORT=$(ECO_SPARES_BAD)/spares_ecmp_resolver.rpt \
+		SPARES_USED_ecmp_resolver=$(ECO_SPARES_BAD)/used_spares.txt \
+		$(PNR_RUN) -log $(ECO_SPARES_BAD)/logs/spares_ecmp_resolver.log scripts/check_spares.tcl > /dev/null; then \
+		echo "FAIL $@: the spare-cell check passed the wrong list"; exit 1; fi
+	@for rule in spare_ties spare_outputs spare_used; do \
+		grep "^FAIL $$rule: ecmp_resolver:" $(ECO_SPARES_BAD)/logs/spares_ecmp_resolver.log \
+		|| { echo "FAIL $@: no failure of $$rule"; exit 1; }; done
+	@echo "PASS $@"
+
+# Floorplan and scan rules on the routed database. A plain flop passes only
+# as a listed spare behind a scan mux on a chain, or as an unused spare.
+ECO_CHECK_OUT := $(ECO_BUILD)/check_floorplan
+eco_check_floorplan = $(top_ENV) FLOW_CHECK_DB=$(1) FLOW_CHECK_SETTINGS=flow/top/layers.tcl \
+	$(eco_spares_used) $(PNR_RUN) -log $(2) scripts/check_floorplan.tcl > /dev/null
+
+eco-check-floorplan:
+	@mkdir -p $(ECO_CHECK_OUT)
+	@$(call eco_check_floorplan,$(ECO_FINAL)/ecmp_resolver.odb,$(ECO_CHECK_OUT)/check_floorplan.log); code=$$?; \
+		grep -E '^(pass|FAIL|Error|floorplan check)' $(ECO_CHECK_OUT)/check_floorplan.log; test $$code -eq 0 $(eco_result)
+
+# The rule must refuse a copy whose scan mux takes its select A1 from the
+# cluster's high tie. The copy is made by the Tcl below, written out first.
+ECO_CHECK_BAD := $(ECO_CHECK_OUT)/bad
+define eco_bad_mux_case
+foreach lef $$::env(FLOW_LEFS) {
+    read_lef $$lef
+}
+read_db $$::env(FLOW_CASE_IN)
+set block [ord::get_db_block]
+set mux [$$block findInst spare_c09_aoi22]
+set tie [$$block findNet spare_c09_hi]
+set select [$$mux findITerm A1]
+if {$$mux eq "NULL" || $$tie eq "NULL" || [$$select getNet] eq "NULL"} {
+    error "no spare_c09_aoi22 on a net at A1, or no spare_c09_hi"
+}
+puts "case: spare_c09_aoi22/A1 moved from [[$$select getNet] getName] to spare_c09_hi"
+$$mux setDoNotTouch 0
+$$tie setDoNotTouch 0
+$$select disconnect
+$$select connect $$tie
+write_db $$::env(FLOW_CASE_OUT)
+endef
+
+$(ECO_CHECK_BAD):
+	@mkdir -p $@
+
+eco-check-floorplan-bad: | $(ECO_CHECK_BAD)
+	@$(file >$(ECO_CHECK_BAD)/mux_case.tcl,$(eco_bad_mux_case))
+	@$(top_ENV) FLOW_CASE_IN=$(ECO_FINAL)/ecmp_resolver.odb FLOW_CASE_OUT=$(ECO_CHECK_BAD)/ecmp_resolver.odb \
+		$(PNR_RUN) -log $(ECO_CHECK_BAD)/make_case.log $(ECO_CHECK_BAD)/mux_case.tcl > /dev/null \
+		|| { echo "FAIL $@: the broken copy was not made"; exit 1; }
+	@grep '^case:' $(ECO_CHECK_BAD)/make_case.log
+	@if $(call eco_check_floorplan,$(ECO_CHECK_BAD)/ecmp_resolver.odb,$(ECO_CHECK_BAD)/check_floorplan.log); then \
+		echo "FAIL $@: the floorplan check passed a flop behind a mux without a scan_en select"; exit 1; fi
+	@grep '^FAIL scan_flops: spare_c09_dff0 ' $(ECO_CHECK_BAD)/check_floorplan.log \
+		|| { echo "FAIL $@: no failure of scan_flops on spare_c09_dff0"; exit 1; }
+	@echo "PASS $@"
+
+# The chip's abstract, written afresh from the changed top's final views
+eco-abstract-check:
+	@$(MAKE) --no-print-directory abstract-check ABSTRACT_OUT=$(ECO_BUILD)/abstract ABSTRACT_LEVEL=$(ECO_FINAL) \
+		ABSTRACT_CHIP_LEF=$(ECO_BUILD)/chip/ecmp_resolver_chip.lef $(eco_result)
+
+# Stand-alone constraints of the changed top, written afresh on every call.
+# The routed views are taken as they stand (-o): the flow's stage rules are
+# not started from here.
+ECO_HANDOFF_SDC_OUT := $(ECO_BUILD)/handoff_sdc
+ECO_HANDOFF_SDC_VIEWS := $(ECO_FINAL)/ecmp_resolver.def $(ECO_FINAL)/ecmp_resolver.spef \
+	$(BANK_LIB_ss) $(BANK_LIB_tt) $(BANK_LIB_ff) $(BANK_LEF)
+eco-handoff-sdc:
+	@rm -rf $(ECO_HANDOFF_SDC_OUT)
+	@for view in $(ECO_HANDOFF_SDC_VIEWS); do test -f $$view || { echo "FAIL $@: no $$view"; exit 1; }; done
+	@$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_HANDOFF_SDC_VIEWS)) HANDOFF_SDC_OUT=$(ECO_HANDOFF_SDC_OUT) \
+		HANDOFF_SDC_WORK=$(ECO_BUILD)/handoff_sdc_check HANDOFF_SDC_FINAL_ecmp_resolver=$(ECO_FINAL) \
+		$(addprefix handoff-sdc-check/,$(call handoff_sdc_names,ecmp_resolver)) $(eco_result)
+
+# Every check of the changed top. It goes on past a failure and lists every
+# one at the end.
+ECO_CHECKS_FAILED := $(ECO_BUILD)/checks_failed.txt
+eco-checks:
+	@mkdir -p $(ECO_BUILD) && rm -f $(ECO_CHECKS_FAILED)
+	$(MAKE) eco-scan-sim || echo eco-scan-sim >> $(ECO_CHECKS_FAILED)
+	$(MAKE) eco-reset-sim || echo eco-reset-sim >> $(ECO_CHECKS_FAILED)
+	$(MAKE) eco-layout-targets || echo eco-layout-targets >> $(ECO_CHECKS_FAILED)
+	$(MAKE) eco-spares || echo eco-spares >> $(ECO_CHECKS_FAILED)
+	$(MAKE) eco-spares-bad || echo eco-spares-bad >> $(ECO_CHECKS_FAILED)
+	$(MAKE) eco-check-floorplan || echo eco-check-floorplan >> $(ECO_CHECKS_FAILED)
+	$(MAKE) eco-check-floorplan-bad || echo eco-check-floorplan-bad >> $(ECO_CHECKS_FAILED)
+	$(MAKE) eco-abstract-check || echo eco-abstract-check >> $(ECO_CHECKS_FAILED)
+	$(MAKE) eco-handoff-sdc || echo eco-handoff-sdc >> $(ECO_CHECKS_FAILED)
+	@if [ -s $(ECO_CHECKS_FAILED) ]; then echo "make eco-checks: failed: $$(tr '\n' ' ' < $(ECO_CHECKS_FAILED))"; exit 1; fi
+	@echo "make eco-checks: every check of the changed top passed"
+
+.PHONY: eco-scan-sim eco-reset-sim eco-layout-targets eco-spares eco-spares-bad eco-check-floorplan \
+	eco-check-floorplan-bad eco-abstract-check eco-handoff-sdc eco-checks

@@ -124,6 +124,22 @@ proc ungated_clk {net} {
     return 0
 }
 
+# A spare used as a buffer or an inverter of A: a NAND's other inputs are
+# tied high and a NOR's low, so that A alone passes.
+proc single_input {cluster kind} {
+    set cell [spare $cluster $kind]
+    foreach iterm [$cell getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || $pin eq "A"} continue
+        switch -glob $kind {
+            nand* { connect $cell $pin [find_net spare_${cluster}_hi] }
+            nor* { connect $cell $pin [find_net spare_${cluster}_lo] }
+            default { error "eco: $kind cannot pass A alone" }
+        }
+    }
+    return $cell
+}
+
 # Registers by the names that synthesis gave them, without the escapes
 set registers {}
 foreach inst [$block getInsts] {
@@ -172,21 +188,10 @@ if {[llength [$port_net getITerms]] != 0} { error "eco: m_axi_rlast has loads al
 connect $port_buffer A $port_net
 set net [new_net rlast_buffered]
 connect $port_buffer Y $net
-# A NAND or NOR of the delay passes A alone, its other inputs tied to the
-# level that lets it through.
 set stage 0
 set inversions 0
 foreach kind $rlast_hold_delay {
-    set cell [spare $rlast_port_cluster $kind]
-    foreach iterm [$cell getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![$iterm isInputSignal] || $pin eq "A"} continue
-        switch -glob $kind {
-            nand* { connect $cell $pin [find_net spare_${rlast_port_cluster}_hi] }
-            nor* { connect $cell $pin [find_net spare_${rlast_port_cluster}_lo] }
-            default { error "eco: $kind cannot serve as a delay" }
-        }
-    }
+    set cell [single_input $rlast_port_cluster $kind]
     if {[regexp {^(inv|nand|nor)} $kind]} { incr inversions }
     connect $cell A $net
     set net [new_net rlast_delayed_[incr stage]]
@@ -238,7 +243,7 @@ set loads [lmap iterm [$beat_ok_old getITerms] {
     list [$iterm getInst] [[$iterm getMTerm] getName]
 }]
 puts "eco: [$both getName] ([[$both getMaster] getName]) forms the RRESP term for [llength $loads] loads"
-set error_inverter [spare $error_cluster inv2]
+set error_inverter [single_input $error_cluster $error_inverter_kind]
 set error_gate [spare $error_cluster nor2]
 set beat_ok [new_net beat_ok]
 foreach load $loads {
@@ -294,7 +299,7 @@ set bit0_old [pin_net $bit0 D]
 set bit1_old [pin_net $bit1 D]
 set xor [spare $id_cluster xor2]
 set xnor [spare $id_cluster xnor2]
-set read_inverter [spare $id_cluster inv2]
+set read_inverter [single_input $id_cluster $id_inverter_kind]
 connect $xor A $bit0_old
 connect $xor B $id_read
 set net [new_net apb_prdata_0_next]

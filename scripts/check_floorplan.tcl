@@ -350,8 +350,10 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
+# Fill and decap of a routed level may stand in the free sites.
 set rows {}
 foreach inst $cells {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     lassign [$inst getLocation] x y
     dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
 }
@@ -380,30 +382,13 @@ if {$crowded > 10} {
     pass padding "$padded cells keep one site free on each side"
 }
 
-# scan: no plain flop, and every scan flop on one of the chains
+# scan: no plain flop, and every scan flop on one of the chains. After a
+# metal-only change, a spare flop listed in SPARES_USED_<level> may stand on a
+# chain behind a scan mux of spare gates; the other spare flops stay tied and
+# open.
 set plain {}
 foreach cell [get_lib_cells -filter "is_sequential == 1 && is_clock_gate == 0 && is_macro == 0" */*] {
     dict set plain [get_name $cell] 1
-}
-set scan_flops 0
-set plain_flops 0
-foreach inst $cells {
-    set master [$inst getMaster]
-    if {[$master findMTerm SI] ne "NULL"} {
-        incr scan_flops
-    } elseif {[dict exists $plain [$master getName]]} {
-        incr plain_flops
-        if {$plain_flops <= 10} {
-            fail scan_flops "[$inst getName] is a plain flop ([$master getName])"
-        }
-    }
-}
-if {$plain_flops > 10} {
-    fail scan_flops "$plain_flops plain flops in all"
-} elseif {!$scan_flops} {
-    fail scan_flops "no scan flop"
-} elseif {!$plain_flops} {
-    pass scan_flops "$scan_flops scan flops, no plain flop"
 }
 
 # Repair may have put buffers or inverter pairs on a chain's nets, so each
@@ -412,6 +397,243 @@ set passing {}
 foreach cell [get_lib_cells -filter "is_buffer == 1 || is_inverter == 1" */*] {
     dict set passing [get_name $cell] 1
 }
+set inverting {}
+foreach cell [get_lib_cells -filter "is_inverter == 1" */*] {
+    dict set inverting [get_name $cell] 1
+}
+
+proc driven_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+# used spares
+set used {}
+set used_file [expr {[info exists ::env(SPARES_USED_$level)] ? $::env(SPARES_USED_$level) : ""}]
+if {$used_file ne ""} {
+    if {[catch {open $used_file} handle]} {
+        fail scan_flops "the list of used spares $used_file cannot be read"
+    } else {
+        foreach name [split [read $handle] "\n"] {
+            if {[string trim $name] ne ""} {
+                dict set used [string trim $name] 1
+            }
+        }
+        close $handle
+    }
+}
+
+# scan_en's nets through buffers and inverters, each with its value in shift
+set scan_enable {}
+set bterm [$block findBTerm scan_en]
+if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    set queue [list [list [$bterm getNet] 1]]
+    for {set i 0} {$i < [llength $queue]} {incr i} {
+        lassign [lindex $queue $i] net value
+        if {[dict exists $scan_enable [$net getName]]} continue
+        dict set scan_enable [$net getName] $value
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal] || ![dict exists $passing $master]} continue
+            foreach output [driven_nets [$iterm getInst]] {
+                lappend queue [list $output [expr {$value ^ [dict exists $inverting $master]}]]
+            }
+        }
+    }
+}
+
+# value of a Liberty function, for a dict of pin values
+proc logic {function values} {
+    set text [regsub -all {[A-Za-z_]\w*} $function {[dict get $values &]}]
+    return [expr [subst [string map {* && & && + || | ||} $text]]]
+}
+
+proc output_function {iterm} {
+    set pin [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+    return [expr {$pin eq "" ? "" : [get_property [lindex $pin 0] function]}]
+}
+
+# value of a net that a tie cell drives, or empty
+proc tie_value {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [output_function $iterm] in {0 1}} {
+            return [output_function $iterm]
+        }
+    }
+    return ""
+}
+
+# The scan mux of a plain flop is the gate that drives its D, through buffers
+# and inverters, with an input on a scan_en net and one other input, the scan
+# data, that the output follows in shift mode and ignores in functional mode.
+# Returns the gate and the scan data pin, or no gate and the reason.
+proc scan_mux {flop} {
+    set data [$flop findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        return [list "" "its D is open"]
+    }
+    set net [$data getNet]
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list "" "nothing drives its D"]
+        }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {![dict exists $::passing $master]} break
+        set net ""
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "" || $net eq "NULL"} {
+            return [list "" "[$gate getName] before its D has an open input"]
+        }
+    }
+
+    # each input fixed in shift and functional mode, or free
+    set fixed {}
+    set free {}
+    set selects 0
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set input [$iterm getNet]
+        if {$input ne "NULL" && [dict exists $::scan_enable [$input getName]]} {
+            set value [dict get $::scan_enable [$input getName]]
+            dict set fixed $pin [list $value [expr {!$value}]]
+            incr selects
+        } elseif {$input ne "NULL" && [set tie [tie_value $input]] ne ""} {
+            dict set fixed $pin [list $tie $tie]
+        } else {
+            lappend free $pin
+        }
+    }
+    if {!$selects} {
+        return [list "" "[$gate getName] ($master) before its D has no input on a scan_en net"]
+    }
+    set function [output_function $driver]
+    set scan_data {}
+    foreach pin $free {
+        set others [lsearch -all -inline -not -exact $free $pin]
+        set follows 1
+        set ignores 1
+        for {set pattern 0} {$pattern < (1 << [llength $others])} {incr pattern} {
+            foreach mode {0 1} {
+                set values {}
+                dict for {name pair} $fixed {
+                    dict set values $name [lindex $pair $mode]
+                }
+                set bit 0
+                foreach name $others {
+                    dict set values $name [expr {($pattern >> $bit) & 1}]
+                    incr bit
+                }
+                if {[catch {
+                    set low [logic $function [dict replace $values $pin 0]]
+                    set high [logic $function [dict replace $values $pin 1]]
+                }]} {
+                    return [list "" "the function of [$gate getName] ($master) cannot be read"]
+                }
+                if {$mode == 0 && $low == $high} {
+                    set follows 0
+                }
+                if {$mode == 1 && $low != $high} {
+                    set ignores 0
+                }
+            }
+        }
+        if {$follows && $ignores} {
+            lappend scan_data $pin
+        }
+    }
+    if {[llength $scan_data] != 1} {
+        return [list "" "[$gate getName] ($master) before its D is no scan mux:\
+            no input alone passes in shift mode and is cut off in functional mode"]
+    }
+    return [list $gate [lindex $scan_data 0]]
+}
+
+# A spare flop that no change took: every input on its cluster's ties, every
+# output open.
+proc unused_spare {inst} {
+    if {![regexp {^(spare_c\d+)_\w+$} [$inst getName] -> cluster]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                return 0
+            }
+        } elseif {$net eq "NULL" || ![string match ${cluster}_?? [$net getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set scan_flops 0
+set plain_flops 0
+set unused_spares 0
+set muxed {}
+set mux_inputs {}
+foreach inst $cells {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master findMTerm SI] ne "NULL"} {
+        incr scan_flops
+        continue
+    }
+    if {![dict exists $plain [$master getName]]} continue
+    set problem "is a plain flop ([$master getName])"
+    if {[dict exists $used $name]} {
+        lassign [scan_mux $inst] gate detail
+        if {$gate ne ""} {
+            dict set muxed $name $inst
+            dict set mux_inputs [list [$gate getName] $detail] $inst
+            continue
+        }
+        set problem "is a listed spare flop ([$master getName]), but $detail"
+    } elseif {[unused_spare $inst]} {
+        incr unused_spares
+        continue
+    }
+    incr plain_flops
+    if {$plain_flops <= 10} {
+        fail scan_flops "$name $problem"
+    }
+}
+set scan_text "$scan_flops scan flops"
+if {[dict size $muxed]} {
+    append scan_text ", [join [dict keys $muxed] {, }] listed and behind a scan mux"
+}
+if {$unused_spares} {
+    append scan_text ", $unused_spares unused spare flops tied and open"
+}
+if {![dict size $muxed] && !$unused_spares} {
+    append scan_text ", no plain flop"
+}
+if {$plain_flops > 10} {
+    fail scan_flops "$plain_flops plain flops in all"
+} elseif {!$scan_flops} {
+    fail scan_flops "no scan flop"
+} elseif {!$plain_flops && ![dict size $muxed]} {
+    pass scan_flops $scan_text
+}
+
 proc reach {net} {
     set flops {}
     set macro_pins {}
@@ -427,6 +649,8 @@ proc reach {net} {
                 lappend macro_pins $iterm
             } elseif {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend flops $inst
+            } elseif {[dict exists $::mux_inputs [list [$inst getName] [[$iterm getMTerm] getName]]]} {
+                lappend flops [dict get $::mux_inputs [list [$inst getName] [[$iterm getMTerm] getName]]]
             } elseif {[dict exists $::passing [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -438,16 +662,6 @@ proc reach {net} {
         }
     }
     return [list $flops $ports $macro_pins]
-}
-
-proc driven_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
-    }
-    return $nets
 }
 
 # clock of every register and macro, traced from the clock ports through
@@ -540,6 +754,7 @@ if {[dict exists $target scan_chains]} {
     set on_chain 0
     set mixed 0
     set bad_ends 0
+    set chained {}
     foreach {clock chains} [dict get $target scan_chains] {
         foreach chain $chains {
             set input [$block findBTerm "scan_in\[$chain\]"]
@@ -562,7 +777,13 @@ if {[dict exists $target scan_chains]} {
                 if {[dict exists $seen $flop]} break
                 dict set seen $flop 1
                 lappend members $flop
-                set net [[$flop findITerm QN] getNet]
+                dict set chained [$flop getName] 1
+                set flop_output [$flop findITerm QN]
+                if {$flop_output eq "NULL"} {
+                    set flop_output [$flop findITerm Q]
+                }
+                if {$flop_output eq "NULL"} break
+                set net [$flop_output getNet]
                 if {$net eq "NULL"} break
             }
             set length [llength $members]
@@ -589,14 +810,29 @@ if {[dict exists $target scan_chains]} {
             }
         }
     }
-    if {$on_chain != $scan_flops} {
-        fail scan_chains "$on_chain of $scan_flops scan flops are on the chains"
+    set chained_flops [expr {$scan_flops + [dict size $muxed]}]
+    if {$on_chain != $chained_flops} {
+        fail scan_chains "$on_chain of $chained_flops scan flops are on the chains"
     }
     if {!$mixed} {
         pass scan_clocks "no chain mixes clocks"
     }
     if {!$bad_ends} {
         pass scan_chain_end "no chain ends on one of [dict size $crossings] crossing registers"
+    }
+}
+
+# listed spare flops behind a scan mux: each on a chain
+if {[dict size $muxed]} {
+    set off_chain 0
+    foreach name [dict keys $muxed] {
+        if {![info exists chained] || ![dict exists $chained $name]} {
+            fail scan_flops "$name is a listed spare flop behind a scan mux, but it is on no chain"
+            incr off_chain
+        }
+    }
+    if {!$off_chain && !$plain_flops && $scan_flops} {
+        pass scan_flops $scan_text
     }
 }
 

@@ -1,7 +1,9 @@
 # Spare cells of a routed level: count by type, each cluster's place, the
 # farthest register from a spare of each type, and that every spare's inputs
-# are tied and its outputs open. Each rule prints PASS or FAIL, and the
-# script exits 1 on any failure.
+# are tied and its outputs open. After a metal-only change, the spares that
+# it took are listed in SPARES_USED_<level>, one name a line: each must have
+# left its ties, and the others must still be tied and open. Each rule prints
+# PASS or FAIL, and the script exits 1 on any failure.
 source [file join [file dirname [info script]] target_util.tcl]
 source flow/common/spare_mix.tcl
 
@@ -23,7 +25,19 @@ set tie_reach 10.0
 set cluster_span 16.0
 set listed 10
 
-require_files "spare cells of $level" [concat $::env(TARGETS_LEFS) $::env(RULES_LIBS) [list $def]]
+set used_file [expr {[info exists ::env(SPARES_USED_$level)] ? $::env(SPARES_USED_$level) : ""}]
+require_files "spare cells of $level" [concat $::env(TARGETS_LEFS) $::env(RULES_LIBS) [list $def] \
+    [expr {$used_file ne "" ? [list $used_file] : {}}]]
+set used {}
+if {$used_file ne ""} {
+    set handle [open $used_file]
+    foreach name [split [read $handle] "\n"] {
+        if {[string trim $name] ne ""} {
+            dict set used [string trim $name] 1
+        }
+    }
+    close $handle
+}
 foreach lib $::env(RULES_LIBS) {
     read_liberty $lib
 }
@@ -81,6 +95,9 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^(spare_c\d+)_(\w+)$} $name -> cluster kind]} {
         dict set clusters $cluster $kind $inst
+        if {[dict exists $used $name] && [dict exists $sequential [$master getName]]} {
+            lappend registers [centre $inst]
+        }
         continue
     }
     if {[string match spare_* $name]} {
@@ -199,6 +216,7 @@ foreach cluster [lsort [dict keys $clusters]] {
         dict set tie_nets $cluster $suffix [list $net $tie]
     }
     dict for {kind inst} $cells {
+        if {[dict exists $used [$inst getName]]} continue
         set tie [lindex [dict get $mix $kind] 1]
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
@@ -237,8 +255,55 @@ foreach cluster [lsort [dict keys $clusters]] {
         }
     }
 }
-verdict spare_ties "every spare input on its cluster's tie net within $tie_reach um, no clock pin"
-verdict spare_outputs "every spare output open"
+set unused_text [expr {[dict size $used] ? "unused " : ""}]
+verdict spare_ties "every ${unused_text}spare input on its cluster's tie net within $tie_reach um, no clock pin"
+verdict spare_outputs "every ${unused_text}spare output open"
+
+# used spares: each has left its ties and drives a load
+if {$used_file ne ""} {
+    say "spares in use, from $used_file:"
+    foreach name [dict keys $used] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^(spare_c\d+)_(\w+)$} $name -> cluster kind] || ![dict exists $mix $kind]} {
+            miss spare_used "$name is listed, but $level has no such spare"
+            continue
+        }
+        if {[lindex [dict get $mix $kind] 1] eq "tie"} {
+            miss spare_used "$name is listed, but it is a tie cell"
+            continue
+        }
+        set pins {}
+        set tied 1
+        set loads 0
+        foreach group {data clock output} {
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+                set role [expr {[$iterm isOutputSignal] ? "output" : [$mterm getSigType] eq "CLOCK" ? "clock" : "data"}]
+                if {$role ne $group} continue
+                set net [$iterm getNet]
+                set net_name [expr {$net eq "NULL" ? "open" : [string map {\\ {}} [$net getName]]}]
+                lappend pins "[$mterm getName]=$net_name"
+                if {$role eq "output"} {
+                    if {$net ne "NULL"} {
+                        incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+                    }
+                } elseif {$net eq "NULL"} {
+                    miss spare_used "$name/[$mterm getName] is floating"
+                } elseif {![string match ${cluster}_?? [$net getName]]} {
+                    set tied 0
+                }
+            }
+        }
+        say "  $name [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}] [join $pins]"
+        if {$tied} {
+            miss spare_used "$name is listed, but every input is still on its cluster's ties"
+        } elseif {!$loads} {
+            miss spare_used "$name is listed, but its output drives nothing"
+        }
+    }
+    verdict spare_used "[dict size $used] listed spares in use, every one off its ties and driving a load"
+}
 
 # reach: the farthest register from the nearest spare of each type
 set reach_limit [dict get $target reach]
@@ -248,16 +313,16 @@ if {![llength $registers]} {
 set types {}
 dict for {cluster cells} $clusters {
     dict for {kind inst} $cells {
-        if {[lindex [dict get $mix $kind] 1] eq "tie"} continue
+        if {[lindex [dict get $mix $kind] 1] eq "tie" || [dict exists $used [$inst getName]]} continue
         dict lappend types [[$inst getMaster] getName] [centre $inst]
     }
 }
 foreach {kind master tie} $spare_mix {
     if {![dict exists $types $master]} {
-        miss spare_reach "no spare $master"
+        miss spare_reach "no ${unused_text}spare $master"
     }
 }
-say "farthest register from the nearest spare of each type (um, Manhattan; limit $reach_limit):"
+say "farthest register from the nearest ${unused_text}spare of each type (um, Manhattan; limit $reach_limit):"
 foreach master [lsort [dict keys $types]] {
     set places [dict get $types $master]
     set worst 0.0
@@ -282,7 +347,8 @@ foreach master [lsort [dict keys $types]] {
         miss spare_reach [format "a register at (%.2f %.2f) is %.2f um from the nearest %s" {*}$worst_at $worst $master]
     }
 }
-verdict spare_reach "every register within $reach_limit um of a spare of each type ([llength $registers] registers)"
+set nearest_text [expr {[dict size $used] ? "an unused spare" : "a spare"}]
+verdict spare_reach "every register within $reach_limit um of $nearest_text of each type ([llength $registers] registers)"
 
 close $report
 finish "spare cells of $level"

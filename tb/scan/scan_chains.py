@@ -139,7 +139,7 @@ def evaluate(expression, values):
 
 
 def classify(name, cell):
-    """Role of a library cell on a chain: pass (buffer or inverter), scan or other."""
+    """Role of a library cell on a chain: pass (buffer or inverter), scan, plain flop, gate or other."""
     inputs = [pin for pin, data in cell["pins"].items() if data.get("direction") == "input"]
     outputs = [pin for pin, data in cell["pins"].items() if data.get("direction") == "output"]
 
@@ -155,7 +155,6 @@ def classify(name, cell):
 
     if "SI" in inputs and "SE" in inputs and len(cell["flops"]) == 1:
         flop = cell["flops"][0]
-        state, state_bar = (flop["names"] + [None, None])[:2]
         # In shift the next state follows SI whatever D and the other inputs hold.
         others = [pin for pin in inputs if pin not in ("SI", "SE") and pin != flop.get("clocked_on")]
         follows = set()
@@ -168,27 +167,61 @@ def classify(name, cell):
                 len({state for serial, state in follows if not serial}) != 1 or len(follows) != 2:
             raise TraceError(f"{name}: shift state does not follow SI")
         state_inverts = (True, False) in follows
-        chain_outputs = []
-        for pin in outputs:
-            function = cell["pins"][pin].get("function", "")
-            variables = {state: False}
-            if state_bar:
-                variables[state_bar] = True
-            try:
-                low = evaluate(function, variables)
-                variables = {state: True}
-                if state_bar:
-                    variables[state_bar] = False
-                high = evaluate(function, variables)
-            except TraceError:
-                continue
-            if low != high:
-                chain_outputs.append((pin, state_inverts != (high is False)))
-        if not chain_outputs:
-            raise TraceError(f"{name}: no output follows the flop state")
-        return {"role": "scan", "outputs": dict(chain_outputs)}
+        return {"role": "scan", "outputs": state_outputs(name, cell, outputs, state_inverts)}
+
+    # A plain flop takes its next state from one data input.
+    if len(cell["flops"]) == 1 and "next_state" in cell["flops"][0]:
+        flop = cell["flops"][0]
+        clocks = set(re.findall(r"\w+", flop.get("clocked_on", "")))
+        others = [pin for pin in inputs if pin not in clocks]
+        data = [pin for pin in others if depends(flop["next_state"], pin, others)]
+        if len(data) != 1:
+            return {"role": "other"}
+        values = {pin: pin == data[0] for pin in others}
+        state_inverts = not evaluate(flop["next_state"], values)
+        return {"role": "plain", "input": data[0],
+                "outputs": state_outputs(name, cell, outputs, state_inverts)}
+
+    if not cell["flops"] and len(outputs) == 1 and cell["pins"][outputs[0]].get("function"):
+        return {"role": "gate", "inputs": inputs, "output": outputs[0],
+                "function": cell["pins"][outputs[0]]["function"]}
 
     return {"role": "other"}
+
+
+def depends(function, pin, pins):
+    """Whether a function of the given pins changes with one of them."""
+    others = [other for other in pins if other != pin]
+    for pattern in range(2 ** len(others)):
+        values = {other: bool(pattern >> bit & 1) for bit, other in enumerate(others)}
+        if evaluate(function, {**values, pin: False}) != evaluate(function, {**values, pin: True}):
+            return True
+    return False
+
+
+def state_outputs(name, cell, outputs, state_inverts):
+    """Outputs that follow a flop's state, each with its inversion from the input."""
+    flop = cell["flops"][0]
+    state, state_bar = (flop["names"] + [None, None])[:2]
+    chain_outputs = []
+    for pin in outputs:
+        function = cell["pins"][pin].get("function", "")
+        variables = {state: False}
+        if state_bar:
+            variables[state_bar] = True
+        try:
+            low = evaluate(function, variables)
+            variables = {state: True}
+            if state_bar:
+                variables[state_bar] = False
+            high = evaluate(function, variables)
+        except TraceError:
+            continue
+        if low != high:
+            chain_outputs.append((pin, state_inverts != (high is False)))
+    if not chain_outputs:
+        raise TraceError(f"{name}: no output follows the flop state")
+    return dict(chain_outputs)
 
 
 # Structural Verilog
@@ -360,13 +393,20 @@ def read_netlist(path, modules):
 
 # A chain passes buffers and inverters, takes one stage and its inversion at
 # each scan flop, and takes the whole chain of a block (a bank at the top) at
-# the block's scan_in. A break, fork, loop or unchained scan flop is an error.
+# the block's scan_in. A plain flop is a stage too where gates that shift mode
+# turns into buffers or inverters (a scan mux) lead to its data input. A
+# break, fork, loop or unchained scan flop is an error, and so is a plain flop
+# off the chains, unless all its inputs are constant and its outputs unread
+# (an unused spare).
 class Tracer:
-    def __init__(self, modules, cells):
+    def __init__(self, modules, cells, hold):
         self.modules = modules
         self.cells = cells
+        self.hold = hold
         self.roles = {}
         self.chains = {}
+        self.shift = {}
+        self.passes = {}
 
     def role(self, master):
         if master not in self.roles:
@@ -403,35 +443,121 @@ class Tracer:
         return [name for name, (master, _) in module.instances.items()
                 if master in self.cells and self.role(master)["role"] == "scan"]
 
+    def plain_flops(self, module):
+        return [name for name, (master, _) in module.instances.items()
+                if master in self.cells and self.role(master)["role"] == "plain"]
+
+    def shift_values(self, module):
+        """Nets held constant in shift mode: the held ports, ties and the logic they settle."""
+        if module.name in self.shift:
+            return self.shift[module.name]
+        self.prepare(module)
+        values = {}
+        queue = []
+
+        def settle(net, value):
+            if net not in values:
+                values[net] = value
+                queue.append(net)
+
+        for port, value in self.hold.items():
+            if module.directions.get(port) == "input":
+                for bit in module.bits(port):
+                    settle(bit, value)
+        for net in module.nets:
+            if net in ("1'b0", "1'b1"):
+                settle(net, net == "1'b1")
+        for instance, (master, connections) in module.instances.items():
+            role = self.role(master) if master in self.cells else {}
+            if role.get("role") == "gate" and not role["inputs"]:
+                for net in connections.get(role["output"], []):
+                    settle(net, evaluate(role["function"], {}))
+
+        while queue:
+            net = queue.pop()
+            for instance, pin in module.nets.get(net, []):
+                if instance is None:
+                    settle(pin, values[net])
+                    continue
+                master, connections = module.instances[instance]
+                if master not in self.cells:
+                    continue
+                role = self.role(master)
+                if role["role"] == "pass" and pin == role["input"]:
+                    for output in connections.get(role["output"], []):
+                        settle(output, values[net] != role["inverts"])
+                elif role["role"] == "gate":
+                    known = {other: values[nets[0]] for other, nets in connections.items()
+                             if other in role["inputs"] and nets and nets[0] in values}
+                    free = [other for other in role["inputs"] if other not in known]
+                    results = set()
+                    for pattern in range(2 ** len(free)):
+                        known.update({other: bool(pattern >> bit & 1) for bit, other in enumerate(free)})
+                        results.add(evaluate(role["function"], known))
+                    if len(results) == 1:
+                        for output in connections.get(role["output"], []):
+                            settle(output, results.pop())
+        self.shift[module.name] = values
+        return values
+
+    def gate_passes(self, module, instance, pin):
+        """Inversion of a gate from one input in shift mode, or None where the
+        other inputs do not make it a buffer or an inverter of that input."""
+        master, connections = module.instances[instance]
+        role = self.role(master)
+        values = self.shift_values(module)
+        known = {other: values[nets[0]] for other, nets in connections.items()
+                 if other in role["inputs"] and other != pin and nets and nets[0] in values}
+        key = (master, pin, tuple(sorted(known.items())))
+        if key not in self.passes:
+            free = [other for other in role["inputs"] if other != pin and other not in known]
+            highs = set()
+            for pattern in range(2 ** len(free)):
+                trial = {**known, **{other: bool(pattern >> bit & 1) for bit, other in enumerate(free)}}
+                low = evaluate(role["function"], {**trial, pin: False})
+                high = evaluate(role["function"], {**trial, pin: True})
+                highs.add(high if low != high else None)
+            self.passes[key] = None if highs != {True} and highs != {False} else highs == {False}
+        return self.passes[key]
+
     def endpoints(self, module, net):
-        """Chain stages, blocks and scan outputs reached from a net through buffers."""
+        """Chain stages, blocks and scan outputs reached from a net through buffers,
+        and plain flops reached through a scan mux."""
         found = []
-        queue = [(net, False)]
+        # Past a gate only a plain flop's data input ends the search.
+        queue = [(net, False, False)]
         seen = set()
         while queue:
-            net, inverted = queue.pop()
-            if net in seen:
+            net, inverted, gated = queue.pop()
+            if (net, gated) in seen:
                 continue
-            seen.add(net)
+            seen.add((net, gated))
             match = re.fullmatch(r"scan_out\[(\d+)\]", net)
-            if match and module.directions.get("scan_out") == "output":
+            if match and module.directions.get("scan_out") == "output" and not gated:
                 found.append(("port", int(match.group(1)), inverted))
             for instance, pin in module.nets.get(net, []):
                 if instance is None:
-                    queue.append((pin, inverted))
+                    queue.append((pin, inverted, gated))
                     continue
                 master, connections = module.instances[instance]
                 if master in self.modules:
                     match = re.fullmatch(r"scan_in\[(\d+)\]", pin)
-                    if match:
+                    if match and not gated:
                         found.append(("block", (instance, int(match.group(1))), inverted))
                     continue
                 role = self.role(master)
                 if role["role"] == "pass" and pin == role["input"]:
                     for output in connections.get(role["output"], []):
-                        queue.append((output, inverted != role["inverts"]))
-                elif role["role"] == "scan" and pin == "SI":
+                        queue.append((output, inverted != role["inverts"], gated))
+                elif role["role"] == "scan" and pin == "SI" and not gated:
                     found.append(("flop", instance, inverted))
+                elif role["role"] == "plain" and pin == role["input"] and gated:
+                    found.append(("flop", instance, inverted))
+                elif role["role"] == "gate" and pin in role["inputs"]:
+                    inverts = self.gate_passes(module, instance, pin)
+                    if inverts is not None:
+                        for output in connections.get(role["output"], []):
+                            queue.append((output, inverted != inverts, True))
         return found
 
     def chain(self, module_name, number):
@@ -521,7 +647,27 @@ class Tracer:
                 example = sorted(missing)[:3]
                 raise TraceError(f"{name}: {len(missing)} of {len(flops)} scan flops are on no chain "
                                  f"(for example {', '.join(example)})")
+            plain = self.plain_flops(self.modules[name])
+            missing = sorted(set(plain) - set(on_chains) - set(self.unused_flops(self.modules[name], plain)))
+            if missing:
+                raise TraceError(f"{name}: {len(missing)} plain flops are in use and on no chain "
+                                 f"(for example {', '.join(missing[:3])})")
         return chains
+
+    def unused_flops(self, module, flops):
+        """Flops with every input constant in shift mode and no output read."""
+        values = self.shift_values(module)
+        unused = []
+        for name in flops:
+            master, connections = module.instances[name]
+            pins = self.cells[master]["pins"]
+            inputs = [net for pin, nets in connections.items() if pins.get(pin, {}).get("direction") == "input"
+                      for net in nets]
+            outputs = [net for pin, nets in connections.items() if pins.get(pin, {}).get("direction") == "output"
+                       for net in nets]
+            if all(net in values for net in inputs) and not any(module.nets.get(net) for net in outputs):
+                unused.append(name)
+        return unused
 
 
 def describe(stage):
@@ -562,7 +708,15 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty file, once a file")
     parser.add_argument("--table", required=True, help="SystemVerilog table for the testbench")
     parser.add_argument("--report", required=True, help="plain report")
+    parser.add_argument("--hold", action="append", default=None, metavar="PORT=VALUE",
+                        help="input held in shift mode, once a port (scan_en=1 and test_mode=1 when none is given)")
     arguments = parser.parse_args()
+    hold = {}
+    for item in arguments.hold or ["scan_en=1", "test_mode=1"]:
+        port, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            parser.error(f"--hold {item}: the value is 0 or 1")
+        hold[port] = value == "1"
 
     try:
         cells = {}
@@ -573,7 +727,7 @@ def main():
             read_netlist(path, modules)
         if arguments.top not in modules:
             raise TraceError(f"no module {arguments.top} in {', '.join(arguments.netlist)}")
-        chains = Tracer(modules, cells).level(arguments.top)
+        chains = Tracer(modules, cells, hold).level(arguments.top)
     except (TraceError, OSError, IndexError, ValueError) as error:
         print(f"SCAN TRACE FAIL: {error}", file=sys.stderr)
         return 1
