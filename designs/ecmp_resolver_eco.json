@@ -82,10 +82,6 @@
       "+test=bad_size",
       "+test=order",
       "+test=fill_burst",
-      "+test=rlast_error",
-      "+test=rlast_refetch",
-      "+test=rlast_merged",
-      "+test=id_read",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -112,9 +112,11 @@ eco-views: $(ECO_BUILD)/final/ecmp_resolver_ss.lib $(ECO_BUILD)/final/ecmp_resol
 .PHONY: eco-layout eco-final eco-views
 
 # The patched testbench against the released RTL, which ignores RLAST and
-# reads ID 0xEC3A0001. rlast_refetch is left out: a flagged read's beat is
-# discarded whatever its RLAST, so the released RTL passes its own checks and
-# fails it only on the ID read that ends every run.
+# reads ID 0xEC3A0001. Sign-off's list of runs holds at most 12, so the
+# patched axi_error run also runs the three RLAST cases. rlast_refetch is
+# left out: a flagged read's beat is discarded whatever its RLAST, so the
+# released RTL passes its own checks and fails it only on the ID read that
+# ends every run.
 ECO_BAD := $(ECO_BUILD)/bench_bad
 ECO_BAD_BIN := $(ECO_BAD)/obj/Vecmp_tb
 
@@ -125,7 +127,8 @@ eco-bench-bad: $(ECO_STAMP)
 	@$(call bench_refuses,$(ECO_BAD_BIN),+test=rlast_error,$(ECO_BAD)/logs/rlast_error.log,waiter of a read answered with RLAST 0)
 	@$(call bench_refuses,$(ECO_BAD_BIN),+test=rlast_merged,$(ECO_BAD)/logs/rlast_merged.log,merged waiter of a read answered with RLAST 0)
 	@$(call bench_refuses,$(ECO_BAD_BIN),+test=id_read,$(ECO_BAD)/logs/id_read.log,ID read ec3a0001)
-	@echo "the patched bench refused the released RTL in rlast_error, rlast_merged and id_read"
+	@$(call bench_refuses,$(ECO_BAD_BIN),+test=axi_error,$(ECO_BAD)/logs/axi_error.log,waiter of a read answered with RLAST 0)
+	@echo "the patched bench refused the released RTL in rlast_error, rlast_merged, id_read and axi_error"
 
 .PHONY: eco-bench-bad
 
