@@ -16,10 +16,14 @@ effect. Each fault has a testbench run (``+test=NAME``), an RTL assertion
 (named by its module) or a layout run that fails on it. The table was first
 written before the RTL. Since then the protocol models (*Protocol models*),
 the testbench runs, the first synthesis and placement of both levels and the
-top's first global route have been run, and the last section below lists
-the faults they found. The testbench results are kept in the testbench's own
-records and are not repeated here. Layout results are in the run records
-named in the last column.
+top's first global route have been run, and the section Found after the RTL
+lists the faults they found. The plan of the metal-only change of Release
+1.2.1 (*Design specification*, section Change after Release 1.2 (Release
+1.2.1)) was worked through with failing cases as well, and the last section
+lists its faults, each with the check of the changed top that covers it. The
+testbench results are kept in the testbench's own records and are not
+repeated here. Layout results are in the run records named in the last
+column.
 
 First review of the plan
 ------------------------
@@ -304,3 +308,113 @@ Found after the RTL
      - *Top: first placements and global route* (setup slack at placement
        and global route), ``+test=workload`` (longest hit latency),
        ``+test=merge``
+
+Change after Release 1.2
+------------------------
+
+Rows 23 to 27 are findings 13 to 17 of the review of the change. Row 28 was
+found by the spare-cell check of the changed top, on earlier assignments of
+the spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 23
+     - ``pin_rlast`` is a spare flip-flop that takes its clock from a leaf
+       near it. At ``spare_c00``, the cluster nearest the pin, the
+       neighbouring registers are the APB block's ``pclk`` registers.
+       Clocked from one of them, or from a gated ``clk`` leaf, the flop
+       captures RLAST out of step with the rest of the beat, so a good beat
+       is taken as an error or an error as good. A leaf far from the mean
+       clock arrival also breaks the port budget.
+     - critical
+     - ``pin_rlast`` is ``spare_c09_dff0``, inside the ungated leaf
+       ``clknet_leaf_111_clk``, and the edit takes no leaf with anything but
+       buffers and inverters between it and the ``clk`` pin. Its arrival
+       must stay within 30 ps of the mean of the ``clk`` registers at SS, TT
+       and FF.
+     - Sign-off of the changed top: equivalence (clocks item), clocks and
+       crossings checks; ``make eco-arrival``
+   * - 24
+     - ``m_axi_rlast`` was unread, so it had no port buffer. Without a delay
+       in front of the new flop, the input's hold at FF failed by 2.6 ps
+       with the flow's parasitics.
+     - major
+     - ``spare_c09_buf2`` is the port buffer. Two inverters
+       (``spare_c09_nor2`` and ``spare_c09_nor3``, their other inputs tied
+       low so that A passes) form the hold delay.
+     - Sign-off of the changed top: electrical and slack checks; RLAST's
+       setup at SS and hold at FF in ``make eco-arrival`` and in the record
+       of the Release 1.2.1 run
+   * - 25
+     - Routing the changed nets in the edited database, the router moves
+       neighbouring wires and clock trunks to make way, and neither FIXED
+       wiring nor ``dont_touch`` stops it. Beside the south strip's mouth,
+       where the global route is full, a moved trunk or neighbour changes
+       the timing and skew of nets that the change does not touch.
+     - major
+     - Only the 24 changed nets are routed, in a scratch session where every
+       other net is held as special wiring, with a routing blockage on M2 to
+       M7 over the mouth (x 190.05 to 206.05 um, y 0 to 18 um). Their wiring
+       is spliced into the edited layout, which the router's check and the
+       wiring check then read.
+     - Sign-off's ``[frozen]`` check (nets rerouted); flat timing and skew
+       of the changed top in ``make eco-checks``; the margin table in the
+       record of the Release 1.2.1 run
+   * - 26
+     - The spare flip-flops are plain ``DFFHQNx1`` cells. Used as it stands,
+       ``pin_rlast`` is on no chain and can be neither loaded nor observed
+       in shift mode, so the block is no longer full scan and the logic
+       around it cannot be tested.
+     - major
+     - The flop joins ``clk`` chain 16 ahead of
+       ``g_lane[0].u_bucket.stage1_group[10]`` through a scan mux of spares
+       (``spare_c09_aoi22`` with ``spare_c09_inv2`` on ``scan_en``). Its QN
+       drives that flop's SI and passes the scan data without inversion, so
+       the chain keeps its inversion.
+     - ``make eco-scan-sim`` (scan shift of every chain on the changed top);
+       the placement check, which takes a plain flop only as a listed spare
+       behind a scan mux on a chain, with its failing case; sign-off's
+       equivalence with ``scan_en`` and ``test_mode`` held at 0
+   * - 27
+     - A slave that answers a read with a burst sends RLAST 0 on its first
+       beat, which is taken as an error response. Its trailing beats carry
+       the same ARID, and if that ARID has been issued again by then (a
+       refetch, or a new miss that reuses the entry), a trailing beat is
+       taken as the response to the new read.
+     - minor
+     - None in the design, which asks for one beat per read (ARLEN 0).
+       *Interface specification*, section Cache, misses and fills, requires
+       exactly one beat with RLAST 1 for each read and states the hazard, as
+       for a response that crosses ``rst_n``.
+     - ``+test=rlast_error``, ``+test=rlast_refetch`` and
+       ``+test=rlast_merged`` on the patched copy (RLAST 0 on the single
+       beat with and without an error RRESP, and on an entry flagged for
+       refetch), which ``+test=axi_error`` also runs in sign-off's testbench
+       check
+   * - 28
+     - The spares' reach (every register within 60 um of an unused spare of
+       each type) holds on the changed top too, and a cluster of the row
+       along the south edge (``spare_c00`` to ``spare_c08``) is the only one
+       within 60 um of the registers below it. With the port path and the
+       ID bits in ``spare_c00`` and the error term in ``spare_c03``, the APB
+       register at (31.0, 2.0) um was beyond reach for seven types
+       (``BUFx2`` 91.3 um, ``BUFx4`` 91.7 um, ``INVx2`` 90.5 um,
+       ``NAND2x1`` 90.3 um, ``NOR2x1`` 91.4 um, ``XNOR2x1`` 93.0 um,
+       ``XOR2x1`` 92.0 um). With the ID bits in ``spare_c01`` and the error
+       term still in ``spare_c03``, the register at (103.6, 2.6) um was
+       beyond reach for ``INVx2`` (64.5 um), ``XNOR2x1`` (66.7 um) and
+       ``XOR2x1`` (66.0 um), and the one at (185.8, 3.1) um for ``NOR2x1``
+       (61.2 um).
+     - major
+     - The change takes its cells from ``spare_c09`` and ``spare_c12``,
+       clusters with neighbours on every side, and none from the south row.
+     - The spare-cell check of the changed top in ``make eco-checks`` (9,454
+       registers, each within 60 um of an unused spare of each type in the
+       trial build)

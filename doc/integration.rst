@@ -24,6 +24,87 @@ run*): the RTL, the floorplans, the pins and the abstracts' pin shapes are the
 same (the top's pins are now held at their Release 1.1 places), and both
 levels were placed, routed and signed off again.
 
+Release 1.2.1 changes the top in the metal layers alone, on its Release 1.2
+routed database, so that a read beat with RLAST 0 is an error response and
+ID reads 0xEC3A0002 (see Release 1.2.1). The bank and its views are
+Release 1.2's. The figures of the change come from its trial build, and
+every other figure is Release 1.2's.
+
+Release 1.2.1
+-------------
+
+The change reconnects 13 of the top's spare cells and reroutes the 24 nets
+that they touch (*Design specification*, section Change after Release 1.2
+(Release 1.2.1)). Every cell keeps its master and place, and the fill, the
+power grid, the pins and the outline are Release 1.2's. Only wires and vias
+of M1 to M7 change. For the chip it changes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Release 1.2
+     - Release 1.2.1
+   * - RLAST
+     - not read
+     - The slave must drive 1 on every beat. A beat with 0 is an error
+       response, as one with RRESP other than 0, so nothing is installed
+       and every waiting request gets status 2. A beat for an entry flagged
+       for refetch is still discarded.
+   * - ID
+     - 0xEC3A0001
+     - 0xEC3A0002
+   * - Scan chains
+     - as in section Test
+     - Chain 16 is one flop longer (3,127 flops, 48,406 in all) and still
+       does not invert.
+   * - Spare cells of the top
+     - 400, none used
+     - 13 used in clusters ``spare_c09`` and ``spare_c12``, 387 left
+   * - Top's routed database
+     - ``build/ecmp_resolver/final/ecmp_resolver.odb``
+     - ``build/ecmp_resolver_eco/final/ecmp_resolver.odb``, the start of the
+       next metal-only change
+   * - Bank and its views
+     - Release 1.2
+     - Release 1.2's, unchanged, with its 320 spares unused
+
+RLAST is captured in a new pin register, ``pin_rlast``, a spare flip-flop
+on the ungated ``clk`` leaf ``clknet_leaf_111_clk``, behind a spare port
+buffer and a hold delay of spare cells. In the trial build, with the flow's
+parasitics, it stands 11.8 ps before the mean clock arrival of the top's
+``clk`` registers at SS and 7.0 ps at FF, and RLAST keeps 109.8 ps of setup
+slack at SS and 19.2 ps of hold slack at FF within the ``m_axi_*`` budgets
+(see Port timing). With sign-off's parasitics (``make eco-arrival``) these
+figures, the top's setup and hold slack and the spread of its port registers
+around the mean are left for the record of the Release 1.2.1 run.
+
+In the trial build the flat setup slack at SS is +9.08 ps, against +5.98 ps
+in Release 1.2. Every port path moved by the same 3.1 ps, so the reference
+of the port budgets moved and not the paths. What moved it is not yet
+known.
+
+Every read is one beat (ARLEN 0), and the controller must return exactly one
+beat with RLAST 1 for each read. A slave that sends a burst is not protected
+against. Its trailing beats carry the ARID of the beat with RLAST 0, and if
+that ARID has been issued again by then, a trailing beat is taken as the
+response to the new read (*Interface specification*, section Cache, misses
+and fills). Software can read ID to tell whether the block checks RLAST.
+
+The chain lengths of the changed top come from the chain trace of its scan
+shift simulation (``make eco-scan-sim``), which traces and shifts every
+chain. The new flop enters chain 16 ahead of
+``g_lane[0].u_bucket.stage1_group[10]`` and passes the scan data without
+inversion.
+
+The changed top's views (routed database, DEF, GDS, netlist, SPEF, Liberty
+at SS, TT and FF, and the chip abstract of ``make eco-abstract-check``) are
+written from the changed database in the flow's usual steps, and they take
+the place of the top's views of Release 1.2 in the hand-off. The changed
+top's routed database is the start of the next metal-only change, which
+takes its spares from the 387 left.
+
 Clocks
 ------
 
@@ -231,7 +312,9 @@ Only the read channels exist. The resolver uses this subset.
        whatever its RRESP, and the slice is read again at once with the same
        ARID.
    * - RLAST
-     - Not checked.
+     - The slave drives 1 on every beat. From Release 1.2.1 a beat with
+       RLAST 0 is handled as one with an error RRESP (see RRESP). Release
+       1.2 does not read RLAST.
    * - RREADY
      - Driven from a register. Low during a core reset, and low while the
        resolver's R queue is full or about to be full, which can last a long
@@ -252,6 +335,10 @@ the beat at the head of the queue is for a bank whose fill buffer is busy,
 the queue fills and RREADY falls until that bank is free again. On the AR side
 every output comes from the AR output register, and ``m_axi_arready`` reaches
 only that register's load enables.
+
+In Release 1.2.1 ``m_axi_rlast`` is captured as well, in a register with a
+port buffer, a hold delay and a scan mux of spare cells in front (see
+Release 1.2.1).
 
 A miss reaches the AR channel a fixed number of cycles after its request is
 transferred, set by the bank's place on its read request chain. Its result is
@@ -378,8 +465,9 @@ those places).
      - x = 191.964
 
 Within its third of the edge, each lane's request and result pins are
-interleaved. The AXI group starts with the constant AR fields and the unread
-RLAST at its west end. The following edges carry no signal pin.
+interleaved. The AXI group starts with the constant AR fields and RLAST
+(unread before Release 1.2.1) at its west end. The following edges carry no
+signal pin.
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +708,8 @@ drives its ``scan_out`` through a buffer.
 The lengths come from the chains traced in the routed netlists of
 ``596e260`` in the release run (48,405 flops in all, the same lengths and
 inversions as in Releases 1.0 and 1.1; the spare flip-flops are on no
-chain). A shift simulation of those netlists,
+chain). In Release 1.2.1 one spare flip-flop joins chain 16 (see Release
+1.2.1). A shift simulation of those netlists,
 with both clocks at 10 ns and ``scan_en`` and ``test_mode`` high, shifted a
 pattern through every chain end to end and read no wrong or unknown bit.
 
@@ -649,8 +738,9 @@ Spare cells and metal-only ECOs
 -------------------------------
 
 Both levels carry spare cells for a functional change after tape-out in the
-metal layers alone (*Design specification*, section Spare cells). They have
-no function and no effect on the ports, the timing views or the abstracts.
+metal layers alone (*Design specification*, section Spare cells). Until a
+change uses them, they have no function and no effect on the ports, the
+timing views or the abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -692,6 +782,11 @@ no function and no effect on the ports, the timing views or the abstracts.
   ``xor2``, ``xnor2``, ``dff0``, ``dff1``, ``tielo`` and ``tiehi``, and tie
   nets ``spare_cNN_lo`` and ``spare_cNN_hi``. Every spare is named
   ``spare_*`` and nothing else is.
+- Used: none in Release 1.2. Release 1.2.1 uses 13 of the top's spares in
+  two clusters and leaves 387, and the banks' spares are untouched (see
+  Release 1.2.1). The other rules of this list hold for the unused spares.
+  In the trial build every register of the changed top is still within
+  60 um of an unused spare of each type.
 - They are in the routed netlist, the DEF, the database and the GDS of the
   hand-off. Sign-off's equivalence and RTL checks pass with them, as their
   outputs reach nothing.
@@ -699,9 +794,12 @@ no function and no effect on the ports, the timing views or the abstracts.
 The routed database of each level in the hand-off (``LEVEL.odb``) is the
 start of any metal-only ECO on that level: the change reconnects spares and
 reroutes wires and vias, and keeps every cell and its place, the fill, the
-pins and the outline, as the specification's plan says. The release build
+pins and the outline, as the specification's rules say. The release build
 rebuilds that database byte for byte from the committed files at the flow's
 pinned thread count, so the start can be made again from the release commit.
+From Release 1.2.1 the top's start is the changed top's routed database
+(``build/ecmp_resolver_eco/final/ecmp_resolver.odb``), and the bank's is
+still Release 1.2's.
 
 Hand-off views
 --------------
@@ -793,7 +891,10 @@ only on what it can check, and these parts are left to the chip.
   either level; run records *Release 1.0 run*, *Release 1.1 run* and
   *Release 1.2 run*);
   how far the two samples overlap was not counted. Markers in the rules that
-  stock blocks break as well are counted but not judged.
+  stock blocks break as well are counted but not judged. Those of V1.S.4,
+  the spacing of V1 cuts, that stand near a spare cluster lie at the spare
+  flip-flops, whose adjacent D and CLK pins are both tied low (*Design
+  specification*, section Spare cells).
 * LVS at device level. The kit has no LVS deck, so sign-off traces the GDS's
   metal and vias to every pin and extracts no device. The top's run traces
   the banks only to their pins, and the bank's own run checks inside.

@@ -317,6 +317,12 @@ fill credit, the queue fills and ``m_axi_rready`` falls until the bank
 returns its credit. The pin register adds one cycle to every miss, whose
 latency is given in *Interface specification*, section Throughput and latency.
 
+From Release 1.2.1 ``m_axi_rlast`` is captured in the same way, in the pin
+register ``pin_rlast``, and a beat without RLAST is marked as an error, as
+one with an error RRESP. In the layout that register is a spare flip-flop,
+with a port buffer, a hold delay and a scan mux of spare cells in front (see
+Change after Release 1.2 (Release 1.2.1)).
+
 On the AR side every output comes from the AR output register, which has a
 skid entry, so the read request chains see a registered ready. AXI keeps
 ``m_axi_arvalid`` and the address steady until the cycle in which
@@ -946,13 +952,13 @@ of each type, Manhattan between cell centres: at most 40 um in the bank and
 **Ties.** Each cluster's ``TIELOx1`` drives the inputs of the inverters,
 buffers, NAND and NOR gates and the flip-flops' data and clock pins (18 pins),
 its ``TIEHIx1`` the inputs of the AOI, OAI, XOR and XNOR gates (18 pins).
-Outputs are left open. So no spare toggles, no spare flip-flop is a clock
-sink, and none is on a scan chain: every other flip-flop of the level is a
-scan flop (see Test). The gates, tie cells and tie nets are marked
-``dont_touch``, so that no repair step sizes, buffers or removes them. The
-flip-flops are left free, because the clock tree builder stops on a
-``dont_touch`` flip-flop; with every pin tied, no tree or repair step reaches
-them. Names follow one pattern: cluster ``spare_cNN``, cells
+Outputs are left open. So no unused spare toggles, no unused spare
+flip-flop is a clock sink, and none is on a scan chain: every other
+flip-flop of the level is a scan flop (see Test). The gates, tie cells and
+tie nets are marked ``dont_touch``, so that no repair step sizes, buffers or
+removes them. The flip-flops are left free, because the clock tree builder
+stops on a ``dont_touch`` flip-flop; with every pin tied, no tree or repair
+step reaches them. Names follow one pattern: cluster ``spare_cNN``, cells
 ``spare_cNN_KIND`` (for example ``spare_c07_nand2``, ``spare_c07_dff1``,
 ``spare_c07_tielo``), tie nets ``spare_cNN_lo`` and ``spare_cNN_hi``, so that a
 check of a later ECO can name them all as ``spare_*``.
@@ -962,28 +968,37 @@ check of a later ECO can name them all as ``spare_*``.
 of padding on each side, and no spare or tie wire lies in a reserved M7
 group. The rule report reads the routed levels with their spares.
 
-**Metal-only ECO (plan for the next change).** A later functional change is
-made on a level's released routed database, rebuilt from the committed files
-at the pinned thread count (the hand-off's routed database of the release).
-The change reconnects spare cells: their inputs leave the tie nets for the
-new logic's nets, and their outputs join the nets that the change needs.
+The DRC deck's rule V1.S.4, the spacing of V1 cuts, is one that sign-off
+counts but does not judge. In Release 1.2 every one of its markers near a
+spare cluster lies at a spare flip-flop. The D and CLK pins of
+``DFFHQNx1`` are adjacent and both on the cluster's low tie net, and of the
+router's two V1 cuts on them one has the 5 nm M2 end cap and one has not, so
+the cuts come closer than 27 nm corner to corner. The technology LEF gives
+V1 a plain cut spacing, so the router neither avoids this nor reports it.
+
+**Metal-only ECO.** A functional change after a release is made on a level's
+released routed database, rebuilt from the committed files at the pinned
+thread count (the hand-off's routed database of the release). The change
+reconnects spare cells: their inputs leave the tie nets for the new logic's
+nets, and their outputs join the nets that the change needs.
 
 - May change: wires and vias on the level's routing layers (M1 to M6 in the
   bank, M1 to M7 at the top), and the nets and connections of the spares and
   of the changed logic.
 - May not change: any cell or its place, orientation or master (spares
   included), fill and decap, taps, the power grid, pins, outline and core.
-- Judged by: sign-off's ``[frozen]`` check against the released database,
-  keeping ``placement`` and ``base_layers`` (the same cells in the same
-  places, fill too), ``pins``, ``pin_order`` and ``outline``; its ``layers``
-  key is set so that the routing layers stay free to change and nothing
-  below them does. The reconnected spares (``spare_*``) stand under
-  ``except``, with the change as the reason. The equivalence
-  check then compares the ECO's netlist with the resynthesized RTL, and every
-  other check of sign-off and of the project runs again on the patched
-  layout.
+- Judged by: sign-off's ``[frozen]`` check against the released DEF,
+  keeping ``ports``, ``placement`` and ``base_layers`` (the same cells in
+  the same places, fill too), ``pins``, ``pin_order`` and ``outline``, with
+  the layers above the routing layers named in its ``layers`` key (V7, M8,
+  V8 and M9 at the top). A reconnected spare keeps its place and master, so
+  it needs no exception. The equivalence check then compares the ECO's
+  netlist with the resynthesized RTL, and every other check of sign-off and
+  of the project runs again on the patched layout.
 
-No ECO is made in Release 1.2.
+No ECO is made in Release 1.2. Release 1.2.1 is the first, at the top (see
+Change after Release 1.2 (Release 1.2.1)), and its changed routed top is the
+start of the next.
 
 Clocks
 ------
@@ -1054,7 +1069,9 @@ Test
 ----
 
 Every flip-flop of the design is a scan flop; only the spare flip-flops
-(see Spare cells) are plain and off the chains. The flops are swapped for
+(see Spare cells) are plain and off the chains. From Release 1.2.1 one spare
+flip-flop, ``pin_rlast``, is on a chain behind a scan mux of spare gates
+(see Change after Release 1.2 (Release 1.2.1)). The flops are swapped for
 scan flops and the chains stitched in the layout flow, and the RTL drives
 ``scan_out`` low. Each
 bank has two chains and the top four (*Interface specification*, section
@@ -1074,6 +1091,319 @@ Cells
 SLVT cells may make up at most 25% of the cells at each level. The
 specification's other targets (corners, uncertainties, port budgets, IR drop,
 workload goals) are held in its limits files and checked by sign-off.
+
+Change after Release 1.2 (Release 1.2.1)
+----------------------------------------
+
+From Release 1.2.1 a read beat with ``m_axi_rlast`` 0 is an error response,
+as one with RRESP other than 0, so nothing is installed, every waiting
+request gets status 2 and the next request for the slice misses and reads it
+again, while a beat for an entry flagged for refetch is still discarded. ID
+reads 0xEC3A0002, and the rules are those of *Interface specification*,
+sections AXI4 read master and Cache, misses and fills.
+
+In the RTL the change adds a plain register ``pin_rlast`` to
+``ecmp_fill_router``, beside the other R pin registers, and a beat's error
+bit becomes ``pin_rresp != 0 | !pin_rlast``. ``ID_VALUE`` becomes
+32'hec3a0002, and ``m_axi_rlast`` leaves the top's list of unread inputs.
+The released RTL, testbench and flow stay as they are, so make still builds
+Release 1.2. The change is kept as a patch of the RTL (``eco/rtl.patch``)
+and one of the testbench (``eco/tb.patch``), which make applies to a copy
+under ``build/ecmp_resolver_eco/src``. The patched testbench adds the runs
+``rlast_error``, ``rlast_refetch``, ``rlast_merged`` and ``id_read``, and
+every run reads ID at its end. Sign-off takes at most 12 runs, the released
+list, so the patched ``axi_error`` run also runs the three RLAST cases after
+its released stimulus.
+
+The layout is changed in the metal layers alone, on the top's released
+routed database, with 13 of the top's spare cells, following the rules of
+section Spare cells. The bank is not touched, and the changed top uses the
+bank's Release 1.2 views. The changed top's routed database
+(``build/ecmp_resolver_eco/final/ecmp_resolver.odb``) is the start of the
+next metal-only change, which takes its spares from the 387 left at the top
+(all 320 of the bank are left). The edit takes a spare only while every
+input is still on its cluster's tie nets, so a spare used here cannot be
+taken again.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+Two clusters take part. ``spare_c09`` stands in the hub at about (51 to 56,
+72.6 to 73.5) um, inside the ungated ``clk`` leaf ``clknet_leaf_111_clk``,
+and ``spare_c12`` at about (192 to 197, 72 to 73.5) um, north of the fill
+router. Every cell but the two of the error term is in ``spare_c09``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 34 34
+
+   * - Instance
+     - Cell
+     - Function
+     - Nets
+   * - ``spare_c09_buf2``
+     - ``BUFx2``
+     - port buffer of ``m_axi_rlast``
+     - A ``m_axi_rlast``, Y ``rlast_buffered``
+   * - ``spare_c09_nor2``
+     - ``NOR2x1``
+     - hold delay, inverter (B tied low)
+     - A ``rlast_buffered``, B ``spare_c09_lo``, Y ``rlast_delayed_1``
+   * - ``spare_c09_nor3``
+     - ``NOR3x1``
+     - hold delay, inverter (B and C tied low)
+     - A ``rlast_delayed_1``, B and C ``spare_c09_lo``, Y
+       ``rlast_delayed_2``
+   * - ``spare_c09_inv4``
+     - ``INVx4``
+     - inverts RLAST for the scan mux
+     - A ``rlast_delayed_2``, Y ``rlast_inverted``
+   * - ``spare_c09_inv2``
+     - ``INVx2``
+     - inverts ``scan_en``
+     - A the ``scan_en`` net, Y ``rlast_scan_enable_n``
+   * - ``spare_c09_aoi22``
+     - ``AOI22x1``
+     - scan mux of ``pin_rlast``
+     - A1 the ``scan_en`` net, A2 the chain's scan data, B1
+       ``rlast_scan_enable_n``, B2 ``rlast_inverted``, Y ``rlast_mux``
+   * - ``spare_c09_dff0``
+     - ``DFFHQNx1``
+     - ``pin_rlast``, holds RLAST
+     - D ``rlast_mux``, CLK ``clknet_leaf_111_clk``, QN
+       ``u_fill_router.pin_rlast_n``
+   * - ``spare_c09_buf4``
+     - ``BUFx4``
+     - drives the complement of RLAST over about 140 um to ``spare_c12``
+     - A ``u_fill_router.pin_rlast_n``, Y ``rlast_n_buffered``
+   * - ``spare_c12_inv2``
+     - ``INVx2``
+     - RRESP error, the inverse of the released "both RRESP bits 0" term
+     - A the released term, Y ``rresp_error``
+   * - ``spare_c12_nor2``
+     - ``NOR2x1``
+     - good beat, NOR of RRESP error and not RLAST
+     - A ``rresp_error``, B ``rlast_n_buffered``, Y ``beat_ok``
+   * - ``spare_c09_xor2``
+     - ``XOR2x1``
+     - next state of ``apb_prdata[0]``
+     - A the released next state, B the ID read term, Y
+       ``apb_prdata_0_next``
+   * - ``spare_c09_nand2``
+     - ``NAND2x1``
+     - inverts the ID read term (B tied high)
+     - A the ID read term, B ``spare_c09_hi``, Y ``id_read_n``
+   * - ``spare_c09_xnor2``
+     - ``XNOR2x1``
+     - next state of ``apb_prdata[1]``
+     - A the released next state, B ``id_read_n``, Y ``apb_prdata_1_next``
+
+RLAST runs from the pin to ``spare_c09``, through the port buffer and the
+hold delay, and is inverted into the scan mux. With ``scan_en`` low the mux
+gives RLAST at D, so the flop holds RLAST and its QN carries the complement.
+``spare_c09_buf4`` drives that complement to ``spare_c12``. There
+``spare_c12_nor2`` forms the good-beat term, which is high only when both
+RRESP bits are 0 and RLAST is 1. It now drives the error-bit muxes of the
+three R queue entries in place of the released AND2 on the two RRESP pin
+registers' outputs. That AND2 keeps its place, and its output is left without
+loads.
+
+A read of ID loads 0xEC3A0001 in the released logic, so bit 0 must fall and
+bit 1 rise on that read. Bit 0's next state is the released one XOR the read
+term of ID, and bit 1's is the released one XNOR the inverted read term,
+because a cluster holds one ``XOR2x1`` and one ``XNOR2x1``. Neither the
+read term nor the RRESP gate keeps a name from synthesis, so the edit finds
+both by their connections. The RRESP gate is the one gate on both RRESP pin
+registers' outputs. The read term is the one net that feeds the next-state
+gate of every bit from 16 to 31 that is set in ID and of none that is clear
+in it.
+
+The reach of the spares (section Spare cells) is checked on the changed top
+as well, with every register within 60 um of an unused spare of each type.
+A cluster of the row along the south edge (``spare_c00`` to ``spare_c08``)
+is the only one within 60 um of the registers below it, so a cell taken
+there leaves those registers beyond reach for its type (*Design review*,
+section Change after Release 1.2). The change therefore takes its cells from
+``spare_c09`` and ``spare_c12``, which have neighbouring clusters on every
+side, though clusters of the south row stand nearer the pin and the fill
+router.
+
+Clock of pin_rlast
+~~~~~~~~~~~~~~~~~~
+
+The flop must be clocked from an ungated ``clk`` leaf, like the other R pin
+registers, and stand within 30 ps of the mean clock arrival at the ``clk``
+registers at SS, TT and FF (section Clocks). A ``pclk`` clock or a gated
+leaf would capture RLAST in another cycle than the rest of the beat.
+
+The spare flip-flop of the cluster nearest the pin, ``spare_c00_dff0``,
+stands about 35 um from it. No ``clk`` register stands within 30 um of
+``spare_c00``, whose neighbours are the APB block's ``pclk`` registers, and
+the nearest ungated ``clk`` leaf sinks are 28 um or more away (y from
+52.6 um), so that flop would need a long new branch of a leaf.
+``spare_c09`` stands inside the ungated leaf ``clknet_leaf_111_clk``, so
+``spare_c09_dff0`` is ``pin_rlast`` and is clocked from that leaf. Only
+buffers stand between the leaf and the ``clk`` pin, and the edit takes no
+leaf with anything but buffers and inverters on that path.
+
+In the trial build, timed with the flow's parasitics, ``pin_rlast`` arrives
+11.8 ps before the mean at SS and 7.0 ps before it at FF.
+``make eco-arrival`` lists its arrival with sign-off's parasitics at the
+three corners against the 30 ps limit, and the record of the Release 1.2.1
+run gives those figures.
+
+Port path and hold
+~~~~~~~~~~~~~~~~~~
+
+``m_axi_rlast`` is unread in Release 1.2, so it has no port buffer, and
+``spare_c09_buf2`` becomes one. The port's net runs about 85 um to it from
+the pin, which is at x = 63.5 um on the south edge. Without a delay, the
+input's hold at FF failed by 2.6 ps with the flow's parasitics. Two
+inverters of ``spare_c09`` therefore stand between the port buffer and the
+data inverter, ``spare_c09_nor2`` with B tied low and ``spare_c09_nor3``
+with B and C tied low. The change's settings list
+them as ``rlast_hold_delay``, and the edit refuses a delay with an odd
+number of inversions. In the trial build, with the flow's parasitics, RLAST
+has 109.8 ps of setup slack at SS and 19.2 ps of hold slack at FF, and the
+path from ``pin_rlast`` through the error term to the R queue has over
+400 ps of setup slack. ``make eco-arrival`` prints RLAST's setup and hold
+slack with sign-off's parasitics.
+
+Scan
+~~~~
+
+``spare_c09_dff0`` is a plain ``DFFHQNx1`` and the block is full scan, so
+the flop joins a ``clk`` chain through a scan mux of spare gates. It enters
+chain 16 just ahead of ``g_lane[0].u_bucket.stage1_group[10]``,
+a scan flop on the same leaf 0.32 um away. The net that fed that flop's SI
+now feeds the mux's A2, and the new flop's QN drives that SI. With
+``scan_en`` high the mux gives the inverse of the scan data at D, so QN
+passes the scan data without inversion. The chain grows by one flop and
+still does not invert.
+
+The scan shift simulation of the changed top (``make eco-scan-sim``)
+traces and shifts every chain, the longer one included. The placement check
+accepts a plain flop only as a listed used spare behind a scan mux on a
+chain, and a case with the mux's select moved to the tie net must fail it.
+Sign-off's equivalence check holds ``scan_en`` and ``test_mode`` at 0, so
+it proves the functional path through the mux.
+
+Routing of the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edit changes 24 nets: the 13 new nets of the table, and of the
+released ones ``m_axi_rlast``, the three tie nets that lose or gain spare
+pins (``spare_c09_lo``, ``spare_c09_hi`` and ``spare_c12_lo``), the
+``scan_en`` net and the chain's scan data net at the mux, the clock leaf,
+the released RRESP term, the ID read term and the two released next-state
+nets. A net that lost a pin loses its wires, since they still reach that
+pin. Seven do so (the three tie nets, the scan data net, the RRESP term and
+the two next-state nets). One that only gained a pin (the clock leaf, the
+``scan_en`` net and the ID read term) keeps them, and the router adds the
+branch.
+
+Given the edited database, the router moves neighbouring wires and clock
+trunks to make way, and neither FIXED wiring nor ``dont_touch`` stops it.
+The changed nets are therefore routed alone, in a scratch session that reads
+the edited DEF and holds every other net as special wiring, which the router
+leaves as it is. A routing blockage on M2 to M7 over the south strip's mouth
+(x 190.05 to 206.05 um, y 0 to 18 um), where the global route is fullest
+(see Status of the figures), keeps every new wire out of it. The changed
+nets' wiring is then spliced into the edited DEF, and a violation of the
+scratch session on a changed net stops the step. The result is read back
+and checked. The router's check must find no violation, and the wiring check
+no more faults than in Release 1.2, which has one (a loop on
+``clknet_leaf_14_clk``). The checked layout is written as the stage's
+database, and the flow's own final stage writes the views from it. The used
+gates and the tie nets get ``dont_touch`` again, and the flop stays free as
+the unused spare flip-flops do.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+Every cell keeps its master, place and orientation, the unused spares and
+the unloaded AND2 included. Fill, taps, the power grid, the pins and the
+outline are unchanged. Only wires and vias of M1 to M7 change, and V7, M8,
+V8 and M9 stay as released. Sign-off's ``[frozen]`` check of the changed top
+compares it with Release 1.2's routed DEF as section Spare cells lays down,
+and its goals allow no cell added, removed, moved or resized. It also counts
+the nets rerouted, 24 in the trial build. Sign-off's equivalence check
+proves the changed netlist equal to the patched RTL, synthesized as the
+released RTL was.
+
+Sign-off's setup and hold slack of the changed top and the distance of its
+port registers from the mean clock arrival are left for the record of the
+Release 1.2.1 run.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds the bank and Release 1.2's top, makes the change and
+signs off the bank and the changed top, and ``make signoff-release-1.2``
+signs off Release 1.2's own top. The checks of the change are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Check
+     - What it runs
+   * - ``make eco-function`` (CI)
+     - sign-off's lock, design, testbench, mutant and coverage checks on the
+       patched copy, with the RLAST cases in ``axi_error``
+   * - ``make eco-bench-all``
+     - every run of the patched testbench, the four that the change adds
+       included
+   * - ``make eco-bench-bad``
+     - the patched testbench against the released RTL, which must fail
+       ``rlast_error``, ``rlast_merged``, ``id_read`` and ``axi_error``
+   * - Sign-off of the changed top
+     - every check of sign-off, ``[frozen]`` and equivalence with the
+       patched RTL included
+   * - ``make eco-arrival``
+     - clock arrival of ``pin_rlast`` against the mean at SS, TT and FF,
+       and RLAST's setup and hold slack
+   * - ``make eco-checks``
+     - scan shift of every chain, the four-state reset simulation of the
+       patched RTL, the layout targets (flat timing and skew, SLVT share,
+       utilization, channels, rule report, and the spare cells with the list
+       of used spares), the placement check, the chip abstract's check and
+       the stand-alone constraints, with the failing cases of the spare-cell
+       and placement checks
+
+In the trial build every check of ``make eco-checks`` passes, with these
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Check
+     - Trial build of the change
+   * - Scan shift
+     - every chain end to end, chain 16 with 3,127 flops
+   * - Flat timing
+     - setup +9.08 ps at SS (Release 1.2: +5.98 ps), hold +15.77 ps at FF
+       (as in Release 1.2)
+   * - Core skew
+     - 61.3 ps at SS and 59.0 ps at FF (limit 100 ps)
+   * - SLVT share
+     - 0% (limit 25%)
+   * - Utilization
+     - 54.39%, as in Release 1.2
+   * - Spare cells
+     - the 13 used spares listed and in use, and every register of the top
+       (9,454) within 60 um of an unused spare of each type
+   * - Reset simulation, channels, rule report, placement check, chip
+       abstract, stand-alone constraints
+     - pass
+
+Every port path's setup slack moved by the same 3.1 ps against Release 1.2,
+so the reference of the port budgets moved and not the paths. What moved the
+reference is not yet known.
+
+Each fault that the change was checked against is listed with its check in
+*Design review*, section Change after Release 1.2.
 
 Verification
 ------------
@@ -1137,6 +1467,11 @@ pins ahead of a 3-entry R queue (see AXI read master, and the run record
 *Closure of both levels*). A miss takes one cycle more, and the bank and the
 outline are unchanged.
 
+Release 1.2.1 changes the function, and the frozen RTL stays as it is.
+The change is a patch applied to a copy of the RTL, and the layout is
+changed in the metal layers alone (see Change after Release 1.2 (Release
+1.2.1)).
+
 Status of the figures
 ---------------------
 
@@ -1160,3 +1495,7 @@ in the project's pending items with its cause). Every timing figure rests on
 the memories' typical-only views, so it is an estimate, and it stays one
 after sign-off too. The stage 2 budget above is from the plan, not from a
 run. The earlier figures of the first placements are kept in the run table.
+
+The figures of section Change after Release 1.2 (Release 1.2.1) come from a
+trial build of the change on Release 1.2's routed top, and say so where they
+are given.
