@@ -274,3 +274,43 @@ eco-checks:
 
 .PHONY: eco-scan-sim eco-reset-sim eco-layout-targets eco-spares eco-spares-bad eco-check-floorplan \
 	eco-check-floorplan-bad eco-abstract-check eco-handoff-sdc eco-checks
+
+# Mutants of the lines that the change adds, made by hand, since sign-off's
+# draw may miss them (eco/hand_mutants.txt: name, file, sed expression and
+# runs, tab-separated). Each is the patched copy with one line changed, and
+# the patched testbench must fail at least one of its runs. Every run's
+# verdict is printed; a mutant that passes them all fails the target.
+ECO_MUTANTS_DIR := $(ECO_BUILD)/hand_mutants
+ECO_MUTANTS_LIST := eco/hand_mutants.txt
+
+eco-hand-mutants: $(ECO_STAMP) $(ECO_MUTANTS_LIST)
+	@rm -rf $(ECO_MUTANTS_DIR) && mkdir -p $(ECO_MUTANTS_DIR)
+	@count=0; survivors=""; \
+	while IFS=$$'\t' read -r name file expression runs; do \
+	    case "$$name" in ''|'#'*) continue;; esac; \
+	    test -n "$$runs" || { echo "FAIL $@: unread line for $$name in $(ECO_MUTANTS_LIST)"; exit 1; }; \
+	    count=$$((count + 1)); dir=$(ECO_MUTANTS_DIR)/$$name; \
+	    mkdir -p $$dir/src && cp -r $(ECO_SRC)/rtl $$dir/src/; \
+	    sed "$$expression" $(ECO_SRC)/$$file > $$dir/src/$$file; \
+	    if cmp -s $(ECO_SRC)/$$file $$dir/src/$$file; then echo "FAIL $@: $$name changes nothing in $$file"; exit 1; fi; \
+	    diff $(ECO_SRC)/$$file $$dir/src/$$file | grep '^[<>]' | sed "s/^/$$name: /"; \
+	    $(MAKE) --no-print-directory BENCH_DIR=$$dir BENCH_RTL="$(addprefix $$dir/src/,$(BENCH_RTL))" \
+	        BENCH_SOURCES="$(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))" \
+	        BENCH_MODELS="$(addprefix $(ECO_SRC)/,$(BENCH_MODELS))" bench-build > $$dir/make.log 2>&1 < /dev/null \
+	        || { tail -20 $$dir/make.log; echo "FAIL $@: $$name did not build"; exit 1; }; \
+	    caught=0; \
+	    for run in $$runs; do \
+	        timeout 600 $$dir/obj/Vecmp_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $$dir/$$run.log 2>&1 < /dev/null; \
+	        if grep -qx 'BENCH PASS' $$dir/$$run.log && ! grep -q 'BENCH FAIL' $$dir/$$run.log; then \
+	            echo "$$name: $$run passes"; \
+	        else \
+	            caught=1; echo "$$name: $$run fails: $$(grep -m1 -E '^(ERROR|FAIL)|error' $$dir/$$run.log | cut -c1-150)"; \
+	        fi; \
+	    done; \
+	    if [ $$caught = 0 ]; then survivors="$$survivors $$name"; fi; \
+	done < $(ECO_MUTANTS_LIST); \
+	test $$count -gt 0 || { echo "FAIL $@: no mutant in $(ECO_MUTANTS_LIST)"; exit 1; }; \
+	if [ -n "$$survivors" ]; then echo "FAIL $@: survivors:$$survivors"; exit 1; fi; \
+	echo "PASS $@: each of the $$count hand mutants of the change failed at least one run"
+
+.PHONY: eco-hand-mutants
