@@ -259,6 +259,15 @@ and in the records.
      - 16 tracks on 16 gcell edges
      - 0
      - 576 x 384 um L, 54%
+   * - top, ``406e560`` (Release 1.2.1 run; metal-only change of Release
+       1.2's routed top, 13 spares used, 24 nets rerouted)
+     - change routed, extracted
+     - +9.1 (sign-off +13.6, whole run)
+     - 0
+     - +15.8 (sign-off +14.7)
+     - not run again (Release 1.2's 16 tracks stand)
+     - 0
+     - 576 x 384 um L, 54%
 
 Records:
 
@@ -270,6 +279,7 @@ Records:
 * *Release 1.0 run*
 * *Release 1.1 run*
 * *Release 1.2 run*
+* *Release 1.2.1 run*
 
 The trials of the fifth and sixth attempts against the top's overflow (grid,
 placement and spare-cell variants judged at the routing stage's global
