@@ -417,4 +417,4 @@ the spare cells.
        clusters with neighbours on every side, and none from the south row.
      - The spare-cell check of the changed top in ``make eco-checks`` (9,454
        registers, each within 60 um of an unused spare of each type in the
-       trial build)
+       Release 1.2.1 run)

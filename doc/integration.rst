@@ -27,8 +27,9 @@ levels were placed, routed and signed off again.
 Release 1.2.1 changes the top in the metal layers alone, on its Release 1.2
 routed database, so that a read beat with RLAST 0 is an error response and
 ID reads 0xEC3A0002 (see Release 1.2.1). The bank and its views are
-Release 1.2's. The figures of the change come from its trial build, and
-every other figure is Release 1.2's.
+Release 1.2's. The figures of the change come from the Release 1.2.1 run,
+and every other figure is Release 1.2's, which that run rebuilt byte for
+byte.
 
 Release 1.2.1
 -------------
@@ -76,14 +77,18 @@ buffer and a hold delay of spare cells. In the trial build, with the flow's
 parasitics, it stands 11.8 ps before the mean clock arrival of the top's
 ``clk`` registers at SS and 7.0 ps at FF, and RLAST keeps 109.8 ps of setup
 slack at SS and 19.2 ps of hold slack at FF within the ``m_axi_*`` budgets
-(see Port timing). With sign-off's parasitics (``make eco-arrival``) these
-figures, the top's setup and hold slack and the spread of its port registers
-around the mean are left for the record of the Release 1.2.1 run.
+(see Port timing). With sign-off's parasitics (``make eco-arrival``, Release
+1.2.1 run) it stands 11.1 ps (SS), 7.9 ps (TT) and 6.5 ps (FF) before the
+mean, RLAST keeps +113.5 ps of setup at SS and +15.8 ps of hold at FF, the
+top's sign-off reads +13.6 ps of setup and +14.7 ps of hold, and the port
+registers spread as in Release 1.2 (at most 31.1, 31.0 and 31.5 ps from the
+mean).
 
-In the trial build the flat setup slack at SS is +9.08 ps, against +5.98 ps
-in Release 1.2. Every port path moved by the same 3.1 ps, so the reference
-of the port budgets moved and not the paths. What moved it is not yet
-known.
+In the Release 1.2.1 run the flat setup slack at SS is +9.08 ps, against
++5.98 ps in Release 1.2. Every port path moved by the same 3.1 ps: the port
+budgets count from the register nearest the mean clock arrival, and the
+added ``pin_rlast`` moved the mean and so that pick (*Release 1.2.1 run*).
+The paths themselves did not change, so no margin was gained.
 
 Every read is one beat (ARLEN 0), and the controller must return exactly one
 beat with RLAST 1 for each read. A slave that sends a burst is not protected
@@ -785,8 +790,8 @@ timing views or the abstracts.
 - Used: none in Release 1.2. Release 1.2.1 uses 13 of the top's spares in
   two clusters and leaves 387, and the banks' spares are untouched (see
   Release 1.2.1). The other rules of this list hold for the unused spares.
-  In the trial build every register of the changed top is still within
-  60 um of an unused spare of each type.
+  In the Release 1.2.1 run every register of the changed top (9,454) is
+  still within 60 um of an unused spare of each type.
 - They are in the routed netlist, the DEF, the database and the GDS of the
   hand-off. Sign-off's equivalence and RTL checks pass with them, as their
   outputs reach nothing.

@@ -1249,8 +1249,8 @@ leaf with anything but buffers and inverters on that path.
 In the trial build, timed with the flow's parasitics, ``pin_rlast`` arrives
 11.8 ps before the mean at SS and 7.0 ps before it at FF.
 ``make eco-arrival`` lists its arrival with sign-off's parasitics at the
-three corners against the 30 ps limit, and the record of the Release 1.2.1
-run gives those figures.
+three corners against the 30 ps limit: 11.1 ps (SS), 7.9 ps (TT) and
+6.5 ps (FF) before the mean in the Release 1.2.1 run.
 
 Port path and hold
 ~~~~~~~~~~~~~~~~~~
@@ -1267,7 +1267,8 @@ number of inversions. In the trial build, with the flow's parasitics, RLAST
 has 109.8 ps of setup slack at SS and 19.2 ps of hold slack at FF, and the
 path from ``pin_rlast`` through the error term to the R queue has over
 400 ps of setup slack. ``make eco-arrival`` prints RLAST's setup and hold
-slack with sign-off's parasitics.
+slack with sign-off's parasitics: +113.5 ps at SS and +15.8 ps at FF in the
+Release 1.2.1 run.
 
 Scan
 ~~~~
@@ -1327,13 +1328,14 @@ outline are unchanged. Only wires and vias of M1 to M7 change, and V7, M8,
 V8 and M9 stay as released. Sign-off's ``[frozen]`` check of the changed top
 compares it with Release 1.2's routed DEF as section Spare cells lays down,
 and its goals allow no cell added, removed, moved or resized. It also counts
-the nets rerouted, 24 in the trial build. Sign-off's equivalence check
+the nets rerouted, 24 in the Release 1.2.1 run. Sign-off's equivalence check
 proves the changed netlist equal to the patched RTL, synthesized as the
 released RTL was.
 
-Sign-off's setup and hold slack of the changed top and the distance of its
-port registers from the mean clock arrival are left for the record of the
-Release 1.2.1 run.
+In the Release 1.2.1 run sign-off reads +13.6 ps of setup at SS and
++14.7 ps of hold at FF on the changed top, and its port registers stand at
+most 31.1 ps (SS), 31.0 ps (TT) and 31.5 ps (FF) from the mean, as in
+Release 1.2.
 
 Checks of the change
 ~~~~~~~~~~~~~~~~~~~~
@@ -1371,15 +1373,15 @@ signs off Release 1.2's own top. The checks of the change are these.
        the stand-alone constraints, with the failing cases of the spare-cell
        and placement checks
 
-In the trial build every check of ``make eco-checks`` passes, with these
-figures.
+In the Release 1.2.1 run every check of ``make eco-checks`` passes, with
+these figures, which the trial build gave too.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 68
 
    * - Check
-     - Trial build of the change
+     - Release 1.2.1 run
    * - Scan shift
      - every chain end to end, chain 16 with 3,127 flops
    * - Flat timing
@@ -1399,8 +1401,13 @@ figures.
      - pass
 
 Every port path's setup slack moved by the same 3.1 ps against Release 1.2,
-so the reference of the port budgets moved and not the paths. What moved the
-reference is not yet known.
+so the reference of the port budgets moved and not the paths. The input
+delays count from the register nearest the mean clock arrival at every
+corner, picked again on each layout. ``pin_rlast`` joins the ``clk``
+registers and moves the mean, and the pick went from a merge queue register
+(late arrival 400.25 ps at SS) to a relay register of port 1 (397.91 ps),
+while the worst path's capture clock stayed at 1,271.7 ps (*Release 1.2.1
+run*).
 
 Each fault that the change was checked against is listed with its check in
 *Design review*, section Change after Release 1.2.
@@ -1496,6 +1503,6 @@ the memories' typical-only views, so it is an estimate, and it stays one
 after sign-off too. The stage 2 budget above is from the plan, not from a
 run. The earlier figures of the first placements are kept in the run table.
 
-The figures of section Change after Release 1.2 (Release 1.2.1) come from a
-trial build of the change on Release 1.2's routed top, and say so where they
-are given.
+The figures of section Change after Release 1.2 (Release 1.2.1) come from
+the Release 1.2.1 run, or from a trial build of the change where they say
+so.
