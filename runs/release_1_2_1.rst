@@ -361,3 +361,10 @@ What was not run or not checked
   ``signoff/pending``.
 * The arrivals behind the setup rise were read in a scratch session that is
   not committed.
+* ``make eco-hand-mutants`` (added after the run, on the same patched copy)
+  has not yet been shown failing on a surviving mutant, such as an
+  equivalent rewrite of the RRESP term; every run listed for each of its six
+  mutants failed (*Sign-off excerpts*, section CI of Release 1.2.1).
+* ``flow/top/abstract_tracks.py`` keeps a comment in the first person
+  plural; it was left as released so that no flow input changes after the
+  release run.

@@ -266,3 +266,30 @@ lane that the bench held back on purpose tripped its own watchdog::
     FAIL  bench        15 of 16 items passed, 250 s
             fail run/test=random,seed=1: BENCH FAIL, after: ERROR cycle 28294:
             watchdog: no transfer for 3000 cycles with 0 requests outstanding and 3 queued
+
+CI of Release 1.2.1, commit ``406e560``
+---------------------------------------
+
+``.ci/run`` in a fresh clone of ``406e560`` under the project's parent
+folder, with an empty build folder and an empty HOME, after the Release 1.2.1
+run: exit 0 in 9 minutes 31 seconds. The function checks of both levels and
+of the patched copy, then the early checks, as printed::
+
+    SIGNOFF PARTIAL ecmp_bank (not signed off): 5 passed; ...
+    SIGNOFF PARTIAL ecmp_resolver (not signed off): 5 passed; ...
+    SIGNOFF PARTIAL ecmp_resolver_eco (not signed off): 5 passed; ...
+    SIGNOFF PARTIAL ecmp_bank (not signed off): 5 passed; ...
+    SIGNOFF PARTIAL ecmp_resolver (not signed off): 4 passed; not applicable: placement; ...
+    ci: every step passed
+
+A first try of the same run, started with an emptied environment rather
+than an empty HOME alone, stopped because the kit's location was unset; it
+is not counted.
+
+``make eco-hand-mutants`` on the patched copy of ``406e560`` (commit
+``edac14c``), first line of each failing run cut to its start::
+
+    rlast_ignored: rlast_error fails: ERROR cycle 255: waiter of a read answered with RLAST 0 and RRESP 0: ...
+    rlast_ignored: rlast_merged fails: ERROR cycle 593: merged waiter of a read answered with RLAST 0 and RRESP 0: ...
+    id_released: id_read fails: ERROR cycle 110: ID read ec3a0001 with PSLVERR 0, expected ec3a0002
+    PASS eco-hand-mutants: each of the 6 hand mutants of the change failed at least one run
