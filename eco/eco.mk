@@ -278,10 +278,12 @@ eco-checks:
 # Mutants of the lines that the change adds, made by hand, since sign-off's
 # draw may miss them (eco/hand_mutants.txt: name, file, sed expression and
 # runs, tab-separated). Each is the patched copy with one line changed, and
-# the patched testbench must fail at least one of its runs. Every run's
-# verdict is printed; a mutant that passes them all fails the target.
+# the patched testbench must fail at least one of its runs with its own
+# verdict. Every run's verdict is printed; a mutant that passes them all, or
+# a run that ends without a verdict (a time-out or a crash), fails the
+# target.
 ECO_MUTANTS_DIR := $(ECO_BUILD)/hand_mutants
-ECO_MUTANTS_LIST := eco/hand_mutants.txt
+ECO_MUTANTS_LIST ?= eco/hand_mutants.txt
 
 eco-hand-mutants: $(ECO_STAMP) $(ECO_MUTANTS_LIST)
 	@rm -rf $(ECO_MUTANTS_DIR) && mkdir -p $(ECO_MUTANTS_DIR)
@@ -301,10 +303,12 @@ eco-hand-mutants: $(ECO_STAMP) $(ECO_MUTANTS_LIST)
 	    caught=0; \
 	    for run in $$runs; do \
 	        timeout 600 $$dir/obj/Vecmp_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $$dir/$$run.log 2>&1 < /dev/null; \
-	        if grep -qx 'BENCH PASS' $$dir/$$run.log && ! grep -q 'BENCH FAIL' $$dir/$$run.log; then \
+	        if grep -qx 'BENCH FAIL' $$dir/$$run.log; then \
+	            caught=1; echo "$$name: $$run fails: $$(grep -m1 -E '^(ERROR|FAIL)|error' $$dir/$$run.log | cut -c1-150)"; \
+	        elif grep -qx 'BENCH PASS' $$dir/$$run.log; then \
 	            echo "$$name: $$run passes"; \
 	        else \
-	            caught=1; echo "$$name: $$run fails: $$(grep -m1 -E '^(ERROR|FAIL)|error' $$dir/$$run.log | cut -c1-150)"; \
+	            echo "FAIL $@: $$name: $$run ended without a verdict (time-out or crash)"; tail -5 $$dir/$$run.log; exit 1; \
 	        fi; \
 	    done; \
 	    if [ $$caught = 0 ]; then survivors="$$survivors $$name"; fi; \

@@ -361,10 +361,14 @@ What was not run or not checked
   ``signoff/pending``.
 * The arrivals behind the setup rise were read in a scratch session that is
   not committed.
-* ``make eco-hand-mutants`` (added after the run, on the same patched copy)
-  has not yet been shown failing on a surviving mutant, such as an
-  equivalent rewrite of the RRESP term; every run listed for each of its six
-  mutants failed (*Sign-off excerpts*, section CI of Release 1.2.1).
+* ``make eco-hand-mutants`` was added after the run, on the same patched
+  copy. With ``ECO_MUTANTS_LIST=eco/hand_mutants_bad.txt`` (an equivalent
+  rewrite of the RRESP term, ``(|pin_rresp)``, and a wrong ID bit) it failed
+  as it must: ``FAIL eco-hand-mutants: survivors: equivalent_rresp``, with
+  the ID mutant caught by ``id_read``. A run that ends without a verdict now
+  fails the target instead of counting as caught. The target re-states the
+  testbench build's arguments rather than reusing ``eco-bench-all``'s; this
+  was left as it is.
 * ``flow/top/abstract_tracks.py`` keeps a comment in the first person
   plural; it was left as released so that no flow input changes after the
   release run.
