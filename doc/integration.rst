@@ -216,8 +216,10 @@ neighbouring blocks see.
      - Effect
    * - ``rst_n`` alone
      - The cache, pending misses, every queue and credit and the core's copy
-       of TABLE_BASE are cleared. Requests and results in flight are lost.
-       While the core is in reset no port transfers anything
+       of TABLE_BASE are cleared. Requests and results in flight are lost,
+       and so is what the ports transfer on the first three rising edges of
+       ``clk`` after ``rst_n`` falls at the pin (four if the fall meets the
+       first). From then on until the reset ends no port transfers anything
        (``req_credit``, ``res_valid``, ``m_axi_arvalid`` and
        ``m_axi_rready`` are 0). STATUS reads BUSY until four cycles after
        the reset, and software writes TABLE_BASE again before traffic
@@ -348,8 +350,9 @@ Release 1.2.1).
 A miss reaches the AR channel a fixed number of cycles after its request is
 transferred, set by the bank's place on its read request chain. Its result is
 transferred 15 cycles after the edge that transfers its R beat, in every bank.
-Both counts hold when ``m_axi_arready``, ``m_axi_rready`` and ``res_ready``
-do not stall the miss. They were measured by the testbench's miss-latency run
+Both counts hold only under the conditions that *Interface specification*,
+section Throughput and latency, states for its latency figures. They were
+measured by the testbench's miss-latency run
 on the RTL of ``ea8ad18``, which is the release's RTL, and sends isolated
 misses to every bank. The release run's sign-off bench check read the same
 range (14 to 18 cycles to AR, 15 from R beat to result).

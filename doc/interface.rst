@@ -44,7 +44,8 @@ Clocks, resets and test
    * - ``pclk``
      - in
      - 1
-     - APB clock, 200 MHz (5.0 ns), asynchronous to ``clk``.
+     - APB clock, 200 MHz (5.0 ns), asynchronous to ``clk``. ``pclk`` may
+       stop while no APB access or command is in progress (STATUS.BUSY 0).
    * - ``presetn``
      - in
      - 1
@@ -359,6 +360,11 @@ is transferred 15 cycles after the edge that transfers its R beat, when
 the memory's latency near 400 ns (444 cycles), a miss takes about 475
 cycles in all.
 
+These figures hold when no older request waits in the request queue for a
+bank without credit, no other bank's read is in the read request chains, and
+fewer than three other banks offer results (*Design specification*, section
+Request queue and distributor).
+
 Cache, misses and fills
 -----------------------
 
@@ -445,9 +451,9 @@ Registers
    * - 0x008
      - ``INVALIDATE``
      - WO
-     - Bit 31 ``ALL``, bits [15:0] ``GROUP``. A write starts an invalidate of
-       one group, or of every group when ``ALL`` is 1. A read returns 0 with
-       ``apb_pslverr``.
+     - Bit 31 ``ALL``, bits [15:0] ``GROUP``. Bits [30:16] are ignored. A
+       write starts an invalidate of one group, or of every group when
+       ``ALL`` is 1. A read returns 0 with ``apb_pslverr``.
    * - 0x00C
      - ``STATUS``
      - RO
@@ -484,7 +490,9 @@ What a command does
   flagged for refetch.
 * Base change: the core takes the new TABLE_BASE for every read request that
   it sends from then on, removes every cached slice and flags every read in
-  flight for refetch. No idle period is needed.
+  flight for refetch. No idle period is needed. Up to two reads already in
+  the AR output register and its skid entry go out with the old base, also
+  after DONE; their responses are discarded and the slices read again.
 
 **Ordering promise.** A request transferred after the edge on which
 ``STATUS.DONE`` can first be read as 1 (that is, after the acknowledge has
@@ -522,9 +530,11 @@ that guard them are.
   reads 1.
 * Software must write TABLE_BASE again before it sends traffic after a core
   reset.
-* While the core is in reset, ``req_credit``, ``res_valid`` and
-  ``m_axi_arvalid`` are 0 and ``m_axi_rready`` is 0, so no port transfers
-  anything.
+* After ``rst_n`` falls at the pin, the ports can still transfer on the first
+  three rising edges of ``clk`` (four if the fall meets the first); what they
+  transfer then is lost with the reset. From the next edge on, and while the
+  core is in reset, ``req_credit``, ``res_valid``, ``m_axi_arvalid`` and
+  ``m_axi_rready`` are 0, so no port transfers anything.
 
 ``presetn`` alone
 ~~~~~~~~~~~~~~~~~
@@ -562,7 +572,8 @@ are in the ``clk`` domain. Every output comes straight from a register.
      - 1
      - Synchronous reset, active low, from a reset register in the top. The
        bank registers it once more before use. A bank can leave reset up to
-       three cycles after the rest of the core.
+       three cycles after the rest of the core. It takes requests, fills and
+       commands from the second rising edge on which ``rst_n`` is 1.
    * - ``req_valid``
      - in
      - 1

@@ -292,15 +292,18 @@ the request from upstream or its own bank's buffer head. A free-running 3-bit
 count, equal in every stage, works as a token. The local bank has priority in
 the cycle when the token names it, and upstream has priority otherwise. The
 two chain ends are arbitrated round robin into the AR output register, which
-also has a skid entry. A chain carries key, bank and entry (32 bits), and the
-base is added at the AR register, so a read still in a chain when the base
-changes simply goes out with the new base. Its entry is flagged for refetch
-either way.
+also has a skid entry. A chain carries key, bank and entry (32 bits). The
+base is added when a read enters the AR output register or its skid entry,
+and the read keeps that base there. A read still in a chain when the base
+changes goes out with the new base; up to two reads already in the AR output
+register and its skid entry go out with the old base, also after DONE. Every
+read in flight is flagged for refetch either way, so their responses are
+discarded and the slices read again.
 
 A bank can lose its token cycle when its stage accepts only every other cycle
 (both chains busy), but the wait is bounded. A bank that cannot send fills its
 PMT and stops taking requests, and the distributor then stops at its next
-request, which stops new misses in the other banks.
+request, which holds up every later request, hits included, in every bank.
 
 Every R input (``m_axi_rvalid``, ``m_axi_rdata``, ``m_axi_rid`` and
 ``m_axi_rresp``) is captured in a plain register at the pins, with no enable
