@@ -1645,8 +1645,7 @@ module ecmp_tb;
   // The core reset is swept across the cycles in which an invalidate's
   // acknowledge crosses to the APB side, while TABLE_BASE is written on every
   // access from the reset on. The base write is either refused until the core
-  // has settled or carried out, so requests sent after its DONE see the table
-  // at the new base.
+  // has settled or carried out, so requests after its DONE see the new base.
   task automatic reset_across_acknowledge();
     int unsigned duration;
     int unsigned write_cycle;
