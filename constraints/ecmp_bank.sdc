@@ -10,8 +10,10 @@ set_load 5 [all_outputs]
 
 source [file join [file dirname [info script]] ecmp_bank_ports.sdc]
 
-# scan_en and test_mode are constants in functional mode and change only while
-# the chains shift at 10 ns, where the shift constraints time them. Here they
-# stay free for hold repair of the shift paths, and their setup against the
-# 900 ps clock is not a real requirement.
+# Neither scan_en nor test_mode has to meet the 900 ps clock. scan_en is 0 in
+# functional operation and switches only while test_mode is 1, at the 10 ns
+# shift clock, where the shift mode's sign-off constraints time its setup and
+# hold. test_mode is static (0 in functional operation, 1 through a test) and
+# has no path in either sign-off mode. Here both stay free for hold repair of
+# the shift paths and of the scan enable.
 set_false_path -setup -from [get_ports {scan_en test_mode}]

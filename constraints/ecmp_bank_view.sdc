@@ -6,5 +6,7 @@ set clock_period 900
 source [file join [file dirname [info script]] ecmp_bank_clock.sdc]
 source [file join [file dirname [info script]] ecmp_bank_ports.sdc]
 
-# scan_en and test_mode change only while the chains shift at 10 ns.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# test_mode is static (0 in functional operation, 1 through a test), so it has
+# no setup requirement. scan_en keeps its setup and hold arcs, which the top's
+# shift mode checks at 10 ns.
+set_false_path -setup -from [get_ports test_mode]

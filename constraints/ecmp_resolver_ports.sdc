@@ -35,8 +35,8 @@ set_output_delay {*}$apb_side -min 0 $apb_outputs
 
 # test
 # Chains 0 to 18 shift on clk and chain 19 on pclk. scan_en and test_mode are
-# timed against clk, and their paths into the pclk domain fall under the
-# crossing bound below.
+# timed against clk here, and their paths into the pclk domain fall under the
+# crossing bound below; the shift mode adds a delay of scan_en against pclk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {

@@ -16,6 +16,7 @@ set test_budget 100
 set apb_test_budget 2500
 source [file join [file dirname [info script]] ecmp_resolver_ports.sdc]
 
-# scan_en and test_mode are constants in functional mode and change only while
-# the chains shift at 10 ns, where the shift constraints time them.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# test_mode is static (0 in functional operation, 1 through a test), so it has
+# no setup requirement. scan_en keeps its setup and hold arcs, which a shift
+# mode at the chip checks at 10 ns.
+set_false_path -setup -from [get_ports test_mode]

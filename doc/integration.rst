@@ -734,13 +734,19 @@ pattern through every chain end to end and read no wrong or unknown bit.
      - 0
      - ``clk`` 1.111 GHz, ``pclk`` 200 MHz
    * - Shift
-     - 1
+     - 1 to shift, 0 to capture
      - 1
      - both at 100 MHz
 
 ``test_mode`` opens every clock gate. Only the functional and shift modes are
 constrained and timed, so capture at speed is not characterized. In the
-functional mode the constraints hold ``scan_en`` and ``test_mode`` at 0.
+functional mode the constraints hold ``scan_en`` and ``test_mode`` at 0. In
+the shift mode they hold ``test_mode`` at 1 and leave ``scan_en`` free, so
+its paths from the pin to the scan enable of every scan flop, the banks'
+included, have setup and hold checks at 10 ns, against ``clk`` and, for chain
+19, against ``pclk``. ``scan_en`` may switch only while ``test_mode`` is 1,
+since the clock gates' test enable (``scan_en | test_mode``) is then 1 and
+carries no edge of it.
 
 Spare cells and metal-only ECOs
 -------------------------------

@@ -53,11 +53,14 @@ Clocks, resets and test
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable. Held at 0 in functional operation.
+     - Scan shift enable. Held at 0 in functional operation. In a test it
+       is 1 to shift and 0 to capture, and it switches only while
+       ``test_mode`` is 1.
    * - ``test_mode``
      - in
      - 1
-     - Forces every clock gate open. Held at 0 in functional operation.
+     - Forces every clock gate open. Held at 0 in functional operation and
+       at 1 through a test; it is static and changes only between the two.
    * - ``scan_in[19:0]``
      - in
      - 20

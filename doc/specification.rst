@@ -1084,9 +1084,11 @@ inverting output, so a chain may invert between its input and output. With
 the bank's register count from its first synthesis (see Pending-miss table),
 a bank chain is about 2,430 flops long.
 
-The shift mode runs both clocks at 100 MHz (10 ns) and holds ``scan_en`` and
-``test_mode`` high, which opens every clock gate. A short simulation of the
-shift mode checks every chain end to end.
+The shift mode runs both clocks at 100 MHz (10 ns) and holds ``test_mode``
+high, which opens every clock gate. ``scan_en`` switches between shift and
+capture there, and its constraints leave it free, so that its paths to the
+scan enable of every scan flop are timed at 10 ns at both levels. A short
+simulation of the shift mode checks every chain end to end.
 
 Cells
 -----

@@ -75,8 +75,8 @@ targets_views = $(if $(filter place,$(TARGETS_STAGE)),\
 	$(top_ENV) VIEWS_OUT=$(TARGETS_VIEWS) $(PNR_RUN) -log $(TARGETS_OUT)/logs/views_ecmp_resolver.log scripts/level_views.tcl > /dev/null || exit 1;)
 
 # Functional mode times the design in operation. Shift mode times the scan
-# paths, whose hold crosses the banks' boundaries and which functional mode
-# holds off by case analysis.
+# paths and scan_en's paths to every scan enable, whose hold crosses the banks'
+# boundaries and which functional mode holds off by case analysis.
 flat_timing_steps = $(foreach corner,ss ff,$(foreach mode,func shift,$(call flat_run,$(corner),$(mode),timing,,\
 	$(TARGETS_TOP_NETLIST),$(TARGETS_BANK_NETLIST),$(TARGETS_TOP_SPEF_$(corner)),$(TARGETS_BANK_SPEF_$(corner)))))
 

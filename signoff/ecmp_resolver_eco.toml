@@ -80,8 +80,8 @@ reason = "every read is one 16-byte INCR beat of a 16-byte aligned slice, so the
 
 [[allow]]
 what = "unread_input"
-names = ["req_hash"]
-reason = "the bucket uses only hash bits 31 to 16"
+names = ["req_hash[0]", "req_hash[1]", "req_hash[2]", "req_hash[3]", "req_hash[4]", "req_hash[5]", "req_hash[6]", "req_hash[7]", "req_hash[8]", "req_hash[9]", "req_hash[10]", "req_hash[11]", "req_hash[12]", "req_hash[13]", "req_hash[14]", "req_hash[15]", "req_hash[32]", "req_hash[33]", "req_hash[34]", "req_hash[35]", "req_hash[36]", "req_hash[37]", "req_hash[38]", "req_hash[39]", "req_hash[40]", "req_hash[41]", "req_hash[42]", "req_hash[43]", "req_hash[44]", "req_hash[45]", "req_hash[46]", "req_hash[47]", "req_hash[64]", "req_hash[65]", "req_hash[66]", "req_hash[67]", "req_hash[68]", "req_hash[69]", "req_hash[70]", "req_hash[71]", "req_hash[72]", "req_hash[73]", "req_hash[74]", "req_hash[75]", "req_hash[76]", "req_hash[77]", "req_hash[78]", "req_hash[79]"]
+reason = "the bucket uses only hash bits 31 to 16 of each lane"
 
 [[allow]]
 what = "unread_input"
