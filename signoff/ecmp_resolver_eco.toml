@@ -64,6 +64,12 @@ modes = ["func"]
 reason = "both resets are asynchronous at the pins and each meets a two-flop synchronizer in its own domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_en is free in the shift mode, so at capture both reset pins reach the same two-flop synchronizers as in functional operation; no reset bypasses them"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.command_request", "u_command_core.command_ack", "u_command_core.command_busy"]
 reason = "the command handshake: request toward the core, acknowledge and busy back to the APB side"
