@@ -280,6 +280,9 @@ Records:
 * *Release 1.1 run*
 * *Release 1.2 run*
 * *Release 1.2.1 run*
+* *Scan-enable timing run* (sign-off again of Release 1.2.1's unchanged
+  layouts with ``scan_en`` timed in the shift mode; no layout run, so no
+  row above)
 
 The trials of the fifth and sixth attempts against the top's overflow (grid,
 placement and spare-cell variants judged at the routing stage's global
