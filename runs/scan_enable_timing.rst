@@ -76,6 +76,11 @@ Commands
        (``u_bank7/scan_en``), hold +57.2 ps at FF
        (``u_command_core.table_base[0]``'s scan enable)
 
+``.ci/run`` ran in a fresh clone of ``b98d144`` with an empty HOME and an
+empty build folder, from 04:38 for 16 min 33 s: exit 0, ``ci: every step
+passed`` (the FAIL lines in its log are the failing cases that the checks
+of broken inputs require).
+
 A first start of the layout stages stopped at the patched copy of Release
 1.2.1: a testbench comment of ``e881279`` had grown by one line, so the
 testbench patch applied with an offset and left a ``.orig`` file, which the
