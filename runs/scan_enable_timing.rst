@@ -193,6 +193,14 @@ to AR). ``runs/signoff.csv`` changed only in the counts of timed and
 excepted endpoints given above; the clean run wrote the same file as the
 ``814260b`` runs.
 
+Leftover
+--------
+
+The top's shift constraints give ``scan_en``'s delay against ``pclk`` the
+budget ``test_budget``, where the ports' constraints use ``apb_test_budget``
+for the ``pclk`` side's scan ports. Both are 4 ns in the shift mode, so the
+constraints as read are the same; the name was left as run.
+
 Not run
 -------
 
