@@ -363,10 +363,11 @@ is transferred 15 cycles after the edge that transfers its R beat, when
 the memory's latency near 400 ns (444 cycles), a miss takes about 475
 cycles in all.
 
-These figures hold when no older request waits in the request queue for a
-bank without credit, no other bank's read is in the read request chains, and
-fewer than three other banks offer results (*Design specification*, section
-Request queue and distributor).
+These figures hold when no command runs, no older request waits in the
+request queue, no other read is in the read request chains, the R queue or
+the bank's fill buffer, and fewer than three other banks offer results
+(*Design specification*, sections Request queue and distributor, AXI read
+master, and Throughput and latency).
 
 Cache, misses and fills
 -----------------------
