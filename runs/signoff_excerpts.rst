@@ -293,3 +293,19 @@ is not counted.
     rlast_ignored: rlast_merged fails: ERROR cycle 593: merged waiter of a read answered with RLAST 0 and RRESP 0: ...
     id_released: id_read fails: ERROR cycle 110: ID read ec3a0001 with PSLVERR 0, expected ec3a0002
     PASS eco-hand-mutants: each of the 6 hand mutants of the change failed at least one run
+
+CI of commit ``f985bf4``
+------------------------
+
+``.ci/run`` in a fresh clone of ``f985bf4`` (a change of the Interface
+specification's latency conditions after the *Scan-enable timing run*) under
+the project's parent folder, with an empty build folder and an empty HOME:
+exit 0 in 17 minutes 25 seconds. The function checks of both levels and of
+the patched copy, then the early checks, as printed::
+
+    SIGNOFF PARTIAL ecmp_bank (not signed off): 5 passed; ...
+    SIGNOFF PARTIAL ecmp_resolver (not signed off): 5 passed; ...
+    SIGNOFF PARTIAL ecmp_resolver_eco (not signed off): 5 passed; ...
+    SIGNOFF PARTIAL ecmp_bank (not signed off): 5 passed; ...
+    SIGNOFF PARTIAL ecmp_resolver (not signed off): 4 passed; not applicable: placement; ...
+    ci: every step passed
